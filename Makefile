@@ -53,8 +53,11 @@ $(BUILD)/lib/done:
 
 # Each stage depends on a stamp of its inputs' content, so a stage reruns
 # only when something it reads has changed, and the flow restarts there.
+# Synthesis reads only the sources and the top from design.json, so a
+# change to the bench's entries there leaves the netlist standing.
 $(BUILD)/synth.stamp: FORCE $(BUILD)/lib/done
-	@$(STAMP) $@ flow/synth.tcl flow/clock_gate_map.v $(DESIGN) $(RTL_FILES)
+	@python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines")}))' > $(BUILD)/synth.settings
+	@$(STAMP) $@ flow/synth.tcl flow/clock_gate_map.v $(BUILD)/synth.settings $(RTL_FILES)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl |& tee $(BUILD)/synth.log > /dev/null
@@ -98,7 +101,9 @@ $(BUILD)/ir_early.rpt: $(BUILD)/ir.stamp
 	$(OPENROAD) flow/ir_early.tcl |& tee $(BUILD)/ir_early.log | tail -2
 
 # Setup repair after the tree stops starting new rounds past this many minutes.
-SETUP_MINUTES ?= 20
+# Ten minutes gave -987.4 to -834.8 ps on the current design (run 014), and
+# longer rounds gain little while the paths are twice the period.
+SETUP_MINUTES ?= 10
 export SETUP_MINUTES
 
 .PHONY: cts cts-tree global_route detail_route final views signoff route-estimate power-sources
@@ -122,10 +127,13 @@ cts-tree: $(BUILD)/detail_place.odb
 	CTS_TREE_ONLY=1 $(OPENROAD) flow/cts.tcl |& tee $(BUILD)/cts_tree.log | grep "^cts:\|^clock_gates: [0-9]"
 
 # Rip-up rounds of global routing, whether overflow may stand, and the
-# detailed router's last iteration
-GR_ITERATIONS       ?= 50
-GR_ALLOW_CONGESTION ?= 0
-DR_ITERATIONS       ?= 64
+# detailed router's last iteration. The design still overflows, so the
+# route keeps its overflow after five rounds (ten gained nothing in run 011)
+# and the detailed router stops after three iterations, which takes the
+# full design to the GDS with its DRC count recorded.
+GR_ITERATIONS       ?= 5
+GR_ALLOW_CONGESTION ?= 1
+DR_ITERATIONS       ?= 3
 export GR_ITERATIONS GR_ALLOW_CONGESTION DR_ITERATIONS
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb

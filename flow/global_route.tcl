@@ -51,15 +51,20 @@ timing_summary "global_route: before hold repair"
 
 # Routed wires move hold from what the tree stage saw. Only new misses are
 # fixed here, LVT and RVT as before, and the routes are patched in place.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin 10.0 -max_buffer_percent 10 -allow_setup_violations} message]} {
-    puts "global_route: hold repair stopped, $message"
+# A route that may keep overflow skips this repair, because its detours set
+# the parasitics and its buffers would land in the crowded places. Hold is
+# then repaired on the routed database.
+if {!$::env(GR_ALLOW_CONGESTION)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    global_route -start_incremental
+    if {[catch {repair_timing -hold -hold_margin 10.0 -max_buffer_percent 10 -allow_setup_violations} message]} {
+        puts "global_route: hold repair stopped, $message"
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/congestion_hold.rpt
+} else {
+    puts "global_route: hold repair left to the routed database, overflow allowed"
 }
-detailed_placement
-set end_args [list -end_incremental -congestion_report_file $build/congestion_hold.rpt]
-if {$::env(GR_ALLOW_CONGESTION)} { lappend end_args -allow_congestion }
-global_route {*}$end_args
 
 # ------------------------------------------------------------------------------
 # Antennas
