@@ -129,11 +129,12 @@ cts-tree: $(BUILD)/detail_place.odb
 # Rip-up rounds of global routing, whether overflow may stand, and the
 # detailed router's last iteration. The design still overflows, so the
 # route keeps its overflow after five rounds (ten gained nothing in run 011)
-# and the detailed router stops after three iterations, which takes the
+# and the detailed router stops after its first iteration, because repair
+# iterations cannot converge on 580,000 overflow (run 016). That takes the
 # full design to the GDS with its DRC count recorded.
 GR_ITERATIONS       ?= 5
 GR_ALLOW_CONGESTION ?= 1
-DR_ITERATIONS       ?= 3
+DR_ITERATIONS       ?= 1
 export GR_ITERATIONS GR_ALLOW_CONGESTION DR_ITERATIONS
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb

@@ -13,10 +13,11 @@ if {![grt::have_routes]} { error "detail_route: global_route.odb holds no global
 # ------------------------------------------------------------------------------
 
 # M8 and M9 carry only supply, and sign-off allows no signal wire above M7.
+# The layers are those of global routing, and the cells' M1 pins are
+# reached by vias from M2.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set drc_report $build/detail_route_drc.rpt
 detailed_route \
-    -bottom_routing_layer M1 \
-    -top_routing_layer M7 \
     -output_drc $drc_report \
     -drc_report_iter_step 5 \
     -droute_end_iter $::env(DR_ITERATIONS) \
