@@ -84,7 +84,8 @@
       "+test=banks",
       "+test=registers",
       "+test=fabric",
-      "+test=longframe"
+      "+test=longframe",
+      "+test=fullrate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -149,7 +149,24 @@ last ``n`` bytes. A frame therefore takes ``2 + L/8`` words, rounded down,
 with its start column. No idle column ever appears between a frame's start
 column and its terminate column. Once a lane has carried a word of a frame,
 it keeps ``pcs_valid`` high until it has carried its last word of that frame,
-in every cycle in which ``pcs_ready`` is high on all the port's lanes.
+in every cycle in which ``pcs_ready`` is high on all the port's lanes and was
+high on all of them in each of the three cycles before.
+
+A lane can therefore go without a transfer for up to three cycles after a
+stall of another lane of its port ends. While one lane is stalled, the others
+drain their staging buffers, because P1 moves a port on only once all its
+lanes have taken their words, and the lanes learn of ``pcs_ready`` through
+their registered room flags. When the stalled lane is ready again in cycle
+``t``, its output register loads in ``t``, its room flag is set and P1 moves
+on in ``t+1``, and a lane that ran dry takes and loads its next pair in
+``t+2``, so ``pcs_valid`` is high again from ``t+3``.
+
+No block that learns of ``pcs_ready`` a cycle late can keep every lane valid
+in the first cycle after a long stall. A ready lane either drains during the
+stall, and is empty when the stall ends, or stops draining by holding
+``pcs_valid`` low in a cycle whose ``pcs_ready`` it has not seen, and
+``pcs_ready`` can be high on all lanes in exactly that cycle. The rule
+without the three-cycle recovery is therefore not met by any such design.
 
 5.2 Gaps and the deficit idle count
 -----------------------------------

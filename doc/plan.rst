@@ -586,4 +586,18 @@ Run                 Purpose                                              Review 
 ``registers``       register port and refused commits                    R8
 ``fabric``          through bus                                          
 ``longframe``       long frames in a small region, underrun              R4, case 4
+``fullrate``        8 x 100G, ingress at full rate, lanes always ready   R4, D1
 ==================  ===================================================  ==============
+
+The ``fullrate`` run offers a beat in every cycle in which a port is ready,
+with store and forward and frame lengths uniform over 64 to 1518 bytes, and
+gives the rate of its slowest port.
+
+Every run checks the lane rule of the Interface Specification, section 5.1,
+on every port. A lane that has carried a word of a frame must not drop
+``pcs_valid`` before its last word of that frame in a cycle in which
+``pcs_ready`` is high on all the port's lanes and was high on all of them in
+the three cycles before, so a stall and the three cycles after it are not
+counted. A dry stretch is excused only when the pair that ends it carries the
+frame's error column or a later word, because the words placed before an
+underrun were stored.

@@ -157,6 +157,7 @@ module apapane_txp_tb;
   localparam int          READY_COUNTED         = 16;
   localparam int          LATENCY_BOUND         = 8;
   localparam int          STATUS_WAIT           = 40;
+  localparam int          DRY_REPORTS           = 10;
 
   // Random streams
   localparam int          RNG_MAC               = 0;
@@ -204,7 +205,6 @@ module apapane_txp_tb;
   logic [7:0]       ready_must_low = '0;
   logic [7:0]       request_ok    = '0;
   logic [7:0]       request_ok_driven = '0;
-  logic [7:0]       dry_check     = '0;
   logic [7:0]       underrun_allowed = '0;
 
   // ===========================================================================
@@ -270,6 +270,7 @@ module apapane_txp_tb;
   longint unsigned  lane_bad [8];
   int               lane_last_frame [8];
   longint unsigned  lane_last_bad [8];
+  int unsigned      lane_last_seq [8];
 
   // Stream parser per port
   int               ps_state [8];
@@ -292,6 +293,7 @@ module apapane_txp_tb;
   longint unsigned  ps_last_kept [8];
   bit               ps_any_kept [8];
   int               ps_pair [8];
+  int               ps_error_frame [8];
 
   // Deletion requests per port
   longint unsigned  counted [8];
@@ -310,6 +312,9 @@ module apapane_txp_tb;
   int               shared_cycles [8];
   int               underruns_seen [8];
   int               latency_checks [8];
+  int               dry_stretches [8];
+  int               dry_excused [8];
+  int               dry_total     = 0;
   bit               window_on     = 1'b0;
   longint unsigned  window_start  = 0;
   longint unsigned  window_end    = 0;
@@ -589,6 +594,7 @@ module apapane_txp_tb;
       "registers":  bench.test_registers();
       "fabric":     bench.test_fabric();
       "longframe":  bench.test_longframe();
+      "fullrate":   bench.test_fullrate();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

@@ -189,8 +189,36 @@
       ready_pm[lane]      = 1000;
       delete_period[lane] = 0;
     end
-    dry_check = 8'hFF;
     sparse_frames(8'hFF, 48);
+  endtask
+
+  // ===========================================================================
+  // fullrate: eight 100G ports with the ingress at full rate
+  // ===========================================================================
+
+  task automatic test_fullrate();
+    real              slowest;
+    longint unsigned  beats_before;
+    longint unsigned  cycle_before;
+    layout_ports100(8'hFF);
+    bring_up(2'd1, 8'hFF);
+    wait_core(1000);
+
+    beats_before = beats_total;
+    cycle_before = cycle;
+    measure_window(12000);
+    slowest = 1.0e9;
+    for (int port = 0; port < 8; port++) begin
+      note($sformatf("port %0d: %.1f Gb/s", port, window_rate(port)));
+      if (window_rate(port) < slowest)
+        slowest = window_rate(port);
+    end
+    $display("FIGURE min_port_gbps_fullrate %.1f", slowest);
+    note($sformatf("ingress took %0d beats in %0d cycles", beats_total - beats_before, cycle - cycle_before));
+
+    quiet_and_check(8'hFF);
+    for (int port = 0; port < 8; port++)
+      expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 100);
   endtask
 
   // ===========================================================================
@@ -224,7 +252,6 @@
     end
     len_min[0] = 1200;
     len_max[0] = 1518;
-    dry_check    = 8'h9F;
     fab_valid_pm = 200;
     bring_up(2'd1, 8'hDF);
     wait_core(1500);
@@ -260,7 +287,6 @@
     layout[3] = '0;
     len_min[0] = 64;
     len_max[0] = 1518;
-    dry_check  = 8'h95;
     bring_up(2'd1, 8'h05);
     wait_core(1200);
     switch_off(8'h05);
@@ -275,7 +301,6 @@
     // Back to four 100G ports
     layout_ports100(8'hCF);
     layout[4] = cfg_word(1, 64, 32, 0);
-    dry_check = 8'h9F;
     bring_up(2'd1, 8'h0F);
     wait_core(1000);
 
@@ -390,7 +415,6 @@
       delete_period[port] = 200;
       delete_phase[port]  = 23 * port;
     end
-    dry_check    = 8'h71;
     fab_valid_pm = 300;
     bring_up(2'd1, 8'h71);
     // Third transfer, so the first reset comes after an odd number
@@ -605,7 +629,6 @@
     layout[0] = cfg_word(0, 0, 32, 0);
     layout[4] = cfg_word(1, 64, 32, 0);
     len_max[0]   = 400;
-    dry_check    = 8'h11;
     delete_noise = 1'b1;
     bring_up(2'd1, 8'h11);
     wait_core(400);
@@ -682,7 +705,6 @@
     ready_pm[0] = 800;
     ready_pm[4] = 850;
     ready_pm[5] = 800;
-    dry_check   = 8'h00;
     random_requests(1500, 6, 8'h11);
     ready_pm[0] = 1000;
     ready_pm[4] = 1000;
@@ -727,7 +749,6 @@
     load_lengths_backtoback(1'b0);
     for (int lane = 0; lane < 8; lane++)
       ready_pm[lane] = 0;
-    dry_check = 8'h01;
     bring_up(2'd1, 8'h01);
     waited = 0;
     full   = 0;
@@ -746,7 +767,6 @@
     // Eight 100G ports, including frames shorter than 64 bytes
     load_lengths_backtoback(1'b1);
     layout_ports100(8'hFF);
-    dry_check = 8'hFF;
     for (int port = 0; port < 8; port++)
       exact_gaps[port] = 0;
     bring_up(2'd1, 8'hFF);
@@ -762,7 +782,6 @@
 
   task automatic test_gaps();
     layout_ports100(8'hFF);
-    dry_check      = 8'hFF;
     mac_drop_pm    = 300;
     mac_garbage_pm = 300;
     bring_up(2'd1, 8'hFF);
@@ -785,7 +804,6 @@
     // Floor 0, so that frame ends waiting for a row meet deletions
     delete_period[0] = 61;
     delete_period[4] = 67;
-    dry_check = 8'h11;
     bring_up(2'd0, 8'h11);
     wait_core(2000);
 
@@ -805,7 +823,6 @@
     layout_clear();
     layout[0] = cfg_word(3, 0, 128, 0);
     len_max[0] = 200;
-    dry_check  = 8'h01;
     bring_up(2'd1, 8'h01);
     wait_core(1500);
     sparse_frames(8'h01, 48);
@@ -815,7 +832,6 @@
     len_max[0] = 260;
     for (int lane = 0; lane < 8; lane++)
       ready_pm[lane] = 950;
-    dry_check = 8'h00;
     bring_up(2'd0, 8'h01);
     wait_core(1500);
     quiet_and_check(8'h11);
@@ -910,7 +926,6 @@
     layout[4] = cfg_word(0, 64, 16, 0);
     layout[5] = cfg_word(0, 80, 16, 0);
     layout[6] = cfg_word(0, 96, 16, 0);
-    dry_check = 8'h71;
     bring_up(2'd1, 8'h71);
     check_active_config("first commit");
     wait_core(300);
@@ -1082,7 +1097,6 @@
     len_min[0] = 9000;
     len_max[0] = 9000;
     mac_frames_left[0] = 2;
-    dry_check = 8'h11;
     bring_up(2'd1, 8'h11);
     wait_mac_done(0);
     wait_sent(8'h01);
@@ -1102,7 +1116,6 @@
     len_min[0] = 1518;
     len_max[0] = 1518;
     mac_frames_left[0] = 3;
-    dry_check[0] = 1'b0;
     underrun_allowed[0] = 1'b1;
     bring_up(2'd1, 8'h01);
     waited = 0;
@@ -1153,7 +1166,6 @@
       len_max[port]          = 1518;
       mac_frames_left[port]  = 1;
     end
-    dry_check        = 8'h00;
     underrun_allowed = 8'hFF;
     bring_up(2'd1, 8'hFF);
     waited = 0;
@@ -1182,7 +1194,6 @@
       len_min[port]         = 9000;
       len_max[port]         = 9000;
       mac_frames_left[port] = 1;
-      dry_check             = 8'(1 << port);
       bring_up(2'd1, 8'(1 << port));
       wait_mac_done(port);
       wait_sent(8'(1 << port));
@@ -1196,7 +1207,6 @@
     // window after the error column is placed.
     layout_clear();
     layout[2]          = cfg_word(1, 32, 32, 3);
-    dry_check          = 8'h00;
     underrun_allowed   = 8'h04;
     ready_period[2]    = 24;
     ready_period[3]    = 24;

@@ -19,7 +19,7 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed resets delete backtoback gaps banks registers fabric longframe)
+    tests=(workload ports8 mixed resets delete backtoback gaps banks registers fabric longframe fullrate)
 fi
 
 build=build/tb/$name
