@@ -158,6 +158,7 @@ module apapane_txp_tb;
   localparam int          LATENCY_BOUND         = 8;
   localparam int          STATUS_WAIT           = 40;
   localparam int          DRY_REPORTS           = 10;
+  localparam int          READY_RECOVERY        = 3;
 
   // Random streams
   localparam int          RNG_MAC               = 0;
@@ -271,6 +272,7 @@ module apapane_txp_tb;
   int               lane_last_frame [8];
   longint unsigned  lane_last_bad [8];
   int unsigned      lane_last_seq [8];
+  int               lane_ready_run [8];
 
   // Stream parser per port
   int               ps_state [8];

@@ -62,6 +62,7 @@
       lane_last_frame[port] = -1;
       lane_last_bad[port]   = 0;
       lane_last_seq[port]   = 0;
+      lane_ready_run[port]  = 0;
       ps_frame_id[port]     = 0;
       ps_error_frame[port]  = -1;
       frames_done[port]     = 0;
@@ -497,6 +498,16 @@
     int   accept_port;
     bit   all_ready;
     int   slot;
+    bit   settled;
+
+    // Ready history
+    // It is kept per lane and read over the port's current lanes, so a
+    // change of the lane map needs no reset of it.
+    for (int lane = 0; lane < 8; lane++)
+      if (!pcs_ready[lane])
+        lane_ready_run[lane] = 0;
+      else if (lane_ready_run[lane] <= READY_RECOVERY)
+        lane_ready_run[lane]++;
 
     // Reset
     if (!rst_core_n) begin
@@ -559,12 +570,15 @@
           fail($sformatf("lane %0d changed its pair without a transfer", lane));
       end
       port = lane_port[lane];
+      // A cycle counts against the lane only when every lane of the port is
+      // ready in it and in the READY_RECOVERY cycles before, because the lane
+      // rule allows that recovery after a stall.
       if (port >= 0 && !pcs_valid[lane]) begin
-        all_ready = 1'b1;
+        settled = 1'b1;
         for (int other = port; other < port + port_lanes[port]; other++)
-          if (!pcs_ready[other])
-            all_ready = 1'b0;
-        if (all_ready)
+          if (lane_ready_run[other] <= READY_RECOVERY)
+            settled = 1'b0;
+        if (settled)
           lane_bad[lane]++;
       end
       if (pcs_valid[lane] && pcs_ready[lane]) begin
