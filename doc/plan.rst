@@ -548,7 +548,7 @@ follows the synthesized area. For the 217,485 cells of commit f5d66dd
 
 The throughput of the two workloads at each staging depth is given below, from
 the reference model's estimate and from the testbench runs on the RTL of
-commit f5d66dd.
+commit f5d66dd, which the RTL of commit 96c57e4 repeats exactly.
 
 =============  ==============  ==============  ==============  ==============
 Staging words  Model 1 x 800G  Bench 1 x 800G  Model 8 x 100G  Bench 8 x 100G
