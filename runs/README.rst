@@ -24,6 +24,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 013  96c57e4     detailed placement  -901.3    -944      -          278,694   -    220,540  28,915
 014  96c57e4     clock tree          -834.8    -1,693    -53.2      -         -    220,540  28,915
 015  96c57e4     detailed placement  -929.3    -945      -          -         -    220,540  28,915
+016  96c57e4     global route        -857.5    -1,697    -53.3      579,956   -    220,540  28,915
 ===  ==========  ==================  ========  ========  =========  ========  ===  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -40,4 +41,6 @@ repair, and its overflow after 10 rounds of rip-up. Run 012 gives the
 clock stage with copied clock gates on the placement of run 006, after one
 round of setup repair and hold repair. Run 013 gives its overflow from
 a trial route of 5 rounds, and run 014 the same clock stage on the
-placement of run 013.
+placement of run 013. Run 016 gives its slack and hold after the clock
+stage's repair, and its overflow after 5 rounds of rip-up; its detailed
+route was cut off in the first iteration.
