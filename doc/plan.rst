@@ -586,12 +586,14 @@ Run                 Purpose                                              Review 
 ``registers``       register port and refused commits                    R8
 ``fabric``          through bus                                          
 ``longframe``       long frames in a small region, underrun              R4, case 4
-``fullrate``        8 x 100G, ingress at full rate, lanes always ready   R4, D1
+``fullrate``        8 x 100G at full rate, underrun in service           R4, D1
 ==================  ===================================================  ==============
 
 The ``fullrate`` run offers a beat in every cycle in which a port is ready,
-with store and forward and frame lengths uniform over 64 to 1518 bytes, and
-gives the rate of its slowest port.
+with store and forward, frame lengths uniform over 64 to 1518 bytes and every
+lane ready, and gives the rate of its slowest port. After the measured
+window, port 5 is given a 9000-byte frame that fills its region, and the MAC
+holds it until the frame underruns. Every port then runs on for 3000 cycles.
 
 Every run checks the lane rule of the Interface Specification, section 5.1,
 on every port. A lane that has carried a word of a frame must not drop

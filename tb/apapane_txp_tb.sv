@@ -583,7 +583,7 @@ module apapane_txp_tb;
       default:      watchdog_ns = 40000.0;
     endcase
 
-    bench.reset_start();
+    bench.reset_start(test_name == "registers");
     case (test_name)
       "workload":   bench.test_workload();
       "ports8":     bench.test_ports8();

@@ -463,7 +463,11 @@
   // Reset and run end
   // ===========================================================================
 
-  task automatic reset_start();
+  // With hold_core set, clk_core stays in reset for longer than a status
+  // copy may lag, and the register side must then show no flag or count,
+  // because none can have been raised since power-up (Interface
+  // Specification, section 8.2).
+  task automatic reset_start(input bit hold_core);
     for (int lane = 0; lane < 8; lane++)
       ready_pm[lane] = 1000;
     #10;
@@ -474,6 +478,16 @@
     rst_reg_n_drive = 1'b1;
     @(negedge clk_fab);
     rst_fab_n_drive = 1'b1;
+
+    if (hold_core) begin
+      wait_reg(STATUS_WAIT);
+      read_expect(ADDR_PORT_STATUS, 32'h0, 32'h00FF_FF00, "PORT_STATUS flags with clk_core held in reset");
+      for (int port = 0; port < 8; port++) begin
+        read_expect(ADDR_UNDERRUN_COUNT + 8'(port), 32'h0, 32'hFFFF, "UNDERRUN_COUNT with clk_core held in reset");
+        read_expect(ADDR_DELETE_COUNT + 8'(port), 32'h0, 32'hFFFF, "DELETE_COUNT with clk_core held in reset");
+      end
+    end
+
     @(negedge clk_core);
     rst_core_n_drive = 1'b1;
     wait_reg(4);
