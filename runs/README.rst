@@ -44,3 +44,14 @@ a trial route of 5 rounds, and run 014 the same clock stage on the
 placement of run 013. Run 016 gives its slack and hold after the clock
 stage's repair, and its overflow after 5 rounds of rip-up; its detailed
 route was cut off in the first iteration.
+
+RTL Freeze
+==========
+
+The RTL is frozen at commit 96c57e4, which is the RTL of runs 013 to 017,
+and the die of 365.742 x 243.810 um (48.0% utilization with the 28,914.6 um2
+of synthesized cells and the 12,624.4 um2 of macros) is fixed with it.
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test. The late-row faults that the seed sweeps of the
+bench find (``bench_other_seeds`` and ``dry_lane_full_rate_8x100`` in
+``signoff/pending``) are such reasons, and are not yet fixed.

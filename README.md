@@ -14,13 +14,12 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 ## Status
 
 The design is **not signed off**. Every stage of the flow to the GDS is
-scripted. The full design has been taken through the clock tree, hold
-repair and global routing (run 011, RTL of f5d66dd), and the current RTL
-through the clock tree and hold repair (run 014). No routed database, GDS
-or full sign-off run exists yet, because global routing still overflows.
-The RTL is that of commit 96c57e4 (runs 013 and 014); runs 010 to 012 used
-the RTL of commit f5d66dd, which differs only in how the P1 loop logic is
-built. Each figure below names its run.
+scripted, and the RTL is frozen at commit 96c57e4 (runs/README.rst). Run
+017 takes that RTL from synthesis through placement, the clock tree, hold
+repair and global routing into detailed routing, which the flow stops after
+its first iteration because global routing leaves 579,831 overflow. The
+routed database, GDS and the first full sign-off run follow from it. Each
+figure below names its run.
 
 Closed:
 
@@ -35,9 +34,11 @@ Closed:
   checks the lane rule of the Interface Specification, section 5.1, on every
   port, under lane stalls too.
 - Sign-off checks `lock`, `design`, `bench`, `coverage` (100% of lines,
-  99.0% of branches) and `mutants` (26 of 30 over all modules, 17 of 20 in
-  control logic) pass on the RTL of commit 96c57e4 with the bench of
-  35603d5; `structure` and `crossings` passed
+  99.0% of branches) and `mutants` (27 of 30 over all modules, 18 of 20 in
+  control logic) pass on commit 160ad7d (RTL of 96c57e4). Of the survivors,
+  three (9, 27 and 102) cannot change what the specification defines at
+  the ports and registers, and two (26 and 100) act only when a row is
+  already late, which no short run brings about; `structure` and `crossings` passed
   on the placed database of run 004, with every crossing listed in the
   configuration.
 - Constraints for `func` and `shift`; the flow through detailed placement
@@ -53,8 +54,10 @@ Closed:
 - Own checks that sign-off does not make: scan shift through every chain,
   four-state reset simulation, hold-buffer area and SLVT share, clock
   insertion delay and skew with the offset schedule, each seen to fail on a
-  bad input (`make checks`, `make checks-cases`). The scan shift passes all
-  32 chains and the reset simulation passes, both on the netlists of run 004.
+  bad input (`make checks`, `make checks-cases`). On run 017 the scan shift
+  passes all 32 chains of the clock-tree netlist (39,165 flops), the reset
+  simulation passes on the synthesized netlist, and hold buffers (2.94% of
+  the cell area) and SLVT (27.45% of the cells) pass after the tree.
 - Early static IR check on the floorplanned grid, and pad feed points for
   sign-off's drop check (`signoff/apapane_txp_power.toml`, from
   `make power-sources`).
@@ -64,22 +67,23 @@ Open (each listed in `signoff/pending` with its figure):
 - Placed timing at SS misses the period: -929.3 ps after detailed placement
   (run 015; -901.3 ps in run 013, before the through-bus stages were held
   beside their pins). The worst endpoints are the scheduler's order matrix
-  and the P1 words. After global routing of run 011 the slack read -1632.6 ps and hold
-  -371.1 ps, from the detours of an overflowing route.
-- The clock tree misses at SS: 331.7 to 416.3 ps of insertion with 84.6 ps
-  of skew, against 350 and 80 ps; FF passes (run 014). The tree is slow
-  throughout, not unbalanced (run 012).
-- Hold is not met after repair: -53.2 ps at SS and -49.2 ps at FF with
-  15,219 buffers, 3.0% of the cell area (run 014); with one gate per enable
-  repair stopped at its count cap with 24,302 buffers (run 011).
-- Global routing does not fit: 155,646 overflow after 10 rounds of rip-up
-  on the clock-tree database of run 011, mostly on M2 and M4 in the core
-  band. A trial route of the current RTL's placement left 278,694 (run
-  013), against 156,507 for the RTL of f5d66dd (run 010). Detailed routing,
-  the GDS and a full sign-off run are therefore not done.
-- SLVT was 29.2% of the cells after synthesis and 27.8% after the tree and
-  hold repair (run 014), just under the limit; it is not yet measured on a
-  routed database.
+  and the P1 words. After the tree and ten minutes of setup repair the
+  slack reads -857.5 ps, and with global-route parasitics -1443.1 ps, from
+  the detours of an overflowing route (run 017).
+- The clock tree misses at SS: 332.3 to 416.3 ps of insertion with 84.0 ps
+  of skew, against 350 and 80 ps; FF passes with 215.1 to 276.1 ps and
+  61.0 ps (run 017, `make check-clocks`). The tree is slow throughout, not
+  unbalanced (run 012).
+- Hold is not met after repair: -53.3 ps at SS and -48.8 ps at FF with
+  15,109 buffers after the tree, and -131.9 and -141.0 ps with global-route
+  parasitics (run 017).
+- Global routing does not fit: 579,831 overflow after 5 rounds of rip-up on
+  the clock-tree database of run 017, with 70.1% of the M2 to M7 resource
+  in demand and M2 and M4 at 80%. The trial route of the placed design left
+  278,694 (run 013); the tree, the repair buffers and the hold buffers
+  double it. The netlist's wires need more track than the die at 48%
+  utilization has, so the emission structure has to carry less wire before
+  the route can fit.
 - The synthesized size is about four times the planned 50,000 cells and
   above the 150,000 logic cells that sign-off's size check allows; the
   planned size is corrected from the count.
@@ -136,8 +140,8 @@ Known weaknesses, listed as found:
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.3 Gb/s (114.0 at depth 2, 117.2 at 6) | bench `ports8`, 96c57e4 |
 | Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed once in `banks` with seed 4 | bench `delete`, `banks` |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 100% and 99.0% | sign-off `coverage`, 96c57e4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants`, 96c57e4 |
+| Line and branch coverage | 90% | 100% and 99.0% | sign-off `coverage`, 160ad7d |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, 160ad7d |
 | Placed cells | about 50,000 | 220,540 cells synthesized | run 013 |
 | Macro area | 12,624 um2 | 12,624.4 um2 | run 013 floorplan |
 | Utilization at floorplan | 48% | 48.0% (die 365.7 x 243.8 um) | run 013 |
