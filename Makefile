@@ -127,15 +127,16 @@ cts-tree: $(BUILD)/detail_place.odb
 	CTS_TREE_ONLY=1 $(OPENROAD) flow/cts.tcl |& tee $(BUILD)/cts_tree.log | grep "^cts:\|^clock_gates: [0-9]"
 
 # Rip-up rounds of global routing, whether overflow may stand, and the
-# detailed router's last iteration. The design still overflows, so the
-# route keeps its overflow after five rounds (ten gained nothing in run 011)
-# and the detailed router stops after its first iteration, because repair
-# iterations cannot converge on 580,000 overflow (run 016). That takes the
-# full design to the GDS with its DRC count recorded.
+# detailed router's last iteration, counted from 0. The design still
+# overflows, so the route keeps its overflow after five rounds (ten gained
+# nothing in run 011) and the detailed router stops after iteration 0, which
+# alone takes two and a half hours on fourteen threads and leaves 1,444,121
+# violations (run 017). That takes the full design to the GDS with its DRC
+# count recorded.
 GR_ITERATIONS       ?= 5
 GR_ALLOW_CONGESTION ?= 1
-DR_ITERATIONS       ?= 1
-export GR_ITERATIONS GR_ALLOW_CONGESTION DR_ITERATIONS
+DR_END_ITERATION    ?= 0
+export GR_ITERATIONS GR_ALLOW_CONGESTION DR_END_ITERATION
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
 	@echo "GR_ITERATIONS=$(GR_ITERATIONS) GR_ALLOW_CONGESTION=$(GR_ALLOW_CONGESTION)" > $(BUILD)/global_route.settings
@@ -147,7 +148,7 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	@sed -n '/Final congestion report/,/^Total/{p;/^Total/q}' $(BUILD)/global_route.log > $(BUILD)/congestion_layers.rpt
 
 $(BUILD)/detail_route.stamp: FORCE $(BUILD)/global_route.odb
-	@echo "DR_ITERATIONS=$(DR_ITERATIONS)" > $(BUILD)/detail_route.settings
+	@echo "DR_END_ITERATION=$(DR_END_ITERATION)" > $(BUILD)/detail_route.settings
 	@$(STAMP) $@ $(BUILD)/detail_route.settings flow/detail_route.tcl flow/platform.tcl $(BUILD)/global_route.odb
 
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp

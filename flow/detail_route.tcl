@@ -20,7 +20,7 @@ set drc_report $build/detail_route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
     -drc_report_iter_step 5 \
-    -droute_end_iter $::env(DR_ITERATIONS) \
+    -droute_end_iter $::env(DR_END_ITERATION) \
     -verbose 1
 
 # ------------------------------------------------------------------------------

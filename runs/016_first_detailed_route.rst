@@ -54,6 +54,8 @@ database, DRC count, GDS or sign-off result came from it.
 The growth from 278,694 to 579,956 overflow comes with the tree, about
 2,000 gate copies, the setup repair's buffers and 15,109 hold buffers, all
 placed into a design whose horizontal layers were already 80% used. The
-flow now stops detailed routing after its first iteration
-(``DR_ITERATIONS=1``), since repair iterations cannot converge on this
-overflow, so that a full pass reaches the GDS with its DRC count recorded.
+flow was then set to stop detailed routing after its first iteration,
+since repair iterations cannot converge on this overflow. The setting
+passed 1 as the router's last iteration, which counts from 0, so run 017
+went on into a second iteration; the flow now passes 0
+(``DR_END_ITERATION``).

@@ -6,26 +6,27 @@ Each run that decided something has a record in this folder. The table below
 gives the stage reached and the main figures of each, at SS in ``func`` with
 OCV and uncertainty. A dash marks a figure that the stage does not give yet.
 
-===  ==========  ==================  ========  ========  =========  ========  ===  =======  ==========
-Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Area (um2)
-===  ==========  ==================  ========  ========  =========  ========  ===  =======  ==========
-001  ca207d4     synthesis           -         -         -          -         -    240,188  27,426
-002  ca207d4     detailed placement  -1500.2   -16,459   -          -         -    240,181  27,819
-003  1191efb     detailed placement  -1159.6   -13,024   -          -         -    200,632  26,674
-004  e4b9d5f     detailed placement  -1024.0   -10,594   -          -         -    208,440  27,604
-005  e4b9d5f     clock tree          -667.7    -8,234    -130.4     523,511   -    208,440  27,604
-006  f5d66dd     detailed placement  -953.2    -1,139    -          224,370   -    217,485  28,595
-007  e4b9d5f     clock tree only     -         -         -102.5     -         -    208,440  27,604
-008  f5d66dd     clock tree only     -987.4    -1,807    -121.6     -         -    217,485  28,595
-009  f5d66dd     detailed placement  -1198.2   -1,803    -          400,834   -    217,485  28,595
-010  f5d66dd     detailed placement  -1138.1   -948      -          156,507   -    217,485  28,595
-011  f5d66dd     global route        -1176.9   -1,506    -84.4      155,646   -    217,485  28,595
-012  f5d66dd     clock tree          -799.0    -2,004    -46.7      -         -    217,485  28,595
-013  96c57e4     detailed placement  -901.3    -944      -          278,694   -    220,540  28,915
-014  96c57e4     clock tree          -834.8    -1,693    -53.2      -         -    220,540  28,915
-015  96c57e4     detailed placement  -929.3    -945      -          -         -    220,540  28,915
-016  96c57e4     global route        -857.5    -1,697    -53.3      579,956   -    220,540  28,915
-===  ==========  ==================  ========  ========  =========  ========  ===  =======  ==========
+===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
+Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC        Cells    Area (um2)
+===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
+001  ca207d4     synthesis           -         -         -          -         -          240,188  27,426
+002  ca207d4     detailed placement  -1500.2   -16,459   -          -         -          240,181  27,819
+003  1191efb     detailed placement  -1159.6   -13,024   -          -         -          200,632  26,674
+004  e4b9d5f     detailed placement  -1024.0   -10,594   -          -         -          208,440  27,604
+005  e4b9d5f     clock tree          -667.7    -8,234    -130.4     523,511   -          208,440  27,604
+006  f5d66dd     detailed placement  -953.2    -1,139    -          224,370   -          217,485  28,595
+007  e4b9d5f     clock tree only     -         -         -102.5     -         -          208,440  27,604
+008  f5d66dd     clock tree only     -987.4    -1,807    -121.6     -         -          217,485  28,595
+009  f5d66dd     detailed placement  -1198.2   -1,803    -          400,834   -          217,485  28,595
+010  f5d66dd     detailed placement  -1138.1   -948      -          156,507   -          217,485  28,595
+011  f5d66dd     global route        -1176.9   -1,506    -84.4      155,646   -          217,485  28,595
+012  f5d66dd     clock tree          -799.0    -2,004    -46.7      -         -          217,485  28,595
+013  96c57e4     detailed placement  -901.3    -944      -          278,694   -          220,540  28,915
+014  96c57e4     clock tree          -834.8    -1,693    -53.2      -         -          220,540  28,915
+015  96c57e4     detailed placement  -929.3    -945      -          -         -          220,540  28,915
+016  96c57e4     global route        -857.5    -1,697    -53.3      579,956   -          220,540  28,915
+017  96c57e4     detailed route      -857.5    -1,697    -53.3      579,831   1,444,121  220,540  28,915
+===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
 Run 005 gives its slack after one round of setup repair and its hold before
@@ -43,7 +44,10 @@ round of setup repair and hold repair. Run 013 gives its overflow from
 a trial route of 5 rounds, and run 014 the same clock stage on the
 placement of run 013. Run 016 gives its slack and hold after the clock
 stage's repair, and its overflow after 5 rounds of rip-up; its detailed
-route was cut off in the first iteration.
+route was cut off in the first iteration. Run 017 gives the same clock
+stage figures and its overflow after 5 rounds, and as DRC the 1,444,121
+violations that the detailed router counted after its first iteration;
+it was stopped in the second, so no routed database exists.
 
 RTL Freeze
 ==========

@@ -13,13 +13,16 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 ## Status
 
-The design is **not signed off**. Every stage of the flow to the GDS is
-scripted, and the RTL is frozen at commit 96c57e4 (runs/README.rst). Run
-017 takes that RTL from synthesis through placement, the clock tree, hold
-repair and global routing into detailed routing, which the flow stops after
-its first iteration because global routing leaves 579,831 overflow. The
-routed database, GDS and the first full sign-off run follow from it. Each
-figure below names its run.
+The design is **not signed off**, and no routed database, GDS or full
+sign-off run exists yet. Every stage of the flow to the GDS is scripted, and
+the RTL is frozen at commit 96c57e4 (runs/README.rst). Run 017 took that
+RTL from synthesis through placement, the clock tree, hold repair and global
+routing into detailed routing. Global routing left 579,831 overflow, with
+70% of the M2 to M7 resource in demand, and the first iteration of detailed
+routing took two and a half hours and left 1,444,121 violations; the run
+was stopped in the second iteration, before the router wrote its database.
+The route must fit before a pass can reach sign-off. Each figure below names
+its run.
 
 Closed:
 
@@ -177,7 +180,7 @@ stages `synth`, `floorplan`, `scan`, `place`, `detail_place`, `cts`,
 `make ir`, `make picture`, `make checks-cases`, `make cts-tree` (the clock
 tree alone), `make route-estimate` (a trial global route of the placed
 design) and `make power-sources`. Global and detailed routing take
-`GR_ITERATIONS`, `GR_ALLOW_CONGESTION` and `DR_ITERATIONS`. Unit benches:
+`GR_ITERATIONS`, `GR_ALLOW_CONGESTION` and `DR_END_ITERATION`. Unit benches:
 `make -f tests/unit/packer.mk unit_packer`,
 `make -f tests/unit/buffer.mk buffer_test`,
 `make -f tests/unit/control.mk control`.
