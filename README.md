@@ -132,22 +132,24 @@ Known weaknesses, listed as found:
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -929.3 ps after detailed placement without timing repair (TNS -945 ns) | run 015 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +194.9 ps after detailed placement | run 015 |
-| Hold at SS and FF | met | not met: -53.2 ps at SS and -49.2 ps at FF after repair | run 014 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 331.7 to 416.3 ps, skew 84.6 ps at SS; 214.0 to 277.3 ps, skew 63.3 ps at FF | run 014, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, check passes at SS and FF | run 014, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.0% after the tree, hold still failing; not measured on a routed database | run 014 |
-| SLVT share | at most 28% of cells | 27.8% after the tree and hold repair; not measured on a routed database | run 014 |
+| Hold at SS and FF | met | not met: -53.3 ps at SS and -48.8 ps at FF after the tree's repair; -131.9 and -141.0 ps with global-route parasitics | run 017 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS; 215.1 to 276.1 ps, skew 61.0 ps at FF | run 017, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, check passes at SS and FF | run 017, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 2.94% after the tree, hold still failing; not measured on a routed database | run 017, `make check-cells` |
+| SLVT share | at most 28% of cells | 27.45% after the tree and hold repair; not measured on a routed database | run 017, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
-| Global routing | no overflow before detailed routing | 155,646 overflow after 10 rounds (RTL f5d66dd); 278,694 in a 5-round trial of the current placement | runs 011, 013 |
+| Global routing | no overflow before detailed routing | 579,831 overflow after 5 rounds on the clock-tree database; 278,694 in a 5-round trial of the placed design | runs 017, 013 |
+| Detailed routing | no violation | 1,444,121 violations after the first iteration; no routed database | run 017 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6) | bench `workload`, 96c57e4 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.3 Gb/s (114.0 at depth 2, 117.2 at 6) | bench `ports8`, 96c57e4 |
 | Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed once in `banks` with seed 4 | bench `delete`, `banks` |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
 | Line and branch coverage | 90% | 100% and 99.0% | sign-off `coverage`, 160ad7d |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, 160ad7d |
-| Placed cells | about 50,000 | 220,540 cells synthesized | run 013 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 013 floorplan |
-| Utilization at floorplan | 48% | 48.0% (die 365.7 x 243.8 um) | run 013 |
+| Placed cells | about 50,000 | 220,540 cells synthesized, 257,361 after the tree and repair | run 017 |
+| Standard-cell area | | 28,914.6 um2 synthesized | run 017 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 017 floorplan |
+| Utilization at floorplan | 48% | 48.0% (3:2 die of 365.742 x 243.810 um, fixed at RTL freeze) | run 017 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
