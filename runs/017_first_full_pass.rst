@@ -13,6 +13,11 @@ Synthesis, placement and the clock stage repeat run 016 figure for figure
 -857.5 ps and hold -53.3 ps, FF -160.1 ps and hold -48.8 ps). Synthesis took
 14 minutes, placement 16, the clock stage 35 and global routing 66.
 
+The placed design (``make picture``) fills the die around the four macro
+column pairs and the two descriptor macros:
+
+.. image:: 017_first_full_pass.png
+
 Global routing leaves nearly the overflow of run 016:
 
 ::

@@ -9,7 +9,7 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Placed layout of run 010](runs/010_outer_macro_columns.png)
+![Placed layout of run 017](runs/017_first_full_pass.png)
 
 ## Status
 
