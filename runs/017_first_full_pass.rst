@@ -33,8 +33,26 @@ Global routing leaves nearly the overflow of run 016:
    global_route: SS wns -1443.1 tns -7573211.4 hold -131.9, FF wns -855.9 tns -1084632.1 hold -141.0
 
 The demand is 70% of the whole M2 to M7 resource of the die, and 80% on M2
-and M4, so no spreading of the same netlist can route it: the emission
-multiplexers carry more wire than a die at 48% utilization holds.
+and M4, so no spreading of the same netlist can route it. A trial route of
+the placed design (``make route-estimate``, five rounds, with the clock
+nets and the 28 nets of over 200 pins left out) shows that the placement
+already carries nearly all of it:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1573099       1212414           77.07%            10 /  1 / 168394
+   M4             2287341       1780739           77.85%            11 /  2 / 161911
+   M6             1879024       1361385           72.45%             9 /  1 / 95233
+   Total         11957378       8114988           67.87%            36 / 31 / 494021
+
+The tree, the repair buffers and the hold buffers add 3% to the demand and
+86,000 to the overflow. The same trial route of the placement of run 013
+left 278,694, before detailed placement held the through-bus stages in
+their strips (run 015); what raised it is not yet traced. Most of the
+cells, and likely most of the wire, are the packer's emission multiplexers,
+so the wire has to shrink there, since the die and the layers are fixed;
+the wire of each unit has not been measured.
 
 Detailed routing spent 15 minutes on pin access and 2 hours 34 minutes on
 its first iteration, on fourteen threads with up to 44.8 GB of memory:

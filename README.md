@@ -82,11 +82,12 @@ Open (each listed in `signoff/pending` with its figure):
   parasitics (run 017).
 - Global routing does not fit: 579,831 overflow after 5 rounds of rip-up on
   the clock-tree database of run 017, with 70.1% of the M2 to M7 resource
-  in demand and M2 and M4 at 80%. The trial route of the placed design left
-  278,694 (run 013); the tree, the repair buffers and the hold buffers
-  double it. The netlist's wires need more track than the die at 48%
-  utilization has, so the emission structure has to carry less wire before
-  the route can fit.
+  in demand and M2 and M4 at 80%. A trial route of the placed design
+  already leaves 494,021 at 67.9% demand (run 017), against 278,694 for
+  the placement of run 013, before the through-bus stages were held in
+  their strips; that rise is not yet traced. The netlist needs more track
+  than the die at 48% utilization has, so the wire has to shrink, most
+  likely in the packer's emission multiplexers, before the route can fit.
 - The synthesized size is about four times the planned 50,000 cells and
   above the 150,000 logic cells that sign-off's size check allows; the
   planned size is corrected from the count.
@@ -138,7 +139,7 @@ Known weaknesses, listed as found:
 | Hold buffers | at most 10% of cell area | 2.94% after the tree, hold still failing; not measured on a routed database | run 017, `make check-cells` |
 | SLVT share | at most 28% of cells | 27.45% after the tree and hold repair; not measured on a routed database | run 017, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
-| Global routing | no overflow before detailed routing | 579,831 overflow after 5 rounds on the clock-tree database; 278,694 in a 5-round trial of the placed design | runs 017, 013 |
+| Global routing | no overflow before detailed routing | 579,831 overflow after 5 rounds on the clock-tree database; 494,021 in a 5-round trial of the placed design | run 017 |
 | Detailed routing | no violation | 1,444,121 violations after the first iteration; no routed database | run 017 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6) | bench `workload`, 96c57e4 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.3 Gb/s (114.0 at depth 2, 117.2 at 6) | bench `ports8`, 96c57e4 |
