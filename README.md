@@ -123,6 +123,11 @@ Known weaknesses, listed as found:
 - Section 8.1 of the same specification says that a read in the cycle after
   a write returns the written value, which cannot hold for `PORT_ENABLE`,
   whose read shows the enables in force.
+- The Interface Specification does not say what `PORT_STATUS` and the
+  counters show while `clk_core` is held in reset. At power-up the drained
+  bits read 0 although every port is idle, and after traffic the old flags
+  and counts stay visible for as long as the reset lasts; the bench checks
+  only that the flags and counts read 0 before any traffic.
 - `XFER_STATUS` after the restore that follows a core reset, re-enabling a
   port without a commit, and refusal bits for a set with several faults are
   not specified in full, so the bench checks only what is stated.
