@@ -47,9 +47,15 @@ already carries nearly all of it:
    Total         11957378       8114988           67.87%            36 / 31 / 494021
 
 The tree, the repair buffers and the hold buffers add 3% to the demand and
-86,000 to the overflow. The same trial route of the placement of run 013
-left 278,694, before detailed placement held the through-bus stages in
-their strips (run 015); what raised it is not yet traced. Most of the
+86,000 to the overflow. The same script on the global placement
+(``place.odb``, given as ``ESTIMATE_DB``, before legalization) leaves only
+185,484 at 62.2% demand, with M2 at 68.1% and M4 at 71.2%. Detailed
+placement, which holds the through-bus stages in their strips (run 015),
+legalizes and repairs slew, capacitance and fanout, therefore adds 9% to the
+demand and 309,000 to the overflow. Which of its steps does so is not yet
+traced; the global placement's cells still overlap, so its figure is a
+lower bound. The placement of run 013 left 278,694 after its detailed
+placement, which held no strips. Most of the
 cells, and likely most of the wire, are the packer's emission multiplexers,
 so the wire has to shrink there, since the die and the layers are fixed;
 the wire of each unit has not been measured.

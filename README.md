@@ -83,9 +83,10 @@ Open (each listed in `signoff/pending` with its figure):
 - Global routing does not fit: 579,831 overflow after 5 rounds of rip-up on
   the clock-tree database of run 017, with 70.1% of the M2 to M7 resource
   in demand and M2 and M4 at 80%. A trial route of the placed design
-  already leaves 494,021 at 67.9% demand (run 017), against 278,694 for
-  the placement of run 013, before the through-bus stages were held in
-  their strips; that rise is not yet traced. The netlist needs more track
+  already leaves 494,021 at 67.9% demand, and the global placement before
+  detailed placement 185,484 at 62.2% (run 017), so detailed placement
+  (through-bus strips, legalization and electrical repair) adds most of the
+  overflow; which step does so is not yet traced. The netlist needs more track
   than the die at 48% utilization has, so the wire has to shrink, most
   likely in the packer's emission multiplexers, before the route can fit.
 - The synthesized size is about four times the planned 50,000 cells and
