@@ -319,8 +319,11 @@ route-estimate: $(BUILD)/detail_place.odb
 	ESTIMATE_DB=$(BUILD)/detail_place.odb ESTIMATE_OUT=$(BUILD)/estimate ESTIMATE_ITERATIONS=$(ESTIMATE_ITERATIONS) \
 	    $(OPENROAD) flow/route_estimate.tcl |& tee $(BUILD)/estimate/route_estimate.log | grep "^route_estimate:\|^Total "
 
-# Layout picture of the last placed database, halved and reduced to 16 colours
-picture: $(BUILD)/detail_place.odb
-	PICTURE_DB=$(BUILD)/detail_place.odb PICTURE_PNG=$(abspath $(BUILD))/layout_full.png \
+# Layout picture of a stage database, by default the placed one, halved and
+# reduced to 16 colours
+PICTURE_DB ?= $(BUILD)/detail_place.odb
+
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(abspath $(BUILD))/layout_full.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/layout_full.png -resize 50% -colors 16 PNG8:$(BUILD)/layout.png

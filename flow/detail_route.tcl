@@ -27,11 +27,14 @@ detailed_route \
 # Check
 # ------------------------------------------------------------------------------
 
-set violations 0
+# The router's own count. Its report holds only a part of the markers
+# (70,366 of the 1,444,121 violations of run 018).
+set violations [detailed_route_num_drvs]
+set markers 0
 if {[file exists $drc_report]} {
     set file [open $drc_report]
     foreach line [split [read $file] \n] {
-        if {[string match "violation type*" [string trim $line]]} { incr violations }
+        if {[string match "violation type*" [string trim $line]]} { incr markers }
     }
     close $file
 }
@@ -43,6 +46,6 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 
-puts "detail_route: $violations DRC violations, $unrouted unrouted nets"
+puts "detail_route: $violations DRC violations ($markers in the report), $unrouted unrouted nets"
 
 write_db $build/detail_route.odb
