@@ -26,6 +26,8 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 015  96c57e4     detailed placement  -929.3    -945      -          -         -          220,540  28,915
 016  96c57e4     global route        -857.5    -1,697    -53.3      579,956   -          220,540  28,915
 017  96c57e4     detailed route      -857.5    -1,697    -53.3      579,831   1,444,121  220,540  28,915
+018  96c57e4     GDS                 -1828.0   -12,418   -161.5     579,831   1,444,121  220,540  28,915
+019  96c57e4     placement trial     -929.3    -945      -          797,598   -          220,540  28,915
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -47,7 +49,11 @@ stage's repair, and its overflow after 5 rounds of rip-up; its detailed
 route was cut off in the first iteration. Run 017 gives the same clock
 stage figures and its overflow after 5 rounds, and as DRC the 1,444,121
 violations that the detailed router counted after its first iteration;
-it was stopped in the second, so no routed database exists.
+it was stopped in the second, so no routed database exists. Run 018
+routed the global route of run 017 with one iteration, and gives its
+slack and hold extracted from the routed design. Run 019 gives the stock
+placement of run 017 and its overflow from a trial route without rip-up,
+against which its placement variants are compared.
 
 RTL Freeze
 ==========

@@ -13,16 +13,17 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 ## Status
 
-The design is **not signed off**, and no routed database, GDS or full
-sign-off run exists yet. Every stage of the flow to the GDS is scripted, and
-the RTL is frozen at commit 96c57e4 (runs/README.rst). Run 017 took that
-RTL from synthesis through placement, the clock tree, hold repair and global
-routing into detailed routing. Global routing left 579,831 overflow, with
-70% of the M2 to M7 resource in demand, and the first iteration of detailed
-routing took two and a half hours and left 1,444,121 violations; the run
-was stopped in the second iteration, before the router wrote its database.
-The route must fit before a pass can reach sign-off. Each figure below names
-its run.
+The design is **not signed off**. Run 018 took the frozen RTL of commit
+96c57e4 (runs/README.rst) through every stage of the flow to a routed
+database, the GDS and the hand-off views, and ran the full sign-off and the
+project's own checks on it. The route does not fit: global routing left
+579,831 overflow, with 70% of the M2 to M7 resource in demand, and one
+iteration of detailed routing (three hours) left 1,444,121 violations, half
+of them shorts. With the detours of that route, SS reads -1828.0 ps and
+hold -161.5 ps. A trial route of placement variants traces most of the
+overflow that detailed placement adds to the through-bus stages, held in
+strips of 11 um beside their pins (run 019). Each figure below names its
+run.
 
 Closed:
 
@@ -53,14 +54,16 @@ Closed:
   `make route-estimate` to judge a placement that way.
 - Clock stage with each clock gate copied for groups of at most 20 flops
   within 25 um (run 012), flow stages for global and detailed routing, final
-  database, GDS (KLayout) and hand-off views, and `make signoff`.
+  database, GDS (KLayout) and hand-off views, and `make signoff`. Run 018
+  reached the GDS and the views (SS and FF Liberty models, each written in
+  a session of its own, abstract LEF, netlist, SPEF and SDCs).
 - Own checks that sign-off does not make: scan shift through every chain,
   four-state reset simulation, hold-buffer area and SLVT share, clock
   insertion delay and skew with the offset schedule, each seen to fail on a
-  bad input (`make checks`, `make checks-cases`). On run 017 the scan shift
-  passes all 32 chains of the clock-tree netlist (39,165 flops), the reset
-  simulation passes on the synthesized netlist, and hold buffers (2.94% of
-  the cell area) and SLVT (27.45% of the cells) pass after the tree.
+  bad input (`make checks`, `make checks-cases`). On the routed design of
+  run 018 the scan shift passes all 32 chains of the final netlist (39,165
+  flops), and hold buffers (2.94% of the cell area) and SLVT (27.45% of the
+  cells) pass; the reset simulation passes on the synthesized netlist.
 - Early static IR check on the floorplanned grid, and pad feed points for
   sign-off's drop check (`signoff/apapane_txp_power.toml`, from
   `make power-sources`).
@@ -71,24 +74,34 @@ Open (each listed in `signoff/pending` with its figure):
   (run 015; -901.3 ps in run 013, before the through-bus stages were held
   beside their pins). The worst endpoints are the scheduler's order matrix
   and the P1 words. After the tree and ten minutes of setup repair the
-  slack reads -857.5 ps, and with global-route parasitics -1443.1 ps, from
-  the detours of an overflowing route (run 017).
-- The clock tree misses at SS: 332.3 to 416.3 ps of insertion with 84.0 ps
-  of skew, against 350 and 80 ps; FF passes with 215.1 to 276.1 ps and
-  61.0 ps (run 017, `make check-clocks`). The tree is slow throughout, not
-  unbalanced (run 012).
+  slack reads -857.5 ps, with global-route parasitics -1443.1 ps (run
+  017), and extracted from the routed design -1828.0 ps at SS and
+  -1189.6 ps at FF, from the detours of an overflowing route (run 018).
+  `clk_fab` misses by 127.9 ps there, at the second through-bus stage.
+- The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
+  of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
+  at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
+  throughout, not unbalanced (run 012). Routed, it reads 536.6 to 762.8 ps
+  with 226.1 ps of skew at SS and 390.7 to 579.2 ps with 188.6 ps at FF, and
+  the macros' clock pins leave their listed offsets (run 018, `make
+  check-clocks`).
 - Hold is not met after repair: -53.3 ps at SS and -48.8 ps at FF with
-  15,109 buffers after the tree, and -131.9 and -141.0 ps with global-route
-  parasitics (run 017).
+  15,109 buffers after the tree, -131.9 and -141.0 ps with global-route
+  parasitics (run 017), and -161.5 and -163.5 ps routed (run 018), mostly
+  on scan inputs between branches of the tree.
 - Global routing does not fit: 579,831 overflow after 5 rounds of rip-up on
   the clock-tree database of run 017, with 70.1% of the M2 to M7 resource
   in demand and M2 and M4 at 80%. A trial route of the placed design
   already leaves 494,021 at 67.9% demand, and the global placement before
-  detailed placement 185,484 at 62.2% (run 017), so detailed placement
-  (through-bus strips, legalization and electrical repair) adds most of the
-  overflow; which step does so is not yet traced. The netlist needs more track
-  than the die at 48% utilization has, so the wire has to shrink, most
-  likely in the packer's emission multiplexers, before the route can fit.
+  detailed placement 185,484 at 62.2% (run 017). Of what detailed placement
+  adds, the through-bus stages, held in two strips of about 450 um2 beside
+  their pins, give about 250,000 and electrical repair about 76,000 in a
+  trial route without rip-up (run 019). The strips have to grow and be set
+  before global placement, since larger ones set after it could not be
+  legalized. Even the global placement overflows, so the netlist needs more
+  track than the die at 48% utilization has, and the wire has to shrink,
+  most likely in the packer's emission multiplexers, before the route can
+  fit.
 - The synthesized size is about four times the planned 50,000 cells and
   above the 150,000 logic cells that sign-off's size check allows; the
   planned size is corrected from the count.
@@ -108,12 +121,17 @@ Known weaknesses, listed as found:
   gearbox needs in full (a recovery of two still fails), and the section
   gives the reason.
 - The bench passes with its default seed only. Seeds 1 to 20 on the RTL of
-  96c57e4 fail `fullrate` 11 times, `backtoback` 2, `banks` 2, `mixed` 2 and
-  `resets` 1: a port's next row can reach its slot a cycle after its lanes
-  need it, so a lane runs dry with every lane ready or a stored frame gets
-  an idle column that it does not owe. One `banks` seed also sends an idle
-  column above the floor while a deletion request is more than 8 counted
-  cycles old. These are RTL faults, listed in `signoff/pending`.
+  96c57e4 fail `fullrate` 13 times, `backtoback` 2, `banks` 2, `mixed` 2 and
+  `resets` 1, and wider sweeps fail `banks` 7 of seeds 21 to 100 and
+  `longframe` 4 of seeds 101 to 200: a port's next row can reach its slot a
+  cycle after its lanes need it, so a lane runs dry with every lane ready or
+  a stored frame gets an idle column that it does not owe. One `banks` seed
+  also sends an idle column above the floor while a deletion request is
+  more than 8 counted cycles old. These are RTL faults, listed in
+  `signoff/pending` with two fixes that were tried and not taken: one drops
+  stored words at an underrun, against the Interface Specification,
+  section 7.2, and the other needs four row slots per port number (8,304
+  more flops).
 - The clock builder's long-net repair puts SLVT buffers into the tree, which
   is meant to be LVT only (run 012).
 - The Interface Specification, section 5.3, makes a gap exact when the next
@@ -137,16 +155,16 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -929.3 ps after detailed placement without timing repair (TNS -945 ns) | run 015 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +194.9 ps after detailed placement | run 015 |
-| Hold at SS and FF | met | not met: -53.3 ps at SS and -48.8 ps at FF after the tree's repair; -131.9 and -141.0 ps with global-route parasitics | run 017 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS; 215.1 to 276.1 ps, skew 61.0 ps at FF | run 017, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, check passes at SS and FF | run 017, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 2.94% after the tree, hold still failing; not measured on a routed database | run 017, `make check-cells` |
-| SLVT share | at most 28% of cells | 27.45% after the tree and hold repair; not measured on a routed database | run 017, `make check-cells` |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -929.3 ps after detailed placement without timing repair (TNS -945 ns); -1828.0 ps routed | runs 015, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +194.9 ps after detailed placement; -127.9 ps routed | runs 015, 018 |
+| Hold at SS and FF | met | not met: -53.3 ps at SS and -48.8 ps at FF after the tree's repair; -161.5 and -163.5 ps routed | runs 017, 018 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 2.94% (15,109 buffers) on the routed database, hold still failing | run 018, `make check-cells` |
+| SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
 | Global routing | no overflow before detailed routing | 579,831 overflow after 5 rounds on the clock-tree database; 494,021 in a 5-round trial of the placed design | run 017 |
-| Detailed routing | no violation | 1,444,121 violations after the first iteration; no routed database | run 017 |
+| Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6) | bench `workload`, 96c57e4 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.3 Gb/s (114.0 at depth 2, 117.2 at 6) | bench `ports8`, 96c57e4 |
 | Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed once in `banks` with seed 4 | bench `delete`, `banks` |
