@@ -94,3 +94,54 @@ The other own checks pass on the final netlist and database:
 The reset simulation runs on the synthesized netlist. The views (SS and FF
 Liberty models, each in a session of its own, the abstract LEF, netlist,
 SPEF and SDCs) were written from the final database.
+
+Sign-off
+========
+
+``signoff run signoff/apapane_txp.toml --record -j 8`` was run on the final
+database, GDS and netlists, in both modes at SS, TT and FF. The misses,
+grouped by class, in the tool's own lines:
+
+Routing and layout (the overflow that detailed routing could not resolve):
+
+::
+
+   FAIL  lvs          6 of 7 items passed, 8636 s
+           fail shorts: 3713 shorts: VDD to VSS to _000003_ to _000019_, fab_in_data[143] to fab_in_data[286], ...
+   FAIL  drc          3 of 27 items passed, 8663 s
+           fail rule/M4.AUX.3: 8135 of 'M4 may not bend' at (256.21, 88.01) in apapane_txp, ...
+           fail rule/M4.S.2: 10982 of 'Min. horizontal spacing between M4 : 40nm' at (256.49, 96.68) in apapane_txp, ...
+           note: the deck ran on 185 of the die's 925 windows; --seed draws others
+
+Timing (the detours of that route, on paths that missed before routing):
+
+::
+
+   FAIL  slack        28 of 45 items passed, 8144 s
+           fail setup/func/SS: -1.828 ns (at least 0), u_reg.u_core.cfg_present[5]$_SDFFE_PN0P_/QN to u_packer.g_slot[15].u_gate.u_icg_copy5/ENA; 31197 of 82511 endpoints miss, by 1.242e+04 ns in all
+           fail hold/func/SS: -0.16149 ns (at least 0), u_packer.g_slot[7].data_n_q[383]$_DFF_P_/QN to u_packer.g_port[3].u_port.plan_pick_q[47]$_DFFE_PP_/SI; 6287 of 82472 endpoints miss, by 324.8 ns in all
+           fail hold/shift/SS: -0.40889 ns (at least 0), u_reg.u_file.up_ack$_SDFFE_PN0P_/QN to u_reg.u_core.u_sync_status_ack.stage1_q$_SDFF_PN0_/D; 6069 of 82504 endpoints miss, by 398.6 ns in all
+           fail removal/shift/SS: -0.05676 ns (at least 0), rst_reg_n to u_clocks.u_xrst_core.stage1_q$_DFF_PN0_/RESETN; 2 of 14 endpoints miss, by 0.1132 ns in all
+   FAIL  electrical   0 of 13 items passed, 8131 s
+           fail slew/func/SS: 27279 pins over; worst _231682_/A 1.962 ns (at most 0.32), _231717_/A 1.962 ns (at most 0.32)
+           fail capacitance/func/SS: 503 pins over; worst _232047_/Y 155.4 fF (at most 92.16), ...
+
+Size (the netlist against the planned 50,000 cells, as before):
+
+::
+
+   OPEN  size         1 of 2 items passed, 134 s
+
+Passed: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``,
+``structure``, ``equiv``, ``rtl``, ``crossings``, ``gatesim`` (24 of 24,
+the bench on the synthesized and the final netlist from three random
+starts and from all ones), ``placement``, ``grid``, ``parasitics``,
+``corners`` and ``power``. ``antenna`` has nothing to judge, since the
+kit has no antenna rules, and ``frozen`` and ``rebuilt`` have nothing
+listed.
+
+The checks ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``macros``, ``levels``, ``goals``, ``faults`` and
+``record`` had not reported when this record was written, after 2 hours
+55 minutes of the run: its timing checks run one STA session at a time,
+about 15 minutes each at this size.

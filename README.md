@@ -15,8 +15,9 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 The design is **not signed off**. Run 018 took the frozen RTL of commit
 96c57e4 (runs/README.rst) through every stage of the flow to a routed
-database, the GDS and the hand-off views, and ran the full sign-off and the
-project's own checks on it. The route does not fit: global routing left
+database, the GDS and the hand-off views, and ran sign-off and the
+project's own checks on it (runs/018_routed_pass.rst). The route does not
+fit: global routing left
 579,831 overflow, with 70% of the M2 to M7 resource in demand, and one
 iteration of detailed routing (three hours) left 1,444,121 violations, half
 of them shorts. With the detours of that route, SS reads -1828.0 ps and
@@ -102,6 +103,12 @@ Open (each listed in `signoff/pending` with its figure):
   track than the die at 48% utilization has, and the wire has to shrink,
   most likely in the packer's emission multiplexers, before the route can
   fit.
+- Sign-off on the routed design of run 018 fails `slack`, `electrical`,
+  `drc` and `lvs` (3,713 shorts) and holds `size` open, each listed in
+  `signoff/pending`; `routing`, `ir`, `clocks` and the constraint audits
+  had not reported when this was written (runs/018_routed_pass.rst).
+  Every functional, logic and equivalence check passes on the final
+  netlist, `gatesim` included.
 - The synthesized size is about four times the planned 50,000 cells and
   above the 150,000 logic cells that sign-off's size check allows; the
   planned size is corrected from the count.
