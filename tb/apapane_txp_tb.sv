@@ -296,6 +296,10 @@ module apapane_txp_tb;
   bit               ps_any_kept [8];
   int               ps_pair [8];
   int               ps_error_frame [8];
+  longint unsigned  ps_start_cycle [8];
+  longint unsigned  ps_start_counted [8];
+  longint unsigned  ps_last_beat_cycle [8];
+  longint unsigned  ps_last_beat_counted [8];
 
   // Deletion requests per port
   longint unsigned  counted [8];

@@ -20,6 +20,10 @@
     ps_kept_count[port] = 0;
     ps_any_kept[port]   = 1'b0;
     ps_pair[port]       = 0;
+    ps_start_cycle[port]       = 0;
+    ps_start_counted[port]     = 0;
+    ps_last_beat_cycle[port]   = '1;
+    ps_last_beat_counted[port] = '1;
     for (int lane = port; lane < 8; lane++)
       if (lane_port[lane] == port)
         lane_last_frame[lane] = -1;
@@ -264,7 +268,7 @@
       shared_cycles[port]++;
   endfunction
 
-  function automatic void start_frame(int port, longint unsigned at_cycle);
+  function automatic void start_frame(int port, longint unsigned at_cycle, longint unsigned at_counted);
     int               slot;
     longint unsigned  done;
     longint unsigned  done_counted;
@@ -291,6 +295,12 @@
     ps_word[port] = 0;
     ps_frame_id[port]++;
     ps_state[port] = ST_FRAME;
+
+    // Ingress at the start column
+    ps_start_cycle[port]       = at_cycle;
+    ps_start_counted[port]     = at_counted;
+    ps_last_beat_cycle[port]   = done;
+    ps_last_beat_counted[port] = done_counted;
   endfunction
 
   function automatic void end_frame(int port, int n, longint unsigned at_cycle, bit underrun);
@@ -363,7 +373,7 @@
         end else if (code == CODE_START) begin
           if (value != START_WORD)
             fail($sformatf("port %0d: start column carries %016h", port, value));
-          start_frame(port, at_cycle);
+          start_frame(port, at_cycle, at_counted);
           frame = ps_frame_id[port];
         end else begin
           fail($sformatf("port %0d: column code %0h outside a frame (after seq %0d)", port, code, ps_seq[port]));
@@ -393,9 +403,25 @@
         end else if (code == CODE_ERROR) begin
           if (value != ERROR_WORD)
             fail($sformatf("port %0d: error column carries %016h", port, value));
-          if (!underrun_allowed[port])
+          if (!underrun_allowed[port]) begin
             fail($sformatf("port %0d seq %0d: error column after %0d of %0d data columns, no underrun expected",
                            port, ps_seq[port], ps_word[port], ps_len[port] / 8));
+          end else begin
+            // The block places the start column some cycles before the lanes
+            // take it, so the last beat counts as accepted before the start
+            // only when it leads by the gap margins, in cycles and counted cycles.
+            if (ps_last_beat_cycle[port] != '1 &&
+                ps_last_beat_cycle[port] + READY_MARGIN <= ps_start_cycle[port] &&
+                ps_last_beat_counted[port] + READY_COUNTED <= ps_start_counted[port])
+              fail($sformatf("port %0d seq %0d: error column after %0d data columns, although the last beat was accepted at cycle %0d and the start column left at cycle %0d (%0d counted cycles later)",
+                             port, ps_seq[port], ps_word[port], ps_last_beat_cycle[port], ps_start_cycle[port],
+                             ps_start_counted[port] - ps_last_beat_counted[port]));
+
+            // Whole rows
+            if (ps_word[port] % 16 != 0)
+              fail($sformatf("port %0d seq %0d: error column after %0d data columns, not a whole number of 16-word rows (frame of %0d bytes)",
+                             port, ps_seq[port], ps_word[port], ps_len[port]));
+          end
           underruns_seen[port]++;
           ps_error_frame[port] = ps_frame_id[port];
           ps_state[port] = ST_ERROR;
