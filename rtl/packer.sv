@@ -319,7 +319,7 @@ module packer (
         // Slots of the port's lane group, as far as it owns them
         localparam int SLOTS = (p % 4 == 0) ? 12 : (p % 2 == 0) ? 6 : 3;
 
-        logic [SLOTS-1:0] owned, last_owned, queue_held;
+        logic [SLOTS-1:0] owned, last_owned, queue_held, queue_odd;
         logic [3:0]       queue_valid;
         logic             queue_full;
 
@@ -330,6 +330,10 @@ module packer (
         assign last_owned = owned & ~(SLOTS'(owned >> 1));
         assign queue_held = slot_valid_q[3*p +: SLOTS] & owned;
         assign queue_full = |(queue_held & last_owned);
+
+        for (genvar i = 0; i < SLOTS; i++) begin : g_odd
+            assign queue_odd[i] = slot_len_q[3*p + i][0];
+        end
 
         if (SLOTS > 3) begin : g_group
             assign queue_valid = queue_held[3:0];
@@ -357,11 +361,16 @@ module packer (
             .queue_data    (slot_data[3*p +: 2]),
             .queue_ends    (queue_held & slot_last_q[3*p +: SLOTS]),
             .queue_held    (queue_held[SLOTS-1:1]),
+            .queue_odd     (queue_odd),
+            .queue_tails   (slot_tail_q[3*p +: SLOTS]),
             .queue_full    (queue_full),
             .rows_waiting  (rows_waiting[p]),
             .frame_ready   (frame_ready[p]),
             .row_arriving  (r3_here[p]),
             .row_following (r3_here[p] && !dropping_q[p]),
+            .row_ends      (r3_stored[p] && row_last),
+            .row_odd       (row_len[0]),
+            .row_tail      (row_tail),
             .delete_some   (delete_some[p]),
             .delete_more   (delete_more[p]),
             .release_row   (release_row[p]),

@@ -24,12 +24,17 @@ module packer_port #(
     input  logic [1:0][15:0][63:0]                 queue_data,
     input  logic [SLOTS-1:0]                       queue_ends,
     input  logic [SLOTS-1:1]                       queue_held,
+    input  logic [SLOTS-1:0]                       queue_odd,
+    input  logic [SLOTS-1:0][2:0]                  queue_tails,
     input  logic                                   queue_full,
 
     input  logic                                   rows_waiting,
     input  logic                                   frame_ready,
     input  logic                                   row_arriving,
     input  logic                                   row_following,
+    input  logic                                   row_ends,
+    input  logic                                   row_odd,
+    input  logic [2:0]                             row_tail,
     input  logic                                   delete_some,
     input  logic                                   delete_more,
 
@@ -616,28 +621,50 @@ module packer_port #(
     // Start due
     // ------------------------------------------------------------------------------
 
-    // Raised while the frame's last row is held, its terminate will be the
-    // first word of a lane pair with no idle owed, and the next frame is
-    // ready but its first row is not held. Only the start column can then
-    // complete the pair, so the scheduler fetches that row as urgently as a
-    // row inside a frame.
-    logic       end_in_q0, end_in_q1, end_odd, term_first, none_owed, due;
-    logic [2:0] end_tail_held;
+    // Raised while the frame's last row is held or at R3, its terminate
+    // will be the first word of a lane pair with no idle owed, and the next
+    // frame is ready but its first row is not held. Only the start column
+    // can then complete the pair, so the scheduler fetches that row as
+    // urgently as a row inside a frame. Every row before the last holds 16
+    // words, so the pair position follows from cur and the last row alone.
+    // The last row is looked for in every slot and at R3, not only at the
+    // queue head, because a short last row seen there leaves too little time
+    // for the read.
+    logic [SLOTS:1]   held_after;
+    logic [SLOTS-1:0] end_alone;
+    logic [7:0]       none_owed;
+    logic             end_held, end_later, end_odd_held, due_held, due_arriving;
+    logic [2:0]       end_tail_held;
+
+    assign held_after = {1'b0, queue_held};
 
     always_comb begin
-        end_in_q0     = v0 && last0;
-        end_in_q1     = v0 && !last0 && v1 && last1;
-        end_odd       = end_in_q0 ? len0[0] : len1[0];
-        end_tail_held = end_in_q0 ? tail0 : tail1;
-        none_owed     = {1'b0, deficit_q} + {1'b0, end_tail_held} < 4'd4;
-        term_first    = ptr_q[0] ^ end_odd ^ cur_q[0];
-        due           = in_frame_q && frame_ready && term_first && none_owed &&
-                        ((end_in_q0 && !v1) || (end_in_q1 && !v2));
+        end_held      = 1'b0;
+        end_later     = 1'b0;
+        end_odd_held  = 1'b0;
+        end_tail_held = 3'd0;
+        for (int i = 0; i < SLOTS; i++) begin
+            end_alone[i] = queue_ends[i] && !held_after[i + 1];
+            if (i >= int'(plan_release_q)) begin
+                end_held      = end_held | end_alone[i];
+                end_later     = end_later | (queue_ends[i] && held_after[i + 1]);
+                end_odd_held  = end_odd_held | (end_alone[i] && queue_odd[i]);
+                end_tail_held = end_tail_held | ({3{end_alone[i]}} & queue_tails[i]);
+            end
+        end
+
+        // Owed count per tail, from registers, so the R3 tail only selects
+        for (int t = 0; t < 8; t++) none_owed[t] = {1'b0, deficit_q} + 4'(t) < 4'd4;
+
+        due_held     = end_held && !end_later && none_owed[end_tail_held] &&
+                       (ptr_q[0] ^ cur_q[0] ^ end_odd_held);
+        due_arriving = !end_held && !end_later && row_ends && none_owed[row_tail] &&
+                       (ptr_q[0] ^ cur_q[0] ^ row_odd);
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n || restart || !present) start_due <= 1'b0;
-        else                               start_due <= due;
+        else                               start_due <= in_frame_q && frame_ready && (due_held || due_arriving);
     end
 
     // ------------------------------------------------------------------------------
