@@ -287,22 +287,40 @@ head rows (``words_taken``, reported by each port's emission engine).
 =====  ==================================================================
 Class  Ports
 =====  ==================================================================
-0      key at most 12, and the next row continues a frame or the packer
-       signals ``start_due``
+0      the next row continues a frame or the packer signals ``start_due``,
+       whatever the key
 1      slots end on a frame boundary with at most one frame end held
 2      every other port
 =====  ==================================================================
 
 Rows that continue a frame never need more than one read a cycle, because
 eight lanes take at most one full row a cycle and start, terminate and gap
-columns only lower that. The margin of 12 cycles covers R1 to R3, reads
-lost to a bank kept for the ingress, and the other ports of class 0. The
-packer signals ``start_due`` while a frame's last row is held, its terminate
-column will be the first word of a lane pair with no idle owed, and the next
-frame is ready but its first row is not held: only that start column can
-complete the pair. A port at a boundary is otherwise served after the
-continuing frames, since a late first row only lengthens a gap. The order is
-kept as a registered matrix, so the choice at R1 is two gate levels deep.
+columns only lower that. Class 0 has no key limit. A 1-lane port holds at
+most two rows behind its head, which the key caps at 15 cycles, and R1 to R3
+(3 cycles), up to four reads lost to a bank kept for the ingress and the
+seven other ports of the class can take 14, so any lower limit spends margin
+that the port does not have. With the former limit of 12, a 1-lane port
+waited behind the ports in a gap for the first three cycles after each
+release, and the ``fullrate`` run ran a lane dry on 11 of 20 seeds.
+
+The packer signals ``start_due`` while a frame's last row is held in any of
+the port's slots or is at R3, its terminate column will be the first word of
+a lane pair with no idle owed, and the next frame is ready but its first row
+is not held: only that start column can complete the pair. Every row before
+the last holds 16 words, so the pair position follows from the word offset
+in the head row and the last row's length. A short last row seen only at the
+queue head leaves less time than R1 to R3. A port at a boundary is otherwise
+served after the continuing frames, since a late first row only lengthens a
+gap. The order is kept as a registered matrix, so the choice at R1 is two
+gate levels deep.
+
+While every port of a lane map is inside frames of full rows at full rate,
+the continuing rows need a read in every cycle, so a read lost to the bank of
+the write is made up only once some port reaches a gap, and each 1-lane port
+runs on its two rows of slack until then. In the ``fullrate`` run 8% of
+cycles lose their read this way, and a lane still runs dry on 1 of 60 seeds
+(seed 6). Closing this needs more slots at one lane or fewer reads lost to
+the write, and is left open.
 
 An underrun ends the frame with an error column and a terminate column, and
 the ingress writes the rest of the frame only as a one-row marker that
