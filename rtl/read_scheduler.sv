@@ -474,7 +474,8 @@ module read_scheduler #(
     // formed from registers and the read of this cycle, so the releases of
     // this cycle count one cycle later.
     //
-    //   class 0   next row continues a frame, or start_due
+    //   class 0   next row continues a frame, or start_due, with key <= URGENT_KEY
+    //             above one lane
     //   class 1   slots end on a frame boundary, one end held at most
     //   class 2   every other port
     //
@@ -486,10 +487,12 @@ module read_scheduler #(
     // never need more than one read a cycle, because eight lanes take at most
     // one full row a cycle.
     //
-    // Class 0 has no key limit. A 1-lane port holds two rows behind its head
-    // at most, which the key caps at 15 cycles, and R1 to R3, four reads lost
-    // to the write and the seven other ports of the class take up to 14, so
-    // any lower limit leaves it behind the ports in a gap.
+    // A 1-lane port holds two rows behind its head at most, which the key
+    // caps at 15 cycles, and R1 to R3, four reads lost to the write and the
+    // seven other ports of the class take up to 14, so it has no key limit.
+    // A wider port above URGENT_KEY holds three rows or more and waits behind
+    // the ports at a frame boundary, whose next first row is due sooner.
+    localparam logic [3:0] URGENT_KEY = 4'd12;
 
     // Cycles of the words not yet taken at the port's lane count, two words
     // a lane each cycle
@@ -522,7 +525,8 @@ module read_scheduler #(
             key_read[p]   = supply_key(words_q[p] + WORD_BITS'(16), words_taken[p], cfg_lanes[p]);
             key[p]        = read[p] ? key_read[p] : key_idle[p];
 
-            if (inside_w[p] | start_due[p]) rank_next[p] = {2'd0, key[p]};
+            if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY))
+                                            rank_next[p] = {2'd0, key[p]};
             else if (boundary[p])           rank_next[p] = {2'd1, key[p]};
             else                            rank_next[p] = {2'd2, key[p]};
         end
