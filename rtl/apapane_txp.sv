@@ -130,10 +130,12 @@ module apapane_txp #(
     logic [2:0]       r2_port;
     logic [7:0]       rows_waiting;
     logic [7:0]       frame_ready;
+    logic [7:0]       frame_open;
     logic             r3_valid;
     logic [2:0]       r3_port;
     logic [7:0]       r3_waiting;
     logic [7:0]       r3_ready;
+    logic [7:0]       r3_open;
 
     logic [7:0][1:0]  slot_release;
     logic [7:0]       discard_start;
@@ -225,6 +227,7 @@ module apapane_txp #(
         .r2_port,
         .rows_waiting,
         .frame_ready,
+        .frame_open,
         .scheduler_idle
     );
 
@@ -241,10 +244,12 @@ module apapane_txp #(
             r3_valid   <= 1'b0;
             r3_waiting <= 8'h00;
             r3_ready   <= 8'h00;
+            r3_open    <= 8'h00;
         end else begin
             r3_valid   <= r2_valid & ~cfg_restart[r2_port];
             r3_waiting <= rows_waiting & ~cfg_restart;
             r3_ready   <= frame_ready & ~cfg_restart;
+            r3_open    <= frame_open & ~cfg_restart;
         end
     end
 
@@ -265,6 +270,7 @@ module apapane_txp #(
         .rd_desc,
         .rows_waiting   (r3_waiting),
         .frame_ready    (r3_ready),
+        .frame_open     (r3_open),
         .pcs_delete,
         .lane_take,
         .lane_blocked,

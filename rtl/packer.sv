@@ -19,6 +19,7 @@ module packer (
     input  logic [27:0]           rd_desc,
     input  logic [7:0]            rows_waiting,
     input  logic [7:0]            frame_ready,
+    input  logic [7:0]            frame_open,
 
     input  logic [7:0]            pcs_delete,
     input  logic [7:0]            lane_take,
@@ -366,6 +367,7 @@ module packer (
             .queue_full    (queue_full),
             .rows_waiting  (rows_waiting[p]),
             .frame_ready   (frame_ready[p]),
+            .frame_open    (frame_open[p]),
             .row_arriving  (r3_here[p]),
             .row_following (r3_here[p] && !dropping_q[p]),
             .row_ends      (r3_stored[p] && row_last),

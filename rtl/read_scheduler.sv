@@ -41,6 +41,7 @@ module read_scheduler #(
     output logic [2:0]          r2_port,
     output logic [7:0]          rows_waiting,
     output logic [7:0]          frame_ready,
+    output logic [7:0]          frame_open,
     output logic [7:0]          scheduler_idle
 );
 
@@ -55,6 +56,7 @@ module read_scheduler #(
     logic [7:0][7:0]           complete_q;
     logic [7:0][7:0]           open_q;
     logic [7:0]                cut_q;
+    logic [7:0]                early_q;
     logic [7:0][USED_BITS-1:0] used_q;
     logic [7:0]                eligible_q;
     logic [7:0]                ready_q;
@@ -569,6 +571,7 @@ module read_scheduler #(
                 complete_q[p] <= 8'd0;
                 open_q[p]     <= 8'd0;
                 cut_q[p]      <= 1'b0;
+                early_q[p]    <= 1'b0;
                 used_q[p]     <= '0;
                 eligible_q[p] <= 1'b0;
                 ready_q[p]    <= 1'b0;
@@ -583,6 +586,7 @@ module read_scheduler #(
                 complete_q[p] <= complete_next[p];
                 open_q[p]     <= open_next[p];
                 cut_q[p]      <= cut_w[p] | (read[p] & ~from_complete[p]);
+                early_q[p]    <= (cut_w[p] | (read[p] & ~from_complete[p])) & ~(r2_here[p] & r2_last);
                 used_q[p]     <= used_next[p];
 
                 eligible_q[p] <= cfg_present[p] & readable_next[p] & free_choice[p][choice[p]];
@@ -593,8 +597,12 @@ module read_scheduler #(
         end
     end
 
+    // frame_open marks a frame read before its last row was stored. It is
+    // low while a frame end is at R2, so that by the time the packer sees it
+    // every earlier frame end is held in a slot.
     assign rows_waiting   = waiting_q;
     assign frame_ready    = ready_q;
+    assign frame_open     = early_q;
     assign scheduler_idle = idle_q;
 
     // ------------------------------------------------------------------------------

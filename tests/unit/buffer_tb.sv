@@ -100,7 +100,7 @@ module buffer_tb;
         .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable, .cfg_restart,
         .wr_valid, .wr_port, .wr_last(wr_desc[8]), .wr_bytes_m1(wr_desc[6:0]), .held_valid, .held_bank, .region_full, .slot_release,
         .start_due(8'd0), .words_taken, .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank, .r2_valid, .r2_port,
-        .rows_waiting, .frame_ready, .scheduler_idle
+        .rows_waiting, .frame_ready, .frame_open (), .scheduler_idle
     );
 
     // Stage R3, as in the block: the row leaves the buffer a cycle after R2

@@ -74,7 +74,7 @@ module buffer_unit (
         .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable, .cfg_restart,
         .wr_valid, .wr_port, .wr_last(wr_desc[8]), .wr_bytes_m1(wr_desc[6:0]), .held_valid, .held_bank, .region_full, .slot_release, .start_due,
         .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank, .r2_valid, .r2_port,
-        .rows_waiting(r2_waiting), .frame_ready(r2_ready), .scheduler_idle
+        .rows_waiting(r2_waiting), .frame_ready(r2_ready), .frame_open (), .scheduler_idle
     );
 
     // Stage R3, as in the block

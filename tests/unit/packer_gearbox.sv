@@ -21,6 +21,7 @@ module packer_gearbox #(
     input  logic [27:0]           rd_desc,
     input  logic [7:0]            rows_waiting,
     input  logic [7:0]            frame_ready,
+    input  logic [7:0]            frame_open,
     input  logic [7:0]            pcs_delete,
     input  logic [7:0]            pcs_ready,
     input  logic [7:0]            lane_clear,
@@ -52,7 +53,7 @@ module packer_gearbox #(
     packer u_packer (
         .clk, .rst_n, .test_enable,
         .cfg_present, .cfg_lanes, .cfg_enable, .cfg_gap_floor, .cfg_restart,
-        .r3_valid, .r3_port, .rd_data, .rd_desc, .rows_waiting, .frame_ready,
+        .r3_valid, .r3_port, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_open,
         .pcs_delete, .lane_take, .lane_blocked,
         .slot_release, .discard_start, .start_due, .words_taken, .p1_word, .p1_code, .p1_word_valid, .p1_pending, .pending_next, .pair_next,
         .delete_count, .underrun_count, .delete_overflow, .underrun_seen, .packer_idle

@@ -84,7 +84,7 @@ module packer_tb;
     packer u_packer (
         .clk, .rst_n, .test_enable (1'b0),
         .cfg_present, .cfg_lanes, .cfg_enable, .cfg_gap_floor, .cfg_restart,
-        .r3_valid, .r3_port, .rd_data, .rd_desc, .rows_waiting, .frame_ready,
+        .r3_valid, .r3_port, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_open (8'd0),
         .pcs_delete, .lane_take, .lane_blocked,
         .slot_release, .discard_start, .start_due (), .words_taken (), .p1_word, .p1_code, .p1_word_valid, .p1_pending, .pending_next, .pair_next,
         .delete_count, .underrun_count, .delete_overflow, .underrun_seen, .packer_idle
