@@ -567,9 +567,9 @@ module buffer_tb;
     // before it, each of its own length once four cycles past its read and of
     // 16 words until then, less the words the packer reported taken, in
     // cycles of words at the port's lane count (at most 15). Ports inside a
-    // frame come first whatever their key, then ports whose rows two cycles
-    // past their read end a frame with at most one frame end held, then the
-    // rest.
+    // frame come first, at one lane whatever their key and above it with a
+    // key of at most 12, then ports whose rows two cycles past their read end
+    // a frame with at most one frame end held, then the rest.
     function automatic int priority_key(input int p);
         slot_t held[$];
         int    words;
@@ -596,7 +596,7 @@ module buffer_tb;
         words  = words > int'(words_taken[p]) ? words - int'(words_taken[p]) : 0;
         supply = words >> (int'(cfg_lanes[p]) + 1);
         if (supply > 15) supply = 15;
-        if (open_frame)                return supply;
+        if (open_frame && (cfg_lanes[p] == 2'd0 || supply <= 12)) return supply;
         if (!open_frame && ends <= 1)  return 16 + supply;
         return 32 + supply;
     endfunction
