@@ -130,15 +130,18 @@ module apapane_txp #(
     logic [2:0]       r2_port;
     logic [7:0]       rows_waiting;
     logic [7:0]       frame_ready;
-    logic [7:0]       frame_open;
+    logic [7:0]       frame_dry;
+    logic             r2_discard;
     logic             r3_valid;
+    logic             r3_discard;
     logic [2:0]       r3_port;
     logic [7:0]       r3_waiting;
     logic [7:0]       r3_ready;
-    logic [7:0]       r3_open;
+    logic [7:0]       r3_dry;
 
     logic [7:0][1:0]  slot_release;
     logic [7:0]       discard_start;
+    logic [7:0]       underrun_done;
     logic [15:0][63:0] p1_word;
     logic [15:0][3:0] p1_code;
     logic [15:0]      p1_word_valid;
@@ -218,6 +221,7 @@ module apapane_txp #(
         .slot_release,
         .start_due,
         .words_taken,
+        .underrun_done,
         .rd_valid,
         .rd_port,
         .rd_row,
@@ -225,9 +229,11 @@ module apapane_txp #(
         .want_bank,
         .r2_valid,
         .r2_port,
+        .r2_discard,
         .rows_waiting,
         .frame_ready,
-        .frame_open,
+        .frame_dry,
+        .discard_start,
         .scheduler_idle
     );
 
@@ -244,16 +250,19 @@ module apapane_txp #(
             r3_valid   <= 1'b0;
             r3_waiting <= 8'h00;
             r3_ready   <= 8'h00;
-            r3_open    <= 8'h00;
+            r3_dry     <= 8'h00;
         end else begin
             r3_valid   <= r2_valid & ~cfg_restart[r2_port];
             r3_waiting <= rows_waiting & ~cfg_restart;
             r3_ready   <= frame_ready & ~cfg_restart;
-            r3_open    <= frame_open & ~cfg_restart;
+            r3_dry     <= frame_dry & ~cfg_restart;
         end
     end
 
-    always_ff @(posedge core_clk) r3_port <= r2_port;
+    always_ff @(posedge core_clk) begin
+        r3_port    <= r2_port;
+        r3_discard <= r2_discard;
+    end
 
     packer u_packer (
         .clk            (core_clk),
@@ -268,14 +277,15 @@ module apapane_txp #(
         .r3_port,
         .rd_data,
         .rd_desc,
+        .r3_discard,
         .rows_waiting   (r3_waiting),
         .frame_ready    (r3_ready),
-        .frame_open     (r3_open),
+        .frame_dry      (r3_dry),
         .pcs_delete,
         .lane_take,
         .lane_blocked,
         .slot_release,
-        .discard_start,
+        .underrun_done,
         .start_due,
         .words_taken,
         .p1_word,

@@ -85,10 +85,11 @@ module ingress (
         end
     end
 
-    // An underrun found by the packer refers to the frame it is sending. When a
+    // A frame found out of rows by the scheduler is the one it reads. When a
     // last beat of the port was in flight during the last three cycles, that
     // frame is already closed here and the frame now open is a newer one, so
-    // the request is ignored.
+    // the request is ignored. The scheduler then discards the frame's later
+    // rows at R3 itself.
     always_comb begin
         for (int p = 0; p < 8; p++) begin
             discard_now[p] = discarding_q[p] | (discard_q[p] & open_q[p] & ~last_in_flight[p]);

@@ -17,16 +17,17 @@ module packer (
     input  logic [2:0]            r3_port,
     input  logic [1023:0]         rd_data,
     input  logic [27:0]           rd_desc,
+    input  logic                  r3_discard,
     input  logic [7:0]            rows_waiting,
     input  logic [7:0]            frame_ready,
-    input  logic [7:0]            frame_open,
+    input  logic [7:0]            frame_dry,
 
     input  logic [7:0]            pcs_delete,
     input  logic [7:0]            lane_take,
     input  logic [7:0]            lane_blocked,
 
     output logic [7:0][1:0]       slot_release,
-    output logic [7:0]            discard_start,
+    output logic [7:0]            underrun_done,
     output logic [7:0]            start_due,
     output logic [7:0][5:0]       words_taken,
     output logic [15:0][63:0]     p1_word,
@@ -48,22 +49,21 @@ module packer (
     // ------------------------------------------------------------------------------
 
     logic [6:0]  row_bytes_m1;
-    logic        row_first, row_last, row_drop;
+    logic        row_last;
     logic [2:0]  tail_end;
     logic [3:0]  tail_word;
     logic        tail_full;
 
     assign row_bytes_m1 = rd_desc[6:0];
-    assign row_first    = rd_desc[7];
     assign row_last     = rd_desc[8];
-    assign row_drop     = rd_desc[12];
     assign tail_end     = row_bytes_m1[2:0];
     assign tail_word    = row_bytes_m1[6:3];
     assign tail_full    = tail_end == 3'd7;
 
-    // The port comes from the scheduler, and the reserved bits are zero
+    // The port and the rows to discard come from the scheduler, and the
+    // reserved bits are zero
     logic unused_desc;
-    assign unused_desc = ^{rd_desc[27:13], rd_desc[11:9]};
+    assign unused_desc = ^{rd_desc[27:9], rd_desc[7]};
 
     logic [15:0][63:0] row_word;
     logic [4:0]        row_len;
@@ -92,26 +92,16 @@ module packer (
     end
 
     // ------------------------------------------------------------------------------
-    // Rows of an underrun frame
+    // Rows of a frame out of rows
     // ------------------------------------------------------------------------------
 
-    logic [7:0] dropping_q;
     logic [7:0] underrun;
-    logic       r3_drop;
     logic [7:0] r3_here, r3_dropped, r3_stored;
-
-    assign r3_drop = row_drop || (dropping_q[r3_port] && !row_first);
 
     for (genvar p = 0; p < 8; p++) begin : g_drop
         assign r3_here[p]    = r3_valid && r3_port == 3'(p);
-        assign r3_dropped[p] = r3_here[p] && r3_drop;
-        assign r3_stored[p]  = r3_here[p] && !r3_drop;
-
-        always_ff @(posedge clk) begin
-            if (!rst_n || cfg_restart[p])           dropping_q[p] <= 1'b0;
-            else if (underrun[p])                   dropping_q[p] <= 1'b1;
-            else if (r3_here[p] && ((row_first && !row_drop) || row_last)) dropping_q[p] <= 1'b0;
-        end
+        assign r3_dropped[p] = r3_here[p] && r3_discard;
+        assign r3_stored[p]  = r3_here[p] && !r3_discard;
     end
 
     // ------------------------------------------------------------------------------
@@ -367,9 +357,9 @@ module packer (
             .queue_full    (queue_full),
             .rows_waiting  (rows_waiting[p]),
             .frame_ready   (frame_ready[p]),
-            .frame_open    (frame_open[p]),
+            .frame_dry     (frame_dry[p]),
             .row_arriving  (r3_here[p]),
-            .row_following (r3_here[p] && !dropping_q[p]),
+            .row_following (r3_stored[p]),
             .row_ends      (r3_stored[p] && row_last),
             .row_odd       (row_len[0]),
             .row_tail      (row_tail),
@@ -493,7 +483,7 @@ module packer (
     // Underrun counts and idle flags
     // ------------------------------------------------------------------------------
 
-    // An underrun is counted from discard_start, one cycle after it is
+    // An underrun is counted from underrun_done, one cycle after it is
     // planned, so the advance reaches a flag and not the 16-bit counter.
     for (genvar p = 0; p < 8; p++) begin : g_status
         logic slots_empty, lanes_empty;
@@ -509,13 +499,13 @@ module packer (
 
         always_ff @(posedge clk) begin
             if (!rst_n || cfg_restart[p]) begin
-                discard_start[p]  <= 1'b0;
+                underrun_done[p]  <= 1'b0;
                 underrun_count[p] <= 16'd0;
                 underrun_seen[p]  <= 1'b0;
                 packer_idle[p]    <= 1'b0;
             end else begin
-                discard_start[p] <= underrun[p];
-                if (discard_start[p]) begin
+                underrun_done[p] <= underrun[p];
+                if (underrun_done[p]) begin
                     underrun_seen[p] <= 1'b1;
                     if (underrun_count[p] != 16'hFFFF) underrun_count[p] <= underrun_count[p] + 16'd1;
                 end

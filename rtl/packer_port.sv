@@ -30,7 +30,7 @@ module packer_port #(
 
     input  logic                                   rows_waiting,
     input  logic                                   frame_ready,
-    input  logic                                   frame_open,
+    input  logic                                   frame_dry,
     input  logic                                   row_arriving,
     input  logic                                   row_following,
     input  logic                                   row_ends,
@@ -188,14 +188,6 @@ module packer_port #(
     logic [5:0] cur_end, over;
     logic [4:0] rem0, room_q0, room_q1;
     logic       fin0, ends0, into1, ends1, short, stall_underrun, stall;
-    logic       ends_ahead, open_live, short_underrun, underrun_now, underrun_plan;
-
-    // A frame read before its last row was stored ends in an underrun as soon
-    // as a row it needs is not held, even when that row is stored or at R3,
-    // because a stall or a short window would run a lane dry. The flag counts
-    // only while no frame end is held, so it speaks of this frame.
-    assign ends_ahead = plan_release_q ? |queue_ends[SLOTS-1:1] : |queue_ends;
-    assign open_live  = in_frame_q && frame_open && !ends_ahead;
 
     always_comb begin
         cur_end = {1'b0, cur_q} + {1'b0, win_size};
@@ -209,14 +201,8 @@ module packer_port #(
         into1          = fin0 && !last0 && over != 6'd0;
         ends1          = into1 && v1 && last1 && {1'b0, len1} <= over;
         short          = into1 && !v1;
-        stall_underrun = in_frame_q && !v0 && ((!rows_waiting && !row_arriving) || open_live);
+        stall_underrun = in_frame_q && !v0 && frame_dry;
         stall          = in_frame_q && !v0 && !stall_underrun;
-
-        // The short case comes as late as ends1. With no frame end held group
-        // B can only be an underrun, so its plan is chosen from registers.
-        short_underrun = short && open_live;
-        underrun_now   = stall_underrun || short_underrun;
-        underrun_plan  = stall_underrun || open_live;
     end
 
     // ------------------------------------------------------------------------------
@@ -399,10 +385,10 @@ module packer_port #(
         base_a    = in_frame_q ? 2'd0 : gap_idles_q;
         deficit_a = in_frame_q ? sum_q0[2:0] : deficit_q;
 
-        room_b    = underrun_plan ? win_size - 5'd2 : room_q1;
-        pos_b     = underrun_plan ? 5'd2 : 5'd16 + len1 - cur_q;
-        owed_b    = underrun_plan ? sum_cut[4:3] : sum_q1[4:3];
-        deficit_b = underrun_plan ? sum_cut[2:0] : sum_q1[2:0];
+        room_b    = stall_underrun ? win_size - 5'd2 : room_q1;
+        pos_b     = stall_underrun ? 5'd2 : 5'd16 + len1 - cur_q;
+        owed_b    = stall_underrun ? sum_cut[4:3] : sum_q1[4:3];
+        deficit_b = stall_underrun ? sum_cut[2:0] : sum_q1[2:0];
 
         from_q1    = in_frame_q || zombie_q;
         next_last  = from_q1 ? last1 : last0;
@@ -415,20 +401,20 @@ module packer_port #(
         // Below eight lanes a frame starts only once its last row is held,
         // and the row after it too while another frame is ready, because a
         // row read late leaves the lanes dry inside the frame. The port then
-        // stalls in the gap instead. The wait ends when the slots are full or
-        // no stored row is left to read, which keeps cut-through frames and
-        // underruns going. At eight lanes it costs more than it saves. Slots
+        // stalls in the gap instead. The wait ends when the slots are full, no
+        // stored row is left to read or the frame is out of rows, which keeps
+        // cut-through frames and underruns going. At eight lanes it costs more than it saves. Slots
         // count as full only once a pending release has freed its slot, and
         // a terminate waiting as the first word of a lane pair starts the
         // next frame as soon as its first row is held, because only the
         // start column can complete that pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
-                                   !rows_waiting || started_q || ptr_q[0] || win_size[4]);
+                                   !rows_waiting || frame_dry || started_q || ptr_q[0] || win_size[4]);
         sum_next   = deficit_sum(deficit_a, next_tail);
 
         plan_a = plan_gap(room_a, pos_a, owed_a, base_a, 1'b1, next_valid, next_last, next_len,
                           win_size, gap_floor, delete_some, delete_more, hold || next_held, enable, ptr_q[0], started_q);
-        plan_b = plan_gap(room_b, pos_b, owed_b, 2'd0, underrun_plan, 1'b0, 1'b0, 5'd0,
+        plan_b = plan_gap(room_b, pos_b, owed_b, 2'd0, stall_underrun, 1'b0, 1'b0, 5'd0,
                           win_size, gap_floor, delete_some, delete_more, hold, enable, ptr_q[0], 1'b0);
     end
 
@@ -449,7 +435,7 @@ module packer_port #(
 
     always_comb begin
         case_a = !in_frame_q || ends0;
-        case_b = ends1 || underrun_now;
+        case_b = ends1 || stall_underrun;
 
         start      = case_a && plan_a.start;
         next_ends  = case_a && plan_a.next_ends;
@@ -463,7 +449,7 @@ module packer_port #(
         else             total_base = win_size;
 
         if (case_a)              cur_words = in_frame_q ? rem0 : 5'd0;
-        else if (underrun_now)   cur_words = 5'd0;
+        else if (stall_underrun) cur_words = 5'd0;
         else if (ends1)          cur_words = win_size - room_q1;
         else if (stall)          cur_words = 5'd0;
         else if (short)          cur_words = rem0;
@@ -480,7 +466,7 @@ module packer_port #(
         else if (case_a)          lone_term = ends0 && !plan_a.start && plan_a.quiet && rem0 != win_size &&
                                               (ptr_q[0] ^ rem0[0]);
         else if (ends1)           lone_term = plan_b.quiet && room_q1 != 5'd0 && (ptr_q[0] ^ cur_q[0] ^ len1[0]);
-        else                      lone_term = underrun_now && plan_b.quiet && win_size != 5'd2 && ptr_q[0];
+        else                      lone_term = stall_underrun && plan_b.quiet && win_size != 5'd2 && ptr_q[0];
 
         if (next_ends)  follow_row = (from_q1 ? v2 : v1) || row_following;
         else if (ends1) follow_row = v2 || row_following;
@@ -513,7 +499,7 @@ module packer_port #(
             cur_d  = (plan_a.start && !plan_a.next_ends) ? plan_a.next_words : 5'd0;
         end else if (case_b) begin
             in_frame_d  = 1'b0;
-            zombie_d    = ends1 || (underrun_now && row_following);
+            zombie_d    = ends1;
             deficit_d   = deficit_b;
             owed_d      = plan_b.owed_later + {1'b0, plan_b.withhold};
             gap_idles_d = plan_b.gap_idles;
@@ -590,7 +576,7 @@ module packer_port #(
             plan_cur_end_q    <= ends0 || ends1;
             plan_end_tail_q   <= end_tail;
             plan_end_extra_q  <= ends0 && extra0;
-            plan_underrun_q   <= underrun_now;
+            plan_underrun_q   <= stall_underrun;
             plan_start_q      <= start;
             plan_start_col_q  <= start && !started_q;
             plan_start_pos_q  <= plan_a.start_pos;
@@ -605,7 +591,7 @@ module packer_port #(
     end
 
     assign release_row   = present && advance && plan_release_q;
-    assign underrun      = present && advance && underrun_now;
+    assign underrun      = present && advance && stall_underrun;
     assign stopped       = !in_frame_q && owed_q == 2'd0 && !zombie_q && !started_q && !ptr_q[0] && !enable &&
                            !plan_release_q && plan_total_q == 5'd0;
 

@@ -31,6 +31,7 @@ module read_scheduler #(
     input  logic [7:0][1:0]     slot_release,
     input  logic [7:0]          start_due,
     input  logic [7:0][5:0]     words_taken,
+    input  logic [7:0]          underrun_done,
 
     output logic                rd_valid,
     output logic [2:0]          rd_port,
@@ -39,9 +40,11 @@ module read_scheduler #(
     output logic                want_bank,
     output logic                r2_valid,
     output logic [2:0]          r2_port,
+    output logic                r2_discard,
     output logic [7:0]          rows_waiting,
     output logic [7:0]          frame_ready,
-    output logic [7:0]          frame_open,
+    output logic [7:0]          frame_dry,
+    output logic [7:0]          discard_start,
     output logic [7:0]          scheduler_idle
 );
 
@@ -56,7 +59,10 @@ module read_scheduler #(
     logic [7:0][7:0]           complete_q;
     logic [7:0][7:0]           open_q;
     logic [7:0]                cut_q;
-    logic [7:0]                early_q;
+    logic [7:0]                dry_q;
+    logic [7:0]                drop_q;
+    logic [7:0]                ended_q;
+    logic [7:0]                discard_q;
     logic [7:0][USED_BITS-1:0] used_q;
     logic [7:0]                eligible_q;
     logic [7:0]                ready_q;
@@ -180,7 +186,8 @@ module read_scheduler #(
             mask_q   <= mask_next;
             r2_valid <= rd_valid;
         end
-        r2_port <= rd_port;
+        r2_port    <= rd_port;
+        r2_discard <= |(grant & drop_q);
     end
 
     // ------------------------------------------------------------------------------
@@ -331,8 +338,8 @@ module read_scheduler #(
     // A ring per port mirrors the slots. A row enters it at R3, once its
     // length is looked up, and until then counts as 16 words. Its last flag
     // is used from R2 on. Releases take the oldest rows, in the order ring,
-    // R3 row, R2 row. A row dropped at R3 is released there, so it never
-    // enters the ring. Each ring is a power of two deep and at least as deep
+    // R3 row, R2 row. A row discarded at R3 is released there and never
+    // enters the ring, while the rows before it may still be held. Each ring is a power of two deep and at least as deep
     // as the port's largest slot count, and the entries above it are never
     // addressed.
     localparam int RING_BITS = $clog2(SLOTS_GROUP);
@@ -352,8 +359,11 @@ module read_scheduler #(
     logic [3:0]                      r3_words_q;
     logic                            r3_last_q;
     logic [7:0]                      r3_live_q;
+    logic                            r3_discard_q;
     logic [7:0]                      r2_here;
+    logic [7:0]                      r2_held;
     logic [7:0]                      r3_here;
+    logic [7:0]                      r3_gone;
     logic [7:0][RING_SIZE-1:0][3:0]  ring_words_q;
     logic [7:0][RING_SIZE-1:0]       ring_last_q;
     logic [7:0][RING_BITS-1:0]       head_q;
@@ -367,6 +377,11 @@ module read_scheduler #(
         r3_port_q  <= r2_port;
         r3_words_q <= row_words_q[r2_row_q];
         r3_last_q  <= r2_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) r3_discard_q <= 1'b0;
+        else        r3_discard_q <= r2_valid & r2_discard;
     end
 
     assign r2_last = row_last_q[r2_row_q];
@@ -396,7 +411,9 @@ module read_scheduler #(
     always_comb begin
         for (int p = 0; p < 8; p++) begin
             r2_here[p] = r2_valid & (r2_port == p[2:0]);
-            r3_here[p] = r3_valid_q & (r3_port_q == p[2:0]) & r3_live_q[p];
+            r2_held[p] = r2_here[p] & ~r2_discard;
+            r3_here[p] = r3_valid_q & (r3_port_q == p[2:0]) & r3_live_q[p] & ~r3_discard_q;
+            r3_gone[p] = r3_valid_q & (r3_port_q == p[2:0]) & r3_discard_q;
 
             // The two oldest rows, as the list ring, R3 row, R2 row
             for (int i = 0; i < 2; i++) begin
@@ -412,7 +429,8 @@ module read_scheduler #(
                 end
             end
 
-            words_base[p] = words_q[p] + (r3_here[p] ? WORD_BITS'({1'b0, r3_words_q} + 5'd1) - WORD_BITS'(16) : '0);
+            words_base[p] = words_q[p] + (r3_here[p] ? WORD_BITS'({1'b0, r3_words_q} + 5'd1) - WORD_BITS'(16) : '0)
+                                       - (r3_gone[p] ? WORD_BITS'(16) : '0);
             ends_base[p]  = ends_q[p] + USED_BITS'(r3_here[p] & r3_last_q);
 
             for (int k = 0; k < 3; k++) begin
@@ -439,10 +457,15 @@ module read_scheduler #(
         end
     end
 
+    // A discarded R3 row is one of the releases, so the packer released one
+    // fewer from the slots
     logic [7:0][1:0] release_count;
 
     always_comb begin
-        for (int p = 0; p < 8; p++) release_count[p] = slot_release[p][1] ? 2'd2 : slot_release[p];
+        for (int p = 0; p < 8; p++) begin
+            if (r3_gone[p]) release_count[p] = {1'b0, slot_release[p][1]};
+            else            release_count[p] = slot_release[p][1] ? 2'd2 : slot_release[p];
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -477,7 +500,7 @@ module read_scheduler #(
     // this cycle count one cycle later.
     //
     //   class 0   next row continues a frame, or start_due, with key <= URGENT_KEY
-    //             above one lane
+    //             above one lane unless the frame is read before it is stored
     //   class 1   slots end on a frame boundary, one end held at most
     //   class 2   every other port
     //
@@ -493,7 +516,9 @@ module read_scheduler #(
     // caps at 15 cycles, and R1 to R3, four reads lost to the write and the
     // seven other ports of the class take up to 14, so it has no key limit.
     // A wider port above URGENT_KEY holds three rows or more and waits behind
-    // the ports at a frame boundary, whose next first row is due sooner.
+    // the ports at a frame boundary, whose next first row is due sooner. A
+    // frame read before its last row is stored has no key limit, because its
+    // rows must reach the slots within DRY_CYCLES of being written.
     localparam logic [3:0] URGENT_KEY = 4'd12;
 
     // Cycles of the words not yet taken at the port's lane count, two words
@@ -520,14 +545,14 @@ module read_scheduler #(
     always_comb begin
         for (int p = 0; p < 8; p++) begin
             inside_w[p]   = r2_here[p] ? ~r2_last : inside_q[p];
-            ends_low[p]   = ((ends_q[p] == '0) & ~(r3_here[p] & r3_last_q & r2_here[p] & r2_last)) |
-                            ((ends_q[p] == USED_BITS'(1)) & ~(r3_here[p] & r3_last_q) & ~(r2_here[p] & r2_last));
+            ends_low[p]   = ((ends_q[p] == '0) & ~(r3_here[p] & r3_last_q & r2_held[p] & r2_last)) |
+                            ((ends_q[p] == USED_BITS'(1)) & ~(r3_here[p] & r3_last_q) & ~(r2_held[p] & r2_last));
             boundary[p]   = ~inside_w[p] & ends_low[p];
             key_idle[p]   = supply_key(words_q[p], words_taken[p], cfg_lanes[p]);
             key_read[p]   = supply_key(words_q[p] + WORD_BITS'(16), words_taken[p], cfg_lanes[p]);
             key[p]        = read[p] ? key_read[p] : key_idle[p];
 
-            if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY))
+            if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY | cut_q[p]))
                                             rank_next[p] = {2'd0, key[p]};
             else if (boundary[p])           rank_next[p] = {2'd1, key[p]};
             else                            rank_next[p] = {2'd2, key[p]};
@@ -542,6 +567,67 @@ module read_scheduler #(
     end
 
     always_ff @(posedge clk) ahead_q <= ahead_next;
+
+    // ------------------------------------------------------------------------------
+    // Frames out of rows
+    // ------------------------------------------------------------------------------
+
+    // A frame read before its last row was stored is out of rows once its
+    // next row is not written and the words held for the port last fewer
+    // than DRY_CYCLES at its lane count. A row written one cycle earlier
+    // still reaches its slot in time, since eligibility, R1 to R3, four
+    // reads lost to the bank of the write and one read of each other port
+    // take at most 17 - k cycles. From then on the port's reads are
+    // discarded at R3 up to the frame's last row, the ingress drops the rest
+    // of the frame, and the packer ends the frame once the rows it holds are
+    // sent. The next frame is read only after that.
+    function automatic logic [7:0] dry_words(input logic [1:0] lanes);
+        case (lanes)
+            2'd0:    return 8'd32;
+            2'd1:    return 8'd60;
+            2'd2:    return 8'd104;
+            default: return 8'd144;
+        endcase
+    endfunction
+
+    function automatic logic supply_short(input logic [WORD_BITS-1:0] words, input logic [5:0] taken,
+                                          input logic [1:0] lanes);
+        logic [WORD_BITS-1:0] left;
+        left = (words > WORD_BITS'(taken)) ? words - WORD_BITS'(taken) : '0;
+        return {{(8 - WORD_BITS){1'b0}}, left} < dry_words(lanes);
+    endfunction
+
+    logic [7:0] short_idle;
+    logic [7:0] short_read;
+    logic [7:0] none_left;
+    logic [7:0] dry_set;
+    logic [7:0] dry_next;
+    logic [7:0] drop_next;
+    logic [7:0] ended_next;
+    logic [7:0] tail_read;
+    logic [7:0] read_hold;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            short_idle[p] = supply_short(words_q[p], words_taken[p], cfg_lanes[p]);
+            short_read[p] = supply_short(words_q[p] + WORD_BITS'(16), words_taken[p], cfg_lanes[p]);
+            none_left[p]  = ~from_complete[p] & (read[p] ? open_w[p] == 8'd1 : open_w[p] == 8'd0);
+
+            dry_set[p]    = (cut_w[p] | read[p]) & none_left[p] & (read[p] ? short_read[p] : short_idle[p]) &
+                            ~dry_q[p] & ~drop_q[p];
+            tail_read[p]  = r2_here[p] & r2_discard & r2_last;
+            dry_next[p]   = (dry_q[p] & ~underrun_done[p]) | dry_set[p];
+            drop_next[p]  = (drop_q[p] & ~tail_read[p]) | dry_set[p];
+
+            // Every row kept for the frame is in a slot once none is at R1 or R2
+            ended_next[p] = dry_next[p] & ~(read[p] & ~drop_q[p]) & ~r2_held[p];
+
+            // A discarded read is followed by a free cycle, in which its last
+            // flag is seen at R2, and after the frame's last row the port
+            // waits for the packer's underrun.
+            read_hold[p]  = (read[p] & drop_q[p]) | (dry_next[p] & ~drop_next[p]);
+        end
+    end
 
     // ------------------------------------------------------------------------------
     // Read pointer
@@ -571,7 +657,10 @@ module read_scheduler #(
                 complete_q[p] <= 8'd0;
                 open_q[p]     <= 8'd0;
                 cut_q[p]      <= 1'b0;
-                early_q[p]    <= 1'b0;
+                dry_q[p]      <= 1'b0;
+                drop_q[p]     <= 1'b0;
+                ended_q[p]    <= 1'b0;
+                discard_q[p]  <= 1'b0;
                 used_q[p]     <= '0;
                 eligible_q[p] <= 1'b0;
                 ready_q[p]    <= 1'b0;
@@ -586,10 +675,13 @@ module read_scheduler #(
                 complete_q[p] <= complete_next[p];
                 open_q[p]     <= open_next[p];
                 cut_q[p]      <= cut_w[p] | (read[p] & ~from_complete[p]);
-                early_q[p]    <= (cut_w[p] | (read[p] & ~from_complete[p])) & ~(r2_here[p] & r2_last);
+                dry_q[p]      <= dry_next[p];
+                drop_q[p]     <= drop_next[p];
+                ended_q[p]    <= ended_next[p];
+                discard_q[p]  <= dry_set[p];
                 used_q[p]     <= used_next[p];
 
-                eligible_q[p] <= cfg_present[p] & readable_next[p] & free_choice[p][choice[p]];
+                eligible_q[p] <= cfg_present[p] & readable_next[p] & free_choice[p][choice[p]] & ~read_hold[p];
                 ready_q[p]    <= readable_next[p];
                 waiting_q[p]  <= waiting_next[p] | (wr_valid & (wr_port == p[2:0]));
                 idle_q[p]     <= ~waiting_next[p] & ~(wr_valid & (wr_port == p[2:0])) & empty_choice[p][choice[p]];
@@ -597,12 +689,10 @@ module read_scheduler #(
         end
     end
 
-    // frame_open marks a frame read before its last row was stored. It is
-    // low while a frame end is at R2, so that by the time the packer sees it
-    // every earlier frame end is held in a slot.
     assign rows_waiting   = waiting_q;
     assign frame_ready    = ready_q;
-    assign frame_open     = early_q;
+    assign frame_dry      = ended_q;
+    assign discard_start  = discard_q;
     assign scheduler_idle = idle_q;
 
     // ------------------------------------------------------------------------------

@@ -45,11 +45,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 # the register port, and the packer's slot releases arrive late in R2.
 set_input_delay  356.0 -clock clk_core [get_ports {in_valid in_data* in_keep* in_last in_port*}]
 set_output_delay 356.0 -clock clk_core [get_ports in_ready*]
-set_input_delay  100.0 -clock clk_core [get_ports {cfg_* rst_n discard_start*}]
-set_input_delay  500.0 -clock clk_core [get_ports slot_release*]
+set_input_delay  100.0 -clock clk_core [get_ports {cfg_* rst_n underrun_done*}]
+set_input_delay  500.0 -clock clk_core [get_ports {slot_release* words_taken*}]
 set_input_delay  100.0 -clock clk_core [get_ports start_due*]
 set_output_delay 400.0 -clock clk_core [get_ports {rd_data* rd_desc*}]
-set_output_delay 200.0 -clock clk_core [get_ports {r3_valid r3_port* rows_waiting* frame_ready* port_idle*}]
+set_output_delay 200.0 -clock clk_core [get_ports {r3_valid r3_port* r3_discard rows_waiting* frame_ready* frame_dry* port_idle*}]
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -53,6 +53,7 @@ module buffer_tb;
     logic [2:0]          rd_port;
     logic [6:0]          rd_row;
     logic [7:0]          discard_start;
+    logic [7:0]          underrun_done;
     logic                wr_valid;
     logic [6:0]          wr_row;
     logic [1023:0]       wr_data;
@@ -68,8 +69,12 @@ module buffer_tb;
 
     logic                r2_valid;
     logic [2:0]          r2_port;
+    logic                r2_discard;
     logic                r3_valid;
     logic [2:0]          r3_port;
+    logic                r3_discard;
+    logic [7:0]          frame_dry;
+    logic [7:0]          r3_dry;
     logic [7:0]          rows_waiting;
     logic [7:0]          frame_ready;
     logic [7:0]          scheduler_idle;
@@ -99,14 +104,16 @@ module buffer_tb;
         .clk, .rst_n,
         .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable, .cfg_restart,
         .wr_valid, .wr_port, .wr_last(wr_desc[8]), .wr_bytes_m1(wr_desc[6:0]), .held_valid, .held_bank, .region_full, .slot_release,
-        .start_due(8'd0), .words_taken, .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank, .r2_valid, .r2_port,
-        .rows_waiting, .frame_ready, .frame_open (), .scheduler_idle
+        .start_due(8'd0), .words_taken, .underrun_done, .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank,
+        .r2_valid, .r2_port, .r2_discard, .rows_waiting, .frame_ready, .frame_dry, .discard_start, .scheduler_idle
     );
 
     // Stage R3, as in the block: the row leaves the buffer a cycle after R2
     always_ff @(posedge clk) begin
-        r3_valid <= rst_n & r2_valid & ~cfg_restart[r2_port];
-        r3_port  <= r2_port;
+        r3_valid   <= rst_n & r2_valid & ~cfg_restart[r2_port];
+        r3_port    <= r2_port;
+        r3_discard <= r2_discard;
+        r3_dry     <= rst_n ? frame_dry & ~cfg_restart : 8'h00;
     end
 
     // ------------------------------------------------------------------------------
@@ -137,6 +144,7 @@ module buffer_tb;
         int read_at;
         int words;
         bit last;
+        bit discard;
     } slot_t;
 
     int        errors;
@@ -151,8 +159,10 @@ module buffer_tb;
     int        stall_until [8];
     bit        mac_stop [8];
 
-    // Rows as written and read, per port
+    // Rows as written and read, per port, and the frames of the beats
+    // accepted and not yet written
     stored_t   stored [8][$];
+    beat_t     unwritten [8][$];
     int        reads [8];
     int        occupancy [8];
     int        full_seen [8];
@@ -160,11 +170,13 @@ module buffer_tb;
     // Packer model
     slot_t     slots [8][$];
     bit        packer_open [8];
-    bit        packer_dropping [8];
     int        packer_frame [8];
+    bit        cut_before [8];
+    bit        dry_before [8];
     bit        discard_pending [8];
     int        discard_frame [8];
     int        discard_cycle [8];
+    int        dry_cycle [8];
     int        drain_end [8];
 
     // Priority
@@ -247,7 +259,7 @@ module buffer_tb;
         hold_max            = 10;
         stall_percent       = 0;
         stall_max           = 0;
-        underrun_percent    = 0;
+        underrun_percent    = 50;
         reconfigure_percent = 0;
         exact_ready         = 1'b1;
         paced               = 1'b0;
@@ -370,9 +382,18 @@ module buffer_tb;
         int p;
 
         if (wr_valid) begin
+            beat_t beat;
             p = int'(wr_port);
             if (wr_desc[12]) markers++;
-            stored[p].push_back('{first: wr_desc[7], last: wr_desc[8], words: row_words(wr_desc[6:0]), frame: 0,
+
+            // A marker row stands for the rest of its frame, whose other
+            // beats were not written
+            beat.frame = -1;
+            if (unwritten[p].size() == 0) fail($sformatf("port %0d write with no beat accepted", p));
+            else beat = unwritten[p].pop_front();
+            while (wr_desc[12] && !beat.last && unwritten[p].size() > 0) beat = unwritten[p].pop_front();
+            if (wr_desc[12] && !beat.last) fail($sformatf("port %0d marker row written before the last beat", p));
+            stored[p].push_back('{first: wr_desc[7], last: wr_desc[8], words: row_words(wr_desc[6:0]), frame: beat.frame,
                                   row: int'(wr_row), written: cycle, read_at: -1});
             if (wr_desc[27:13] != '0) fail("descriptor reserved bits not zero");
         end
@@ -424,6 +445,16 @@ module buffer_tb;
             return;
         end
         if (stored[p][index].written >= cycle) fail($sformatf("port %0d read in the cycle of its write", p));
+
+        // A row is discarded only when it was written after its frame ran
+        // out of rows, and only rows of that frame are
+        if (u_scheduler.drop_q[p]) begin
+            if (!discard_pending[p]) fail($sformatf("port %0d row discarded with no frame out of rows", p));
+            if (stored[p][index].written < dry_cycle[p])
+                fail($sformatf("port %0d row written in cycle %0d discarded, frame out of rows in cycle %0d", p, stored[p][index].written, dry_cycle[p]));
+            if (stored[p][index].frame != discard_frame[p])
+                fail($sformatf("port %0d row of frame %0d discarded for frame %0d", p, stored[p][index].frame, discard_frame[p]));
+        end
         if (int'(rd_row) != stored[p][index].row) fail($sformatf("port %0d read row %0d, written row %0d", p, rd_row, stored[p][index].row));
         if (slots[p].size() >= slot_limit(p)) fail($sformatf("port %0d read with all %0d slots in use", p, slot_limit(p)));
         if (!cfg_present[p]) fail($sformatf("port %0d read while not present", p));
@@ -450,7 +481,31 @@ module buffer_tb;
         reads[p]++;
         rows_read++;
         occupancy[p]--;
-        slots[p].push_back('{release_at: -1, read_at: cycle, words: stored[p][index].words, last: stored[p][index].last});
+        slots[p].push_back('{release_at: -1, read_at: cycle, words: stored[p][index].words, last: stored[p][index].last,
+                             discard: u_scheduler.drop_q[p]});
+    endtask
+
+    // A frame out of rows, seen from the discard request that the scheduler
+    // registers in the cycle after its decision. No read of the port can
+    // come between, so the frame is the one of the last row read.
+    task automatic observe_dry();
+        for (int p = 0; p < 8; p++) begin
+            if (discard_start[p]) begin
+                if (discard_pending[p]) fail($sformatf("port %0d out of rows again before the last discard closed", p));
+                if (!u_scheduler.dry_q[p] || !u_scheduler.drop_q[p]) fail($sformatf("port %0d discard request without a frame out of rows", p));
+                if (reads[p] == 0) fail($sformatf("port %0d out of rows with no row read", p));
+                else discard_frame[p] = stored[p][reads[p] - 1].frame;
+                if (rd_valid && int'(rd_port) == p) fail($sformatf("port %0d read in the cycle after its frame ran out of rows", p));
+                discard_pending[p] = 1'b1;
+                dry_cycle[p]       = cycle - 1;
+                discard_cycle[p]   = cycle;
+                discards++;
+            end
+
+            // Every row kept for the frame is in a slot while the packer sees the flag
+            if (r3_dry[p] && ((r3_valid && int'(r3_port) == p && !r3_discard) || (r2_valid && int'(r2_port) == p && !r2_discard)))
+                fail($sformatf("port %0d out of rows with a kept row at R2 or R3", p));
+        end
     endtask
 
     // Rows at R3, compared with the beats in acceptance order.
@@ -467,8 +522,9 @@ module buffer_tb;
         // Slot of this row: the oldest one not yet given a release time
         hold = random_range(hold_min, hold_max);
 
+        if (rd_desc[12] && !r3_discard) fail($sformatf("port %0d marker row kept", p));
         if (rd_desc[12]) begin
-            if (!discard_pending[p]) fail($sformatf("port %0d marker row without an underrun", p));
+            if (!discard_pending[p]) fail($sformatf("port %0d marker row without a frame out of rows", p));
             if (!rd_desc[8] || rd_desc[7]) fail($sformatf("port %0d marker row flags first %0b last %0b", p, rd_desc[7], rd_desc[8]));
             if (expected[p].size() == 0 || expected[p][0].frame != discard_frame[p]) begin
                 fail($sformatf("port %0d marker row does not close the discarded frame", p));
@@ -490,15 +546,17 @@ module buffer_tb;
             if (rd_desc[7] != beat.first) fail($sformatf("port %0d frame %0d first flag", p, beat.frame));
             if (rd_desc[8] != beat.last) fail($sformatf("port %0d frame %0d last flag", p, beat.frame));
             if (discard_pending[p] && beat.frame == discard_frame[p]) begin
-                if (beat.accepted > discard_cycle[p]) fail($sformatf("port %0d beat accepted after its underrun was written", p));
+                if (discard_cycle[p] >= 0 && beat.accepted > discard_cycle[p])
+                    fail($sformatf("port %0d beat accepted after its discard request was seen", p));
                 if (beat.last) begin
                     discard_pending[p] = 1'b0;
                     discards_ignored++;
                 end
             end
 
-            if (packer_dropping[p] && beat.first) packer_dropping[p] = 1'b0;
-            if (packer_dropping[p]) begin
+            if (r3_discard) begin
+                if (!discard_pending[p] && !beat.last) fail($sformatf("port %0d row discarded at R3 with no frame out of rows", p));
+                if (beat.frame != discard_frame[p]) fail($sformatf("port %0d row of frame %0d discarded at R3", p, beat.frame));
                 hold = 0;
             end else begin
                 packer_open[p]  = !beat.last;
@@ -524,13 +582,23 @@ module buffer_tb;
 
     // Releases of this cycle, oldest first, at most two per port, and the
     // words the packer reports taken from its head rows, at random while a
-    // row is held.
+    // row is held. A row discarded at R3 is released there, wherever it is
+    // in the queue, and leaves room for one release of a kept row.
     task automatic drive_releases();
         int count;
         for (int p = 0; p < 8; p++) begin
             count = 0;
             just_released[p].delete();
-            while (count < 2 && slots[p].size() > 0 && slots[p][0].release_at >= 0 && slots[p][0].release_at <= cycle) begin
+            for (int i = 0; i < slots[p].size(); i++) begin
+                if (slots[p][i].discard && slots[p][i].release_at == cycle) begin
+                    just_released[p].push_back(slots[p][i]);
+                    slots[p].delete(i);
+                    count++;
+                    break;
+                end
+            end
+            while (count < 2 && slots[p].size() > 0 && !slots[p][0].discard && slots[p][0].release_at >= 0
+                   && slots[p][0].release_at <= cycle) begin
                 just_released[p].push_back(slots[p].pop_front());
                 count++;
             end
@@ -539,21 +607,18 @@ module buffer_tb;
         end
     endtask
 
-    // An underrun as the packer finds it: a frame in progress, nothing stored
-    // or at R2 and R3, and every slot of the port released.
+    // The underrun as the packer places it: the frame is out of rows and
+    // every row kept for it has been released. The packer may take longer
+    // while its lanes stall.
     task automatic drive_underruns();
-        discard_start = '0;
-        if (underrun_percent == 0) return;
+        bit kept;
+        underrun_done = '0;
         for (int p = 0; p < 8; p++) begin
-            if (packer_open[p] && !rows_waiting[p] && !(r2_valid && int'(r2_port) == p) && !(r3_valid && int'(r3_port) == p)
-                && slots[p].size() == 0 && !discard_pending[p] && random_range(0, 99) < underrun_percent) begin
-                discard_start[p]   = 1'b1;
-                packer_open[p]     = 1'b0;
-                packer_dropping[p] = 1'b1;
-                discard_pending[p] = 1'b1;
-                discard_frame[p]   = packer_frame[p];
-                discard_cycle[p]   = cycle;
-                discards++;
+            kept = 1'b0;
+            foreach (slots[p][i]) if (!slots[p][i].discard) kept = 1'b1;
+            if (r3_dry[p] && packer_open[p] && !kept && random_range(0, 99) < underrun_percent) begin
+                underrun_done[p] = 1'b1;
+                packer_open[p]   = 1'b0;
             end
         end
     endtask
@@ -567,8 +632,8 @@ module buffer_tb;
     // before it, each of its own length once four cycles past its read and of
     // 16 words until then, less the words the packer reported taken, in
     // cycles of words at the port's lane count (at most 15). Ports inside a
-    // frame come first, at one lane whatever their key and above it with a
-    // key of at most 12, then ports whose rows two cycles past their read end
+    // frame come first, at one lane or in a frame read before it was stored
+    // whatever their key, and otherwise with a key of at most 12, then ports whose rows two cycles past their read end
     // a frame with at most one frame end held, then the rest.
     function automatic int priority_key(input int p);
         slot_t held[$];
@@ -582,7 +647,7 @@ module buffer_tb;
         ends   = 0;
         foreach (held[i]) begin
             words += held[i].read_at <= cycle - 4 ? held[i].words : 16;
-            if (held[i].read_at <= cycle - 2) ends += int'(held[i].last);
+            if (held[i].read_at <= cycle - 2) ends += int'(held[i].last && !held[i].discard);
         end
 
         open_frame = 1'b0;
@@ -596,7 +661,7 @@ module buffer_tb;
         words  = words > int'(words_taken[p]) ? words - int'(words_taken[p]) : 0;
         supply = words >> (int'(cfg_lanes[p]) + 1);
         if (supply > 15) supply = 15;
-        if (open_frame && (cfg_lanes[p] == 2'd0 || supply <= 12)) return supply;
+        if (open_frame && (cfg_lanes[p] == 2'd0 || supply <= 12 || cut_before[p])) return supply;
         if (!open_frame && ends <= 1)  return 16 + supply;
         return 32 + supply;
     endfunction
@@ -637,8 +702,10 @@ module buffer_tb;
                 else if (priority_key(p) < priority_key(granted)) fail($sformatf("port %0d rank %0d passed over for port %0d rank %0d", p, priority_key(p), granted, priority_key(granted)));
             end
 
+            // Reads of a frame out of rows are held back on purpose
             index   = reads[p];
-            counted = cfg_present[p] && priority_key(p) == 0 && row_ready(p)
+            counted = cfg_present[p] && priority_key(p) == 0 && row_ready(p) && !dry_before[p]
+                      && !u_scheduler.dry_q[p] && !u_scheduler.drop_q[p]
                       && slots[p].size() < slot_limit(p) && !(held_valid && stored[p][index].row % 2 == int'(held_bank));
             if (!counted || granted == p) begin
                 passed[p] = 0;
@@ -729,11 +796,13 @@ module buffer_tb;
         beat.frame    = mac_frame[p];
         beat.accepted = cycle;
         expected[p].push_back(beat);
+        unwritten[p].push_back(beat);
 
         frame_left[p] -= bytes;
         mac_open[p] = !in_last;
         accepted_before[p] = 1'b1;
-        occupancy[p]++;
+        // A beat of a frame being discarded takes no row, apart from the last
+        if (!u_ingress.discard_now[p] || in_last) occupancy[p]++;
         beats_accepted++;
 
         if (mac_open[p] && stall_percent > 0 && random_range(0, 99) < stall_percent) begin
@@ -767,6 +836,7 @@ module buffer_tb;
                 reconfiguring[p] = 1'b0;
                 restarts++;
                 stored[p].delete();
+                unwritten[p].delete();
                 reads[p] = 0;
                 occupancy[p] = 0;
             end else if (!reconfiguring[p] && !cfg_enable[p] && drained(p)) begin
@@ -796,7 +866,7 @@ module buffer_tb;
         in_last = 1'b0;
         in_port = '0;
         cfg_restart = '0;
-        discard_start = '0;
+        underrun_done = '0;
         slot_release = '0;
         words_taken = '0;
         pending_rows.delete();
@@ -814,8 +884,10 @@ module buffer_tb;
             reads[p] = 0;
             full_seen[p] = 0;
             packer_open[p] = 1'b0;
-            packer_dropping[p] = 1'b0;
             discard_pending[p] = 1'b0;
+            discard_cycle[p] = -1;
+            cut_before[p] = 1'b0;
+            dry_before[p] = 1'b0;
             reconfiguring[p] = 1'b0;
             drain_end[p] = 0;
             passed[p] = 0;
@@ -839,9 +911,14 @@ module buffer_tb;
             check_priority();
             observe_read();
             observe_r3();
+            observe_dry();
             if (cycle >= measure_start && cycle < cycles && rd_valid) measure_reads++;
 
             ready_before = in_ready;
+            for (int p = 0; p < 8; p++) begin
+                cut_before[p] = u_scheduler.cut_q[p];
+                dry_before[p] = u_scheduler.dry_q[p] | u_scheduler.drop_q[p];
+            end
             drive_releases();
             drive_underruns();
             if (cycle < cycles) begin

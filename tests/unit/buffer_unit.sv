@@ -21,16 +21,19 @@ module buffer_unit (
     input  logic [7:0]          cfg_enable,
     input  logic [7:0]          cfg_restart,
 
-    input  logic [7:0]          discard_start,
+    input  logic [7:0]          underrun_done,
     input  logic [7:0][1:0]     slot_release,
     input  logic [7:0]          start_due,
+    input  logic [7:0][5:0]     words_taken,
 
     output logic [1023:0]       rd_data,
     output logic [27:0]         rd_desc,
     output logic                r3_valid,
     output logic [2:0]          r3_port,
+    output logic                r3_discard,
     output logic [7:0]          rows_waiting,
     output logic [7:0]          frame_ready,
+    output logic [7:0]          frame_dry,
     output logic [7:0]          port_idle
 );
 
@@ -53,6 +56,9 @@ module buffer_unit (
     logic [2:0]      r2_port;
     logic [7:0]      r2_waiting;
     logic [7:0]      r2_ready;
+    logic [7:0]      r2_dry;
+    logic            r2_discard;
+    logic [7:0]      discard_start;
 
     ingress u_ingress (
         .clk, .rst_n,
@@ -73,8 +79,8 @@ module buffer_unit (
         .clk, .rst_n,
         .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable, .cfg_restart,
         .wr_valid, .wr_port, .wr_last(wr_desc[8]), .wr_bytes_m1(wr_desc[6:0]), .held_valid, .held_bank, .region_full, .slot_release, .start_due,
-        .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank, .r2_valid, .r2_port,
-        .rows_waiting(r2_waiting), .frame_ready(r2_ready), .frame_open (), .scheduler_idle
+        .words_taken, .underrun_done, .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank, .r2_valid, .r2_port, .r2_discard,
+        .rows_waiting(r2_waiting), .frame_ready(r2_ready), .frame_dry(r2_dry), .discard_start, .scheduler_idle
     );
 
     // Stage R3, as in the block
@@ -83,14 +89,19 @@ module buffer_unit (
             r3_valid     <= 1'b0;
             rows_waiting <= 8'h00;
             frame_ready  <= 8'h00;
+            frame_dry    <= 8'h00;
         end else begin
             r3_valid     <= r2_valid & ~cfg_restart[r2_port];
             rows_waiting <= r2_waiting & ~cfg_restart;
             frame_ready  <= r2_ready & ~cfg_restart;
+            frame_dry    <= r2_dry & ~cfg_restart;
         end
     end
 
-    always_ff @(posedge clk) r3_port <= r2_port;
+    always_ff @(posedge clk) begin
+        r3_port    <= r2_port;
+        r3_discard <= r2_discard;
+    end
 
     assign port_idle = ingress_idle & scheduler_idle;
 

@@ -17,17 +17,18 @@ module packer_gearbox #(
 
     input  logic                  r3_valid,
     input  logic [2:0]            r3_port,
+    input  logic                  r3_discard,
     input  logic [1023:0]         rd_data,
     input  logic [27:0]           rd_desc,
     input  logic [7:0]            rows_waiting,
     input  logic [7:0]            frame_ready,
-    input  logic [7:0]            frame_open,
+    input  logic [7:0]            frame_dry,
     input  logic [7:0]            pcs_delete,
     input  logic [7:0]            pcs_ready,
     input  logic [7:0]            lane_clear,
 
     output logic [7:0][1:0]       slot_release,
-    output logic [7:0]            discard_start,
+    output logic [7:0]            underrun_done,
     output logic [7:0]            start_due,
     output logic [7:0][5:0]       words_taken,
     output logic [7:0]            pcs_valid,
@@ -53,9 +54,9 @@ module packer_gearbox #(
     packer u_packer (
         .clk, .rst_n, .test_enable,
         .cfg_present, .cfg_lanes, .cfg_enable, .cfg_gap_floor, .cfg_restart,
-        .r3_valid, .r3_port, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_open,
+        .r3_valid, .r3_port, .r3_discard, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_dry,
         .pcs_delete, .lane_take, .lane_blocked,
-        .slot_release, .discard_start, .start_due, .words_taken, .p1_word, .p1_code, .p1_word_valid, .p1_pending, .pending_next, .pair_next,
+        .slot_release, .underrun_done, .start_due, .words_taken, .p1_word, .p1_code, .p1_word_valid, .p1_pending, .pending_next, .pair_next,
         .delete_count, .underrun_count, .delete_overflow, .underrun_seen, .packer_idle
     );
 

@@ -27,10 +27,10 @@ set_load 3.898 [all_outputs]
 # Row data and descriptor leave the R3 registers beside the macros. The delay
 # covers their clock to output and the wire across the core band.
 set_input_delay 300 -clock clk_core [get_ports {rd_data[*] rd_desc[*]}]
-set_input_delay 80  -clock clk_core [get_ports {r3_valid r3_port[*] rows_waiting[*] frame_ready[*] frame_open[*] cfg_* rst_n test_enable lane_clear[*]}]
+set_input_delay 80  -clock clk_core [get_ports {r3_valid r3_port[*] r3_discard rows_waiting[*] frame_ready[*] frame_dry[*] cfg_* rst_n test_enable lane_clear[*]}]
 set_input_delay 445 -clock clk_core [get_ports {pcs_ready[*] pcs_delete[*]}]
 set_output_delay 300 -clock clk_core [get_ports {slot_release[*] start_due[*] words_taken[*]}]
-set_output_delay 100 -clock clk_core [get_ports {discard_start[*] delete_count[*] underrun_count[*] delete_overflow[*] underrun_seen[*] packer_idle[*] lane_idle[*]}]
+set_output_delay 100 -clock clk_core [get_ports {underrun_done[*] delete_count[*] underrun_count[*] delete_overflow[*] underrun_seen[*] packer_idle[*] lane_idle[*]}]
 set_output_delay 445 -clock clk_core [get_ports {pcs_valid[*] pcs_data[*] pcs_ctrl[*]}]
 
 # ------------------------------------------------------------------------------
@@ -66,11 +66,11 @@ proc summarize {name args} {
 set summary [open $build/timing_summary.rpt w]
 puts $summary [summarize reg_to_reg -from [all_registers -clock_pins] -to [all_registers -data_pins]]
 puts $summary [summarize rd_data_desc -from [get_ports {rd_data[*] rd_desc[*]}]]
-puts $summary [summarize other_inputs -from [get_ports {r3_valid r3_port[*] rows_waiting[*] frame_ready[*] frame_open[*] cfg_* rst_n test_enable lane_clear[*]}]]
+puts $summary [summarize other_inputs -from [get_ports {r3_valid r3_port[*] r3_discard rows_waiting[*] frame_ready[*] frame_dry[*] cfg_* rst_n test_enable lane_clear[*]}]]
 puts $summary [summarize pcs_inputs -from [get_ports {pcs_ready[*] pcs_delete[*]}]]
 puts $summary [summarize slot_release -to [get_ports {slot_release[*]}]]
 puts $summary [summarize pcs_outputs -to [get_ports {pcs_valid[*] pcs_data[*] pcs_ctrl[*]}]]
-puts $summary [summarize status_outputs -to [get_ports {discard_start[*] delete_count[*] underrun_count[*] delete_overflow[*] underrun_seen[*] packer_idle[*] lane_idle[*]}]]
+puts $summary [summarize status_outputs -to [get_ports {underrun_done[*] delete_count[*] underrun_count[*] delete_overflow[*] underrun_seen[*] packer_idle[*] lane_idle[*]}]]
 close $summary
 report_tns >> $build/timing_summary.rpt
 report_wns >> $build/timing_summary.rpt

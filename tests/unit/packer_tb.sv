@@ -52,10 +52,12 @@ module packer_tb;
     logic [7:0]        cfg_restart = '0;
     logic              r3_valid = 1'b0;
     logic [2:0]        r3_port = '0;
+    logic              r3_discard = 1'b0;
     logic [1023:0]     rd_data = '0;
     logic [27:0]       rd_desc = '0;
     logic [7:0]        rows_waiting = '0;
     logic [7:0]        frame_ready = '0;
+    logic [7:0]        frame_dry = '0;
     logic [7:0]        pcs_delete = '0;
     logic [7:0]        pcs_ready = '0;
 
@@ -64,7 +66,7 @@ module packer_tb;
     logic [7:0]        pending_next;
     logic [7:0]        pair_next;
     logic [7:0][1:0]   slot_release;
-    logic [7:0]        discard_start;
+    logic [7:0]        underrun_done;
     logic [15:0][63:0] p1_word;
     logic [15:0][3:0]  p1_code;
     logic [15:0]       p1_word_valid;
@@ -84,9 +86,9 @@ module packer_tb;
     packer u_packer (
         .clk, .rst_n, .test_enable (1'b0),
         .cfg_present, .cfg_lanes, .cfg_enable, .cfg_gap_floor, .cfg_restart,
-        .r3_valid, .r3_port, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_open (8'd0),
+        .r3_valid, .r3_port, .r3_discard, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_dry,
         .pcs_delete, .lane_take, .lane_blocked,
-        .slot_release, .discard_start, .start_due (), .words_taken (), .p1_word, .p1_code, .p1_word_valid, .p1_pending, .pending_next, .pair_next,
+        .slot_release, .underrun_done, .start_due (), .words_taken (), .p1_word, .p1_code, .p1_word_valid, .p1_pending, .pending_next, .pair_next,
         .delete_count, .underrun_count, .delete_overflow, .underrun_seen, .packer_idle
     );
 
@@ -203,6 +205,12 @@ module packer_tb;
         return 1;
     endfunction
 
+    function automatic bit at_hole(int p);
+        int f;
+        f = read_frame[p];
+        return f < frames_of[p] && frame_hole[p][f] != 0 && read_row[p] == frame_hole[p][f] && cut_frame[p] != f;
+    endfunction
+
     initial begin
         for (int p = 0; p < 8; p++) begin
             read_frame[p] = 0;
@@ -229,9 +237,11 @@ module packer_tb;
         len = frame_len[p][f];
         desc = '0;
         desc[11:9] = 3'(p);
+        r3_discard <= 1'b0;
         if (cut_frame[p] == f && r >= frame_hole[p][f]) begin
             desc[8]  = 1'b1;
             desc[12] = 1'b1;
+            r3_discard <= 1'b1;
             rd_data <= {16{64'hBAD0BAD0BAD0BAD0}};
             read_frame[p] = f + 1;
             read_row[p]   = 0;
@@ -266,9 +276,9 @@ module packer_tb;
                 slots_used[p] -= int'(slot_release[p]);
                 if (!lazy) free_used[p] = slots_used[p];
                 if (slots_used[p] < 0) fail($sformatf("port %0d released more slots than it holds", p));
-                if (discard_start[p]) begin
+                if (underrun_done[p]) begin
                     if (read_frame[p] >= frames_of[p] || frame_hole[p][read_frame[p]] == 0 ||
-                        read_row[p] != frame_hole[p][read_frame[p]])
+                        read_row[p] != frame_hole[p][read_frame[p]] || !frame_dry[p])
                         fail($sformatf("port %0d underrun without a hole", p));
                     cut_frame[p] = read_frame[p];
                     tail_time[p] = cycle + 3;
@@ -293,9 +303,12 @@ module packer_tb;
                 end
             end
 
+            // A frame runs out of rows at its hole, and the flag rises once
+            // its last kept row has left R3
             for (int p = 0; p < 8; p++) begin
                 rows_waiting[p] <= row_stored(p);
                 frame_ready[p]  <= row_stored(p);
+                frame_dry[p]    <= at_hole(p) && !(done && pick == p) && !underrun_done[p];
             end
         end
     end
