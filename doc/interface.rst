@@ -253,12 +253,37 @@ A frame is also ready, before its last beat arrives, when one of these holds:
 7.2 Underrun
 ------------
 
-A frame that started before its last beat was stored can run out of rows. The
-block then ends it at once with an error column followed by a terminate
-column at ``n = 0``, counts the underrun in ``UNDERRUN_COUNT``, and discards
-the frame's remaining beats as they arrive. Those beats are still accepted
-through ``in_ready``. The gap after the terminate column follows section 5.2
-with ``n = 0``.
+A frame that started before its last beat was stored runs out of rows when a
+later beat is not stored in time. A beat is stored two to four cycles after
+it is accepted. The *held words* of a port are the words of its stored beats
+that the block has not yet placed for its lanes, 16 for a full beat. For a
+port of ``k`` lanes, the frame runs out of rows in the first cycle in which
+its next beat is not stored and the held words last fewer than ``U`` cycles
+at ``2k`` words a cycle, whether the lanes are ready or not. ``U`` is given
+below.
+
+=============  ====  ====  ====  ====
+Lanes ``k``    1     2     4     8
+=============  ====  ====  ====  ====
+``U`` cycles   16    15    13    9
+Held words     32    60    104   144
+=============  ====  ====  ====  ====
+
+Every word of a beat stored before that cycle is sent. The block then ends
+the frame with an error column followed by a terminate column at ``n = 0``
+and counts the underrun in ``UNDERRUN_COUNT``. The frame's later beats are
+discarded as they arrive, and they are still accepted through ``in_ready``.
+The gap after the terminate column follows section 5.2 with ``n = 0``.
+
+The held words cannot be seen at the ports, but they lie between two counts
+that can. The lower count is the words of the port's beats accepted at least
+four cycles earlier, less those of their words transferred on its lanes and
+less ``k`` x (``LANE_STAGING_WORDS`` + 6) words placed but not yet
+transferred. The upper count is the words of all its accepted beats less
+those transferred. A beat accepted while the lower count is at least
+``2k(U + 3)`` is therefore never discarded, and a frame whose next beat is
+not accepted by the first cycle in which the upper count is below ``2kU``
+always ends in an underrun.
 
 7.3 Space flags
 ---------------

@@ -135,8 +135,7 @@ Bits       Field         Meaning
 [7]        ``first``     first row of a frame
 [8]        ``last``      last row of a frame
 [11:9]     ``port``      port number
-[12]       ``drop``      marker row that closes a frame dropped after an
-                         underrun
+[12]       ``drop``      marker row that closes a frame out of rows
 [27:13]                  reserved, written as 0
 =========  ============  ==================================================
 
@@ -288,20 +287,25 @@ head rows (``words_taken``, reported by each port's emission engine).
 Class  Ports
 =====  ==================================================================
 0      the next row continues a frame or the packer signals ``start_due``,
-       whatever the key
+       at one lane or in a frame read before its last row was stored
+       whatever the key, otherwise with a key of at most 12
 1      slots end on a frame boundary with at most one frame end held
 2      every other port
 =====  ==================================================================
 
 Rows that continue a frame never need more than one read a cycle, because
 eight lanes take at most one full row a cycle and start, terminate and gap
-columns only lower that. Class 0 has no key limit. A 1-lane port holds at
-most two rows behind its head, which the key caps at 15 cycles, and R1 to R3
-(3 cycles), up to four reads lost to a bank kept for the ingress and the
-seven other ports of the class can take 14, so any lower limit spends margin
-that the port does not have. With the former limit of 12, a 1-lane port
-waited behind the ports in a gap for the first three cycles after each
-release, and the ``fullrate`` run ran a lane dry on 11 of 20 seeds.
+columns only lower that. At one lane class 0 has no key limit. A 1-lane port
+holds at most two rows behind its head, which the key caps at 15 cycles, and
+R1 to R3 (3 cycles), up to four reads lost to a bank kept for the ingress and
+the seven other ports of the class can take 14, so any lower limit spends
+margin that the port does not have. With a limit of 12 at one lane, a 1-lane
+port waited behind the ports in a gap for the first three cycles after each
+release, and the ``fullrate`` run ran a lane dry on 11 of 20 seeds. A wider
+port with a key above 12 holds three rows or more and waits behind the ports
+at a frame boundary, whose next first row is due sooner. A frame read before
+its last row was stored has no key limit at any lane count, because its rows
+must reach the slots within the margin U derived below.
 
 The packer signals ``start_due`` while a frame's last row is held in any of
 the port's slots or is at R3, its terminate column will be the first word of
@@ -322,9 +326,51 @@ cycles lose their read this way, and a lane still runs dry on 1 of 60 seeds
 (seed 6). Closing this needs more slots at one lane or fewer reads lost to
 the write, and is left open.
 
-An underrun ends the frame with an error column and a terminate column, and
-the ingress writes the rest of the frame only as a one-row marker that
-closes it (design review R4).
+A frame read before its last row was stored can run out of rows. The
+scheduler decides this, since it counts both the rows written and the words
+held. A port is out of rows in the first cycle in which the next row of such
+a frame is not written and the words held for it, in its slots and at R1 to
+R3 less the words already placed in windows, last fewer than U cycles at its
+lane count. From that cycle the ingress drops the rest of the frame and
+writes only its last beat, as a one-row marker (design review R4). The
+scheduler tags its later reads of the port up to the frame's last row, and
+the packer discards a tagged row at R3, where the scheduler releases its
+slot. Once every row kept for the frame is in a slot the scheduler raises
+``frame_dry``, and the packer sends every word it holds and then the error
+and terminate columns. The port's next frame is read only after that
+underrun, so its rows never enter the queue behind the frame's last words.
+
+U is the longest time from the write of a row to the first window that can
+use it. A row written in cycle t is counted in t+1 and its port is eligible
+from t+2. No decision was taken in t, so the held words fill the windows up
+to t+U-1 at least, and the row must be planned from t+U. The steps are given
+below for a port of k lanes.
+
+==============================================  ========
+Step                                            Cycles
+==============================================  ========
+Write counted by the scheduler                  1
+Eligibility registered                          1
+R1, R2 and R3                                   3
+Reads lost to the bank of the held write        4
+One read of each other port                     8 - k
+U                                               17 - k
+==============================================  ========
+
+U is therefore 16, 15, 13 and 9 cycles at 1, 2, 4 and 8 lanes, or 32, 60,
+104 and 144 words. The held words are compared with these counts directly,
+not through the key, which stops at 15. The slots of every lane count hold
+more (48, 96, 192 and 192 words), so a port that keeps its slots full never
+runs out. A frame started at its threshold keeps running only while each
+later row is written U cycles of words ahead of its windows. Lane stalls are
+not credited, so a port whose lanes stall gives up sooner than it has to (in
+the 200G step of ``longframe``, where a lane takes a pair every 24 cycles,
+every frame held back by the MAC ends in an underrun).
+
+The decision, the discard tag and ``frame_dry`` are registers. The packer
+ends a frame only when ``frame_dry`` is high and no row of the frame is
+held, and it ignores the descriptor's ``drop`` bit, so neither the
+descriptor nor a count reaches its underrun test.
 
 4. Memories
 ===========
