@@ -322,9 +322,23 @@ While every port of a lane map is inside frames of full rows at full rate,
 the continuing rows need a read in every cycle, so a read lost to the bank of
 the write is made up only once some port reaches a gap, and each 1-lane port
 runs on its two rows of slack until then. In the ``fullrate`` run 8% of
-cycles lose their read this way, and a lane still runs dry on 1 of 60 seeds
-(seed 6). Closing this needs more slots at one lane or fewer reads lost to
-the write, and is left open.
+cycles lose their read this way. A 1-lane port becomes eligible when its head
+row is released, with a key of 14 or 15, and its row must be read within
+the key less 5 cycles (R1 to R3, the plan, and one cycle more when the frame
+began on an odd word, so that each window straddles two rows). Reads go to
+the lowest key, which is the earliest deadline, so a row is late only when
+the reads lost to the write exceed the slack left after the other ports'
+earlier deadlines. In seed 6 port 0 became eligible with a key of 14, waited 12
+cycles while ten reads went to ports with earlier deadlines and two cycles
+lost their read, and its row reached the slot one cycle after the window
+that needed it. Seeds 83 and 84 fail one step earlier: a frame's last row is
+read late, ``start_due`` rises only two cycles before the terminate, and a
+waiting idle column completes the lane pair although the next frame was
+stored more than 60 cycles before. Three slots per port number therefore cannot serve
+eight 1-lane ports at full rate once more than two or three reads are lost
+within a row time. A fourth slot raises the key at eligibility to 22 or 23
+and cleared every seed tried, for 8,304 flops, and is not taken. The
+``fullrate`` run fails 4 of seeds 1 to 100 (6, 41, 83 and 84).
 
 A frame read before its last row was stored can run out of rows. The
 scheduler decides this, since it counts both the rows written and the words
@@ -367,10 +381,15 @@ not credited, so a port whose lanes stall gives up sooner than it has to (in
 the 200G step of ``longframe``, where a lane takes a pair every 24 cycles,
 every frame held back by the MAC ends in an underrun).
 
-The decision, the discard tag and ``frame_dry`` are registers. The packer
-ends a frame only when ``frame_dry`` is high and no row of the frame is
-held, and it ignores the descriptor's ``drop`` bit, so neither the
-descriptor nor a count reaches its underrun test.
+The decision, the discard tag and ``frame_dry`` are registers. The
+decision is the only flag formed from ``words_taken``. ``frame_dry`` and the
+port's eligibility follow a cycle later from the registered state, and
+``rows_waiting`` is reported low while ``frame_dry`` is high, so that the
+packer starts such a frame without waiting for the rows behind it and its
+start rule gains no term. The packer ends a frame only when ``frame_dry`` is
+high and no row of the frame is held, and it ignores the descriptor's
+``drop`` bit, so neither the descriptor nor a count reaches its underrun
+test.
 
 4. Memories
 ===========

@@ -401,15 +401,15 @@ module packer_port #(
         // Below eight lanes a frame starts only once its last row is held,
         // and the row after it too while another frame is ready, because a
         // row read late leaves the lanes dry inside the frame. The port then
-        // stalls in the gap instead. The wait ends when the slots are full, no
-        // stored row is left to read or the frame is out of rows, which keeps
-        // cut-through frames and underruns going. At eight lanes it costs more than it saves. Slots
+        // stalls in the gap instead. The wait ends when the slots are full or
+        // no stored row is left to read, which keeps cut-through frames and
+        // underruns going. At eight lanes it costs more than it saves. Slots
         // count as full only once a pending release has freed its slot, and
         // a terminate waiting as the first word of a lane pair starts the
         // next frame as soon as its first row is held, because only the
         // start column can complete that pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
-                                   !rows_waiting || frame_dry || started_q || ptr_q[0] || win_size[4]);
+                                   !rows_waiting || started_q || ptr_q[0] || win_size[4]);
         sum_next   = deficit_sum(deficit_a, next_tail);
 
         plan_a = plan_gap(room_a, pos_a, owed_a, base_a, 1'b1, next_valid, next_last, next_len,

@@ -619,13 +619,16 @@ module read_scheduler #(
             dry_next[p]   = (dry_q[p] & ~underrun_done[p]) | dry_set[p];
             drop_next[p]  = (drop_q[p] & ~tail_read[p]) | dry_set[p];
 
-            // Every row kept for the frame is in a slot once none is at R1 or R2
-            ended_next[p] = dry_next[p] & ~(read[p] & ~drop_q[p]) & ~r2_held[p];
+            // Every row kept for the frame is in a slot once none is at R1 or
+            // R2. The flag and the eligibility below are formed from the
+            // registered state, a cycle after the decision, to keep
+            // words_taken out of them.
+            ended_next[p] = dry_q[p] & ~underrun_done[p] & ~(read[p] & ~drop_q[p]) & ~r2_held[p];
 
             // A discarded read is followed by a free cycle, in which its last
             // flag is seen at R2, and after the frame's last row the port
             // waits for the packer's underrun.
-            read_hold[p]  = (read[p] & drop_q[p]) | (dry_next[p] & ~drop_next[p]);
+            read_hold[p]  = (read[p] & drop_q[p]) | (dry_q[p] & ~underrun_done[p] & ~(drop_q[p] & ~tail_read[p]));
         end
     end
 
@@ -689,7 +692,9 @@ module read_scheduler #(
         end
     end
 
-    assign rows_waiting   = waiting_q;
+    // Rows behind a frame out of rows are not read before its underrun, so
+    // the packer does not wait for them to start the frame.
+    assign rows_waiting   = waiting_q & ~ended_q;
     assign frame_ready    = ready_q;
     assign frame_dry      = ended_q;
     assign discard_start  = discard_q;
