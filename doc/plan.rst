@@ -318,27 +318,27 @@ served after the continuing frames, since a late first row only lengthens a
 gap. The order is kept as a registered matrix, so the choice at R1 is two
 gate levels deep.
 
-While every port of a lane map is inside frames of full rows at full rate,
-the continuing rows need a read in every cycle, so a read lost to the bank of
-the write is made up only once some port reaches a gap, and each 1-lane port
-runs on its two rows of slack until then. In the ``fullrate`` run 8% of
-cycles lose their read this way. A 1-lane port becomes eligible when its head
-row is released, with a key of 14 or 15, and its row must be read within
-the key less 5 cycles (R1 to R3, the plan, and one cycle more when the frame
-began on an odd word, so that each window straddles two rows). Reads go to
-the lowest key, which is the earliest deadline, so a row is late only when
-the reads lost to the write exceed the slack left after the other ports'
-earlier deadlines. In seed 6 port 0 became eligible with a key of 14, waited 12
-cycles while ten reads went to ports with earlier deadlines and two cycles
-lost their read, and its row reached the slot one cycle after the window
-that needed it. Seeds 83 and 84 fail one step earlier: a frame's last row is
-read late, ``start_due`` rises only two cycles before the terminate, and a
-waiting idle column completes the lane pair although the next frame was
-stored more than 60 cycles before. Three slots per port number therefore cannot serve
-eight 1-lane ports at full rate once more than two or three reads are lost
-within a row time. A fourth slot raises the key at eligibility to 22 or 23
-and cleared every seed tried, for 8,304 flops, and is not taken. The
-``fullrate`` run fails 4 of seeds 1 to 100 (6, 41, 83 and 84).
+While every port of a lane map is inside frames of full rows at full rate, the
+continuing rows need a read in every cycle, so a read lost to the bank of the
+write is made up only once some port reaches a gap, and each 1-lane port runs
+on its two rows of slack until then. In the ``fullrate`` run 8% of cycles lose
+their read this way. A 1-lane port becomes eligible when its head row is
+released, with a key of 14 or 15, and its row must be read within the key less
+5 cycles (R1 to R3, the plan, and one cycle more when the frame began on an
+odd word, so that each window straddles two rows). Reads go to the lowest key,
+which is the earliest deadline, so a row is late only when the reads lost to
+the write exceed the slack left after the other ports' earlier deadlines. In
+seed 6 port 0 became eligible with a key of 14, waited 12 cycles while ten
+reads went to ports with earlier deadlines and two cycles lost their read, and
+its row reached the slot one cycle after the window that needed it. Seeds 83
+and 84 fail one step earlier: a frame's last row is read late, ``start_due``
+rises only two cycles before the terminate, and a waiting idle column
+completes the lane pair although the next frame was stored more than 60 cycles
+before. Three slots per port number therefore cannot serve eight 1-lane ports
+at full rate once more than two or three reads are lost within a row time. A
+fourth slot raises the key at eligibility to 22 or 23 and cleared every seed
+tried, for 8,304 flops, and is not taken. The ``fullrate`` run fails 4 of
+seeds 1 to 100 (6, 41, 83 and 84).
 
 A frame read before its last row was stored can run out of rows. The
 scheduler decides this, since it counts both the rows written and the words
@@ -631,14 +631,16 @@ follows the synthesized area. For the 217,485 cells of commit f5d66dd
 
 The throughput of the two workloads at each staging depth is given below, from
 the reference model's estimate and from the testbench runs on the RTL of
-commit f5d66dd, which the RTL of commit 96c57e4 repeats exactly.
+commit 304afb4. The 1 x 800G figures are those of commits f5d66dd and
+96c57e4. Their 8 x 100G figures were 114.0, 116.3 and 117.2 Gb/s, before
+1-lane ports inside a frame were read first whatever their key (section 3.7).
 
 =============  ==============  ==============  ==============  ==============
 Staging words  Model 1 x 800G  Bench 1 x 800G  Model 8 x 100G  Bench 8 x 100G
 =============  ==============  ==============  ==============  ==============
-2              816.1           809.0           129.4           114.0
-4              925.7           919.3           129.4           116.3
-6              969.1           968.5           129.4           117.2
+2              816.1           809.0           129.4           114.1
+4              925.7           919.3           129.4           116.9
+6              969.1           968.5           129.4           118.7
 =============  ==============  ==============  ==============  ==============
 
 Figures are in Gb/s, the 8 x 100G ones for the slowest port. A stalled lane
