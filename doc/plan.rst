@@ -135,8 +135,7 @@ Bits       Field         Meaning
 [7]        ``first``     first row of a frame
 [8]        ``last``      last row of a frame
 [11:9]     ``port``      port number
-[12]       ``drop``      marker row that closes a frame dropped after an
-                         underrun
+[12]       ``drop``      marker row that closes a frame out of rows
 [27:13]                  reserved, written as 0
 =========  ============  ==================================================
 
@@ -287,26 +286,110 @@ head rows (``words_taken``, reported by each port's emission engine).
 =====  ==================================================================
 Class  Ports
 =====  ==================================================================
-0      key at most 12, and the next row continues a frame or the packer
-       signals ``start_due``
+0      the next row continues a frame or the packer signals ``start_due``,
+       at one lane or in a frame read before its last row was stored
+       whatever the key, otherwise with a key of at most 12
 1      slots end on a frame boundary with at most one frame end held
 2      every other port
 =====  ==================================================================
 
 Rows that continue a frame never need more than one read a cycle, because
 eight lanes take at most one full row a cycle and start, terminate and gap
-columns only lower that. The margin of 12 cycles covers R1 to R3, reads
-lost to a bank kept for the ingress, and the other ports of class 0. The
-packer signals ``start_due`` while a frame's last row is held, its terminate
-column will be the first word of a lane pair with no idle owed, and the next
-frame is ready but its first row is not held: only that start column can
-complete the pair. A port at a boundary is otherwise served after the
-continuing frames, since a late first row only lengthens a gap. The order is
-kept as a registered matrix, so the choice at R1 is two gate levels deep.
+columns only lower that. At one lane class 0 has no key limit. A 1-lane port
+holds at most two rows behind its head, which the key caps at 15 cycles, and
+R1 to R3 (3 cycles), up to four reads lost to a bank kept for the ingress and
+the seven other ports of the class can take 14, so any lower limit spends
+margin that the port does not have. With a limit of 12 at one lane, a 1-lane
+port waited behind the ports in a gap for the first three cycles after each
+release, and the ``fullrate`` run ran a lane dry on 11 of 20 seeds. A wider
+port with a key above 12 holds three rows or more and waits behind the ports
+at a frame boundary, whose next first row is due sooner. A frame read before
+its last row was stored has no key limit at any lane count, because its rows
+must reach the slots within the margin U derived below.
 
-An underrun ends the frame with an error column and a terminate column, and
-the ingress writes the rest of the frame only as a one-row marker that
-closes it (design review R4).
+The packer signals ``start_due`` while a frame's last row is held in any of
+the port's slots or is at R3, its terminate column will be the first word of
+a lane pair with no idle owed, and the next frame is ready but its first row
+is not held: only that start column can complete the pair. Every row before
+the last holds 16 words, so the pair position follows from the word offset
+in the head row and the last row's length. A short last row seen only at the
+queue head leaves less time than R1 to R3. A port at a boundary is otherwise
+served after the continuing frames, since a late first row only lengthens a
+gap. The order is kept as a registered matrix, so the choice at R1 is two
+gate levels deep.
+
+While every port of a lane map is inside frames of full rows at full rate, the
+continuing rows need a read in every cycle, so a read lost to the bank of the
+write is made up only once some port reaches a gap, and each 1-lane port runs
+on its two rows of slack until then. In the ``fullrate`` run 8% of cycles lose
+their read this way. A 1-lane port becomes eligible when its head row is
+released, with a key of 14 or 15, and its row must be read within the key less
+5 cycles (R1 to R3, the plan, and one cycle more when the frame began on an
+odd word, so that each window straddles two rows). Reads go to the lowest key,
+which is the earliest deadline, so a row is late only when the reads lost to
+the write exceed the slack left after the other ports' earlier deadlines. In
+seed 6 port 0 became eligible with a key of 14, waited 12 cycles while ten
+reads went to ports with earlier deadlines and two cycles lost their read, and
+its row reached the slot one cycle after the window that needed it. Seeds 83
+and 84 fail one step earlier: a frame's last row is read late, ``start_due``
+rises only two cycles before the terminate, and a waiting idle column
+completes the lane pair although the next frame was stored more than 60 cycles
+before. Three slots per port number therefore cannot serve eight 1-lane ports
+at full rate once more than two or three reads are lost within a row time. A
+fourth slot raises the key at eligibility to 22 or 23 and cleared every seed
+tried, for 8,304 flops, and is not taken. The ``fullrate`` run fails 4 of
+seeds 1 to 100 (6, 41, 83 and 84).
+
+A frame read before its last row was stored can run out of rows. The
+scheduler decides this, since it counts both the rows written and the words
+held. A port is out of rows in the first cycle in which the next row of such
+a frame is not written and the words held for it, in its slots and at R1 to
+R3 less the words already placed in windows, last fewer than U cycles at its
+lane count. From that cycle the ingress drops the rest of the frame and
+writes only its last beat, as a one-row marker (design review R4). The
+scheduler tags its later reads of the port up to the frame's last row, and
+the packer discards a tagged row at R3, where the scheduler releases its
+slot. Once every row kept for the frame is in a slot the scheduler raises
+``frame_dry``, and the packer sends every word it holds and then the error
+and terminate columns. The port's next frame is read only after that
+underrun, so its rows never enter the queue behind the frame's last words.
+
+U is the longest time from the write of a row to the first window that can
+use it. A row written in cycle t is counted in t+1 and its port is eligible
+from t+2. No decision was taken in t, so the held words fill the windows up
+to t+U-1 at least, and the row must be planned from t+U. The steps are given
+below for a port of k lanes.
+
+==============================================  ========
+Step                                            Cycles
+==============================================  ========
+Write counted by the scheduler                  1
+Eligibility registered                          1
+R1, R2 and R3                                   3
+Reads lost to the bank of the held write        4
+One read of each other port                     8 - k
+U                                               17 - k
+==============================================  ========
+
+U is therefore 16, 15, 13 and 9 cycles at 1, 2, 4 and 8 lanes, or 32, 60,
+104 and 144 words. The held words are compared with these counts directly,
+not through the key, which stops at 15. The slots of every lane count hold
+more (48, 96, 192 and 192 words), so a port that keeps its slots full never
+runs out. A frame started at its threshold keeps running only while each
+later row is written U cycles of words ahead of its windows. Lane stalls are
+not credited, so a port whose lanes stall gives up sooner than it has to (in
+the 200G step of ``longframe``, where a lane takes a pair every 24 cycles,
+every frame held back by the MAC ends in an underrun).
+
+The decision, the discard tag and ``frame_dry`` are registers. The
+decision is the only flag formed from ``words_taken``. ``frame_dry`` and the
+port's eligibility follow a cycle later from the registered state, and
+``rows_waiting`` is reported low while ``frame_dry`` is high, so that the
+packer starts such a frame without waiting for the rows behind it and its
+start rule gains no term. The packer ends a frame only when ``frame_dry`` is
+high and no row of the frame is held, and it ignores the descriptor's
+``drop`` bit, so neither the descriptor nor a count reaches its underrun
+test.
 
 4. Memories
 ===========
@@ -548,14 +631,16 @@ follows the synthesized area. For the 217,485 cells of commit f5d66dd
 
 The throughput of the two workloads at each staging depth is given below, from
 the reference model's estimate and from the testbench runs on the RTL of
-commit f5d66dd, which the RTL of commit 96c57e4 repeats exactly.
+commit 304afb4. The 1 x 800G figures are those of commits f5d66dd and
+96c57e4. Their 8 x 100G figures were 114.0, 116.3 and 117.2 Gb/s, before
+1-lane ports inside a frame were read first whatever their key (section 3.7).
 
 =============  ==============  ==============  ==============  ==============
 Staging words  Model 1 x 800G  Bench 1 x 800G  Model 8 x 100G  Bench 8 x 100G
 =============  ==============  ==============  ==============  ==============
-2              816.1           809.0           129.4           114.0
-4              925.7           919.3           129.4           116.3
-6              969.1           968.5           129.4           117.2
+2              816.1           809.0           129.4           114.1
+4              925.7           919.3           129.4           116.9
+6              969.1           968.5           129.4           118.7
 =============  ==============  ==============  ==============  ==============
 
 Figures are in Gb/s, the 8 x 100G ones for the slowest port. A stalled lane
