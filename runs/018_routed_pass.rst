@@ -142,6 +142,22 @@ listed.
 
 The checks ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
 ``exceptions``, ``macros``, ``levels``, ``goals``, ``faults`` and
-``record`` had not reported when this record was written, after 2 hours
-55 minutes of the run: its timing checks run one STA session at a time,
-about 15 minutes each at this size.
+``record`` had not reported when the first run was stopped, after 2 hours
+55 minutes. A second run of the same command on the same database
+(``-j 10``, started at the beginning of the next working period) gave
+every verdict above again with the same figures, and the same logic
+cells for ``size`` (198,640 from the synthesized netlist of 96c57e4). Its
+timing checks reported after 2 hours 36 minutes. The constraint audit of
+``func`` at SS, which the remaining checks wait for, then walked the
+block's 3,579 port bits one at a time on a single thread, and after
+2 hours it had logged about half of its port census:
+
+::
+
+   OPEN  slack        28 of 45 items passed, 9386 s
+   PASS  corners      11 of 11 items passed, 9386 s
+   OPEN  lvs          6 of 7 items passed, 9830 s
+
+So no full run has finished on this database, and ``runs/signoff.csv``
+is not recorded. The listed misses stand in ``signoff/pending``, and the
+unfinished checks under ``signoff_full_run``.

@@ -13,18 +13,22 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 ## Status
 
-The design is **not signed off**. Run 018 took the frozen RTL of commit
-96c57e4 (runs/README.rst) through every stage of the flow to a routed
-database, the GDS and the hand-off views, and ran sign-off and the
-project's own checks on it (runs/018_routed_pass.rst). The route does not
-fit: global routing left
-579,831 overflow, with 70% of the M2 to M7 resource in demand, and one
-iteration of detailed routing (three hours) left 1,444,121 violations, half
-of them shorts. With the detours of that route, SS reads -1828.0 ps and
-hold -161.5 ps. A trial route of placement variants traces most of the
-overflow that detailed placement adds to the through-bus stages, held in
-strips of 11 um beside their pins (run 019). Each figure below names its
-run.
+The design is **not signed off**. Run 018 took the RTL of commit 96c57e4
+(runs/README.rst) through every stage of the flow to a routed database,
+the GDS and the hand-off views, and ran sign-off and the project's own
+checks on it (runs/018_routed_pass.rst). The route does not fit: global
+routing left 579,831 overflow, with 70% of the M2 to M7 resource in demand,
+and one iteration of detailed routing (three hours) left 1,444,121
+violations, half of them shorts. With the detours of that route, SS reads
+-1828.0 ps and hold -161.5 ps. A full sign-off run of that design has not
+yet finished: the constraint audit of one mode and corner alone ran for
+over two hours at this size. A size study traced most of the cells to the
+packer's per-port funnels and rotators and the slot shift multiplexers; a
+shared word datapath that cuts the synthesized netlist from 220,540 to
+168,147 cells is on its way into the RTL and has not yet been through the
+bench in full or the flow. Since run 018 the RTL has changed only by the
+deadline underrun rule of commit eae019f, which the bench's seed sweeps
+called for. Each figure below names its run.
 
 Closed:
 
@@ -38,14 +42,18 @@ Closed:
   twelve runs in about 7 s; every run passes with the default seed. Every run
   checks the lane rule of the Interface Specification, section 5.1, on every
   port, under lane stalls too.
-- Sign-off checks `lock`, `design`, `bench`, `coverage` (100% of lines,
-  99.0% of branches) and `mutants` (27 of 30 over all modules, 18 of 20 in
-  control logic) pass on commit 160ad7d (RTL of 96c57e4). Of the survivors,
-  three (9, 27 and 102) cannot change what the specification defines at
-  the ports and registers, and two (26 and 100) act only when a row is
-  already late, which no short run brings about; `structure` and `crossings` passed
-  on the placed database of run 004, with every crossing listed in the
-  configuration.
+- Sign-off checks `lock`, `design`, `bench`, `coverage` (99.7% of lines,
+  98.4% of branches) and `mutants` (26 of 30 over all modules with one more
+  proved equivalent, 18 of 20 in control logic) pass on commit eae019f. Of
+  the survivors, three (9, 28 and 101) cannot change what the
+  specification defines at the ports and registers, and three (26, 27 and
+  100) change only the read order or act only when a row is already late,
+  which no short run brings about (26 corrupts the ring count of port 5,
+  whose stale row lengths then give its key). The bench also checks that
+  an error column ends a frame only after whole rows, and only in a frame
+  whose last beat was not accepted when it started; each check was seen to
+  fail on an RTL that drops stored words. `structure`, `equiv`,
+  `crossings` and `gatesim` pass on the final netlist of run 018.
 - Constraints for `func` and `shift`; the flow through detailed placement
   with its CI checks, each seen to fail on a bad input. Each through-bus
   stage is held beside its pins, and every `clk_fab` path meets its budget
@@ -105,8 +113,10 @@ Open (each listed in `signoff/pending` with its figure):
   fit.
 - Sign-off on the routed design of run 018 fails `slack`, `electrical`,
   `drc` and `lvs` (3,713 shorts) and holds `size` open, each listed in
-  `signoff/pending`; `routing`, `ir`, `clocks` and the constraint audits
-  had not reported when this was written (runs/018_routed_pass.rst).
+  `signoff/pending`. No full run has finished: in two runs `routing`, `ir`,
+  `clocks`, the constraint audits, `faults` and `record` had not reported,
+  the second time after the audit of one mode and corner had run over two
+  hours (runs/018_routed_pass.rst), so `runs/signoff.csv` is not recorded.
   Every functional, logic and equivalence check passes on the final
   netlist, `gatesim` included.
 - The synthesized size is about four times the planned 50,000 cells and
@@ -127,18 +137,23 @@ Known weaknesses, listed as found:
   allows three cycles of recovery after a stall, which the design's
   gearbox needs in full (a recovery of two still fails), and the section
   gives the reason.
-- The bench passes with its default seed only. Seeds 1 to 20 on the RTL of
-  96c57e4 fail `fullrate` 13 times, `backtoback` 2, `banks` 2, `mixed` 2 and
-  `resets` 1, and wider sweeps fail `banks` 7 of seeds 21 to 100 and
-  `longframe` 4 of seeds 101 to 200: a port's next row can reach its slot a
-  cycle after its lanes need it, so a lane runs dry with every lane ready or
-  a stored frame gets an idle column that it does not owe. One `banks` seed
-  also sends an idle column above the floor while a deletion request is
-  more than 8 counted cycles old. These are RTL faults, listed in
-  `signoff/pending` with two fixes that were tried and not taken: one drops
-  stored words at an underrun, against the Interface Specification,
-  section 7.2, and the other needs four row slots per port number (8,304
-  more flops).
+- The bench passes with its default seed only. Commit eae019f ends a
+  frame read before its last row was stored by a deadline (Interface
+  Specification, section 7.2), so that a row stored in time is never
+  dropped and a row stored too late ends the frame with an underrun
+  instead of a dry lane. On it seeds 1 to 20 fail `banks` 2 times and
+  `fullrate` once, and every other run passes all 20; wider sweeps fail
+  `banks` 7 of seeds 21 to 100 and `fullrate` 3, and `longframe` passes
+  seeds 101 to 200 (the RTL of 96c57e4 failed `fullrate` 13 of 20). What is
+  left is a next row that reaches its slot a cycle late with three slots per
+  port number, so a lane runs dry with every lane ready or a stored frame
+  gets an idle column that it does not owe, and a `banks` case in which a
+  waiting idle column completes a lane pair while a deletion request is
+  pending, which the Interface Specification does not settle. Causes and
+  seeds are listed in `signoff/pending`. Four row slots per port number
+  cleared `fullrate` for 8,304 more flops and were not taken.
+- The physical results below all come from the RTL of 96c57e4, before the
+  deadline underrun rule.
 - The clock builder's long-net repair puts SLVT buffers into the tree, which
   is meant to be LVT only (run 012).
 - The Interface Specification, section 5.3, makes a gap exact when the next
@@ -172,12 +187,12 @@ Known weaknesses, listed as found:
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
 | Global routing | no overflow before detailed routing | 579,831 overflow after 5 rounds on the clock-tree database; 494,021 in a 5-round trial of the placed design | run 017 |
 | Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
-| 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6) | bench `workload`, 96c57e4 |
-| Slowest of 8 x 100G | at least 100 Gb/s | 116.3 Gb/s (114.0 at depth 2, 117.2 at 6) | bench `ports8`, 96c57e4 |
-| Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed once in `banks` with seed 4 | bench `delete`, `banks` |
+| 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6) | bench `workload`, eae019f |
+| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, eae019f |
+| Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed in `banks` with seeds 4, 77 and 78 | bench `delete`, `banks`, eae019f |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 100% and 99.0% | sign-off `coverage`, 160ad7d |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, 160ad7d |
+| Line and branch coverage | 90% | 99.7% and 98.4% | sign-off `coverage`, eae019f |
+| Mutants caught | 85% of all, 70% in control | 26 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, eae019f |
 | Placed cells | about 50,000 | 220,540 cells synthesized, 257,361 after the tree and repair | run 017 |
 | Standard-cell area | | 28,914.6 um2 synthesized | run 017 |
 | Macro area | 12,624 um2 | 12,624.4 um2 | run 017 floorplan |
