@@ -96,15 +96,15 @@ module packer (
 
     logic [7:0] dropping_q;
     logic [7:0] underrun;
-    logic       r3_drop;
-    logic [7:0] r3_here, r3_dropped, r3_stored;
+    logic [7:0] r3_here, r3_drop, r3_dropped, r3_stored;
 
-    assign r3_drop = row_drop || (dropping_q[r3_port] && !row_first);
-
+    // Each port forms the drop from its own flag. One shared drop net would
+    // carry every slot's write terms and slow the release.
     for (genvar p = 0; p < 8; p++) begin : g_drop
         assign r3_here[p]    = r3_valid && r3_port == 3'(p);
-        assign r3_dropped[p] = r3_here[p] && r3_drop;
-        assign r3_stored[p]  = r3_here[p] && !r3_drop;
+        assign r3_drop[p]    = row_drop || (dropping_q[p] && !row_first);
+        assign r3_dropped[p] = r3_here[p] && r3_drop[p];
+        assign r3_stored[p]  = r3_here[p] && !r3_drop[p];
 
         always_ff @(posedge clk) begin
             if (!rst_n || cfg_restart[p])           dropping_q[p] <= 1'b0;
@@ -134,17 +134,21 @@ module packer (
     // number in its lane group, and the 8-lane port those of ports 0 to 3.
     // A port changes owner only at a commit, whose restart holds the slots
     // of the ports involved empty.
-    logic [7:0][7:0] group_owner;
+    logic [7:0][7:0] group_owner, owner_next;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int n = 0; n < 8; n++) begin
-            group_owner[n] <= 8'd0;
-            if (n < 4 && cfg_present[0] && cfg_lanes[0] == 2'd3)      group_owner[n][0]     <= 1'b1;
-            else if (cfg_present[n & 4] && cfg_lanes[n & 4] == 2'd2)  group_owner[n][n & 4] <= 1'b1;
-            else if (cfg_present[n & 6] && cfg_lanes[n & 6] == 2'd1)  group_owner[n][n & 6] <= 1'b1;
-            else                                                      group_owner[n][n]     <= 1'b1;
+            owner_next[n] = 8'd0;
+            if (n < 4 && cfg_present[0] && cfg_lanes[0] == 2'd3)      owner_next[n][0]     = 1'b1;
+            else if (cfg_present[n & 4] && cfg_lanes[n & 4] == 2'd2)  owner_next[n][n & 4] = 1'b1;
+            else if (cfg_present[n & 6] && cfg_lanes[n & 6] == 2'd1)  owner_next[n][n & 6] = 1'b1;
+            else                                                      owner_next[n][n]     = 1'b1;
         end
     end
+
+    always_ff @(posedge clk) group_owner <= owner_next;
+
+    logic [23:0] valid_next;
 
     // The slots of all ports form one chain, and each owner's queue is the
     // run of slots of its port numbers.
@@ -189,11 +193,13 @@ module packer (
         assign take_row      = !(slot_valid_q[s] && next_valid);
 
         // Descriptor fields
-        always_ff @(posedge clk) begin
-            if (clear)      slot_valid_q[s] <= 1'b0;
-            else if (shift) slot_valid_q[s] <= write_moved || next_valid;
-            else            slot_valid_q[s] <= write_kept || slot_valid_q[s];
+        always_comb begin
+            if (clear)      valid_next[s] = 1'b0;
+            else if (shift) valid_next[s] = write_moved || next_valid;
+            else            valid_next[s] = write_kept || slot_valid_q[s];
         end
+
+        always_ff @(posedge clk) slot_valid_q[s] <= valid_next[s];
 
         if (s == 23) begin : g_meta_tail
             always_ff @(posedge clk) begin
@@ -235,7 +241,21 @@ module packer (
         if (s == 23) begin : g_data_tail
             always_ff @(posedge slot_clk) data_n_q <= ~row_word;
         end else begin : g_data_shift
-            always_ff @(posedge slot_clk) data_n_q <= take_row ? ~row_word : ~slot_data[s + 1];
+            // The shift select is a flop of its own, equal to !take_row in
+            // every cycle. Mapping cannot prove the two selects exclusive,
+            // so each bit takes one AND-OR gate and not a multiplexer.
+            logic take_next_d, take_next_q;
+
+            if (PLACE == 2) begin : g_edge_next
+                assign take_next_d = valid_next[s] && !owner_next[NUMBER + 1][NUMBER + 1] && valid_next[s + 1];
+            end else begin : g_inner_next
+                assign take_next_d = valid_next[s] && valid_next[s + 1];
+            end
+
+            always_ff @(posedge clk) take_next_q <= take_next_d;
+
+            always_ff @(posedge slot_clk)
+                data_n_q <= ~(({1024{take_row}} & row_word) | ({1024{take_next_q}} & slot_data[s + 1]));
         end
 
         assign slot_data[s] = ~data_n_q;
