@@ -98,12 +98,38 @@ module gearbox #(
         end
 
         // Words taken now are written behind the staged ones, even when G2
-        // takes them at once, and the head then steps over them.
-        always_ff @(posedge clk) begin
-            for (int e = 0; e < EVEN_DEPTH; e++)
-                if (store_even && even_tail_q[e]) even_n_q[e] <= ~even_word;
-            for (int e = 0; e < ODD_DEPTH; e++)
-                if (store_odd && odd_tail_q[e]) odd_n_q[e] <= ~odd_word;
+        // takes them at once, and the head then steps over them. Each word
+        // is clocked only by its write.
+        for (genvar e = 0; e < EVEN_DEPTH; e++) begin : g_even
+            logic        even_clk;
+            logic [67:0] word_n_q;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (store_even && even_tail_q[e]),
+                .test_enable (test_enable),
+                .gated_clk   (even_clk)
+            );
+
+            always_ff @(posedge even_clk) word_n_q <= ~even_word;
+
+            assign even_n_q[e] = word_n_q;
+        end
+
+        for (genvar e = 0; e < ODD_DEPTH; e++) begin : g_odd
+            logic        odd_clk;
+            logic [67:0] word_n_q;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (store_odd && odd_tail_q[e]),
+                .test_enable (test_enable),
+                .gated_clk   (odd_clk)
+            );
+
+            always_ff @(posedge odd_clk) word_n_q <= ~odd_word;
+
+            assign odd_n_q[e] = word_n_q;
         end
 
         // The load is the enable of a clock gate, so pcs_ready reaches one
