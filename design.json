@@ -12,7 +12,7 @@
     "rtl/elastic_buffer.sv",
     "rtl/read_scheduler.sv",
     "rtl/rate_adapter.sv",
-    "rtl/window_rotator.sv",
+    "rtl/window_datapath.sv",
     "rtl/packer_port.sv",
     "rtl/packer.sv",
     "rtl/gearbox.sv",

@@ -323,7 +323,12 @@ module packer (
     // Port windows
     // ------------------------------------------------------------------------------
 
-    logic [7:0][15:0][63:0] port_word;
+    logic [7:0][15:0][31:0] port_pick;
+    logic [7:0][3:0]        port_turn, port_phase;
+    logic [7:0]             port_from_q1;
+    logic [7:0][4:0]        port_width;
+    logic [7:0][15:0]       port_cur, port_next;
+    logic [7:0][15:0][1:0]  port_fixed;
     logic [7:0][15:0][3:0]  port_code;
     logic [7:0][15:0]       port_valid;
     logic [7:0]             port_stopped;
@@ -332,7 +337,9 @@ module packer (
         localparam int MAX_LANES = (p == 0) ? 8 : (p == 4) ? 4 : (p % 2 == 0) ? 2 : 1;
         localparam int POSITIONS = 2 * MAX_LANES;
 
-        logic [POSITIONS-1:0][63:0] win_word;
+        logic [POSITIONS-1:0][31:0] win_pick;
+        logic [POSITIONS-1:0]       win_cur, win_next;
+        logic [POSITIONS-1:0][1:0]  win_fixed;
         logic [POSITIONS-1:0][3:0]  win_code;
         logic [POSITIONS-1:0]       win_valid;
 
@@ -374,7 +381,6 @@ module packer (
             .queue_last    (slot_last_q[3*p +: 3]),
             .queue_tail    (slot_tail_q[3*p +: 3]),
             .queue_extra   (slot_extra_q[3*p +: 2]),
-            .queue_data    (slot_data[3*p +: 2]),
             .queue_ends    (queue_held & slot_last_q[3*p +: SLOTS]),
             .queue_held    (queue_held[SLOTS-1:1]),
             .queue_full    (queue_full),
@@ -390,18 +396,31 @@ module packer (
             .underrun      (underrun[p]),
             .start_due     (start_due[p]),
             .words_taken   (words_taken[p]),
-            .win_word      (win_word),
+            .win_pick      (win_pick),
+            .win_turn      (port_turn[p]),
+            .win_phase     (port_phase[p]),
+            .win_from_q1   (port_from_q1[p]),
+            .win_width     (port_width[p]),
+            .win_cur       (win_cur),
+            .win_next      (win_next),
+            .win_fixed     (win_fixed),
             .win_code      (win_code),
             .win_valid     (win_valid),
             .stopped       (port_stopped[p])
         );
 
         always_comb begin
-            port_word[p]  = '0;
+            port_pick[p]  = '0;
+            port_cur[p]   = '0;
+            port_next[p]  = '0;
+            port_fixed[p] = '0;
             port_code[p]  = '0;
             port_valid[p] = '0;
             for (int q = 0; q < POSITIONS; q++) begin
-                port_word[p][2*p + q]  = win_word[q];
+                port_pick[p][q]        = win_pick[q];
+                port_cur[p][2*p + q]   = win_cur[q];
+                port_next[p][2*p + q]  = win_next[q];
+                port_fixed[p][2*p + q] = win_fixed[q];
                 port_code[p][2*p + q]  = win_code[q];
                 port_valid[p][2*p + q] = win_valid[q];
             end
@@ -413,6 +432,30 @@ module packer (
     // ------------------------------------------------------------------------------
     // Stage P1
     // ------------------------------------------------------------------------------
+
+    logic [7:0][1:0][15:0][63:0] port_head;
+    logic [15:0][63:0]           cur_word, next_word;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) port_head[p] = slot_data[3*p +: 2];
+    end
+
+    window_datapath u_datapath (
+        .lane_owner   (lane_owner),
+        .port_width   (port_width),
+        .port_head    (port_head),
+        .port_pick    (port_pick),
+        .port_turn    (port_turn),
+        .port_phase   (port_phase),
+        .port_from_q1 (port_from_q1),
+        .cur_word     (cur_word),
+        .next_word    (next_word)
+    );
+
+    localparam logic [63:0] IDLE_WORD  = 64'h0707070707070707;
+    localparam logic [63:0] START_WORD = 64'hD5555555555555FB;
+    localparam logic [63:0] ERROR_WORD = 64'hFEFEFEFEFEFEFEFE;
+    localparam logic [63:0] TERM_WORD  = 64'h07070707070707FD;
 
     logic [7:0] lane_load;
 
@@ -440,19 +483,32 @@ module packer (
 
         logic [63:0] word;
         logic [3:0]  code;
-        logic        valid;
+        logic [1:0]  fixed;
+        logic        valid, take_cur, take_next;
 
         always_comb begin
-            word  = '0;
-            code  = '0;
-            valid = 1'b0;
+            take_cur  = 1'b0;
+            take_next = 1'b0;
+            fixed     = '0;
+            code      = '0;
+            valid     = 1'b0;
             for (int p = 0; p <= LANE; p++) begin
                 if (lane_owner[LANE][p]) begin
-                    word  = port_word[p][q];
-                    code  = port_code[p][q];
-                    valid = port_valid[p][q];
+                    take_cur  = port_cur[p][q];
+                    take_next = port_next[p][q];
+                    fixed     = port_fixed[p][q];
+                    code      = port_code[p][q];
+                    valid     = port_valid[p][q];
                 end
             end
+
+            // Control columns as coded by the port
+            if (take_cur)           word = cur_word[q];
+            else if (take_next)     word = next_word[q];
+            else if (fixed == 2'd1) word = START_WORD;
+            else if (fixed == 2'd2) word = ERROR_WORD;
+            else if (fixed == 2'd3) word = TERM_WORD;
+            else                    word = IDLE_WORD;
         end
 
         always_ff @(posedge clk) begin

@@ -21,7 +21,6 @@ module packer_port #(
     input  logic [2:0]                             queue_last,
     input  logic [2:0][2:0]                        queue_tail,
     input  logic [1:0]                             queue_extra,
-    input  logic [1:0][15:0][63:0]                 queue_data,
     input  logic [SLOTS-1:0]                       queue_ends,
     input  logic [SLOTS-1:1]                       queue_held,
     input  logic                                   queue_full,
@@ -39,7 +38,14 @@ module packer_port #(
     output logic                                   underrun,
     output logic                                   start_due,
     output logic [5:0]                             words_taken,
-    output logic [2*MAX_LANES-1:0][63:0]           win_word,
+    output logic [2*MAX_LANES-1:0][31:0]           win_pick,
+    output logic [3:0]                             win_turn,
+    output logic [3:0]                             win_phase,
+    output logic                                   win_from_q1,
+    output logic [4:0]                             win_width,
+    output logic [2*MAX_LANES-1:0]                 win_cur,
+    output logic [2*MAX_LANES-1:0]                 win_next,
+    output logic [2*MAX_LANES-1:0][1:0]            win_fixed,
     output logic [2*MAX_LANES-1:0][3:0]            win_code,
     output logic [2*MAX_LANES-1:0]                 win_valid,
     output logic                                   stopped
@@ -48,10 +54,10 @@ module packer_port #(
     localparam int POSITIONS = 2 * MAX_LANES;
     localparam int POS_BITS  = $clog2(POSITIONS);
 
-    localparam logic [63:0] IDLE_WORD  = 64'h0707070707070707;
-    localparam logic [63:0] START_WORD = 64'hD5555555555555FB;
-    localparam logic [63:0] ERROR_WORD = 64'hFEFEFEFEFEFEFEFE;
-    localparam logic [63:0] TERM_WORD  = 64'h07070707070707FD;
+    localparam logic [1:0] FIXED_IDLE  = 2'd0;
+    localparam logic [1:0] FIXED_START = 2'd1;
+    localparam logic [1:0] FIXED_ERROR = 2'd2;
+    localparam logic [1:0] FIXED_TERM  = 2'd3;
 
     localparam logic [3:0] CODE_DATA  = 4'h0;
     localparam logic [3:0] CODE_IDLE  = 4'h1;
@@ -59,21 +65,15 @@ module packer_port #(
     localparam logic [3:0] CODE_ERROR = 4'h3;
     localparam logic [3:0] CODE_TERM  = 4'h8;
 
-    // The rotators turn all POSITIONS entries, so for a smaller window W the
-    // top W-1 entries stand in for the wrapped ones. Entry c therefore holds
-    // the word of class c mod W for every W that reads it, and only those
-    // words of Q0 | Q1 (index 16 and up is Q1) are wired to it.
+    // Entry c of a window of W words holds a word of Q0 | Q1 (index 16 and
+    // up is Q1) whose index is c mod W, so only those words are picked.
     function automatic bit class_word(int c, int index);
         bit hit;
         hit = 1'b0;
         for (int size = 2; size <= POSITIONS; size = size * 2)
-            if ((c < size || c > POSITIONS - size) && index % size == c % size && index < 16 + size)
+            if (c < size && index % size == c && index < 16 + size)
                 hit = 1'b1;
         return hit;
-    endfunction
-
-    function automatic bit class_row(int c, int index, int size);
-        return (c < size && index == c) || (c >= size && c > POSITIONS - size && index == c - POSITIONS + size);
     endfunction
 
     // ------------------------------------------------------------------------------
@@ -641,48 +641,14 @@ module packer_port #(
     end
 
     // ------------------------------------------------------------------------------
-    // Data stage: words from the slots
+    // Data stage: selects for the shared datapath
     // ------------------------------------------------------------------------------
 
-    logic [POSITIONS-1:0][63:0] cur_compact, cur_pos;
-    logic [15:0][63:0]          next_words_row;
-    logic [POSITIONS-1:0][63:0] next_row, next_pos;
-    logic [POS_BITS-1:0]        next_phase;
-
-    always_comb begin
-        for (int c = 0; c < POSITIONS; c++) begin
-            cur_compact[c] = '0;
-            for (int k = 0; k < 32; k++)
-                if (class_word(c, k) && plan_pick_q[c][k])
-                    cur_compact[c] = cur_compact[c] | (k < 16 ? queue_data[0][k % 16] : queue_data[1][k % 16]);
-        end
-    end
-
-    // Words of the next frame, with the wrapped entries as above
-    always_comb begin
-        for (int i = 0; i < 16; i++) next_words_row[i] = plan_from_q1_q ? queue_data[1][i] : queue_data[0][i];
-        for (int c = 0; c < POSITIONS; c++) begin
-            next_row[c] = '0;
-            for (int size = 2; size <= POSITIONS; size = size * 2)
-                for (int i = 0; i < 16; i++)
-                    if (class_row(c, i, size) && win_size == 5'(size))
-                        next_row[c] = next_row[c] | next_words_row[i];
-        end
-    end
-
-    assign next_phase = POS_BITS'((plan_ptr_q + plan_data_pos_q[POS_BITS-1:0]) & win_mask);
-
-    window_rotator #(.POSITIONS(POSITIONS), .WIDTH(64)) u_cur_rotator (
-        .amount  (plan_turn_q),
-        .in      (cur_compact),
-        .out     (cur_pos)
-    );
-
-    window_rotator #(.POSITIONS(POSITIONS), .WIDTH(64)) u_next_rotator (
-        .amount  (next_phase),
-        .in      (next_row),
-        .out     (next_pos)
-    );
+    assign win_pick    = plan_pick_q;
+    assign win_turn    = 4'(plan_turn_q);
+    assign win_phase   = 4'(POS_BITS'((plan_ptr_q + plan_data_pos_q[POS_BITS-1:0]) & win_mask));
+    assign win_from_q1 = plan_from_q1_q;
+    assign win_width   = win_size;
 
     // ------------------------------------------------------------------------------
     // Data stage: columns by position
@@ -710,12 +676,13 @@ module packer_port #(
             m_next     = plan_start_q && index >= plan_data_pos_q && index < next_stop;
             m_next_end = plan_next_ends_q && index == next_last_index;
 
-            if (m_cur && !m_extra)      win_word[q] = cur_pos[q];
-            else if (m_next)            win_word[q] = next_pos[q];
-            else if (m_start)           win_word[q] = START_WORD;
-            else if (m_err)             win_word[q] = ERROR_WORD;
-            else if (m_term || m_extra) win_word[q] = TERM_WORD;
-            else                        win_word[q] = IDLE_WORD;
+            win_cur[q]  = m_cur && !m_extra;
+            win_next[q] = !(m_cur && !m_extra) && m_next;
+
+            if (m_start)                win_fixed[q] = FIXED_START;
+            else if (m_err)             win_fixed[q] = FIXED_ERROR;
+            else if (m_term || m_extra) win_fixed[q] = FIXED_TERM;
+            else                        win_fixed[q] = FIXED_IDLE;
 
             if (m_cur_end)              win_code[q] = CODE_TERM | {1'b0, plan_end_tail_q};
             else if (m_cur)             win_code[q] = CODE_DATA;
