@@ -325,7 +325,7 @@ module packer (
 
     logic [7:0][15:0][31:0] port_pick;
     logic [7:0][3:0]        port_turn, port_phase;
-    logic [7:0]             port_from_q1;
+    logic [7:0]             port_from_q1, port_from_q0;
     logic [7:0][4:0]        port_width;
     logic [7:0][15:0]       port_cur, port_next;
     logic [7:0][15:0][1:0]  port_fixed;
@@ -400,6 +400,7 @@ module packer (
             .win_turn      (port_turn[p]),
             .win_phase     (port_phase[p]),
             .win_from_q1   (port_from_q1[p]),
+            .win_from_q0   (port_from_q0[p]),
             .win_width     (port_width[p]),
             .win_cur       (win_cur),
             .win_next      (win_next),
@@ -448,6 +449,7 @@ module packer (
         .port_turn    (port_turn),
         .port_phase   (port_phase),
         .port_from_q1 (port_from_q1),
+        .port_from_q0 (port_from_q0),
         .cur_word     (cur_word),
         .next_word    (next_word)
     );

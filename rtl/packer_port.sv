@@ -42,6 +42,7 @@ module packer_port #(
     output logic [3:0]                             win_turn,
     output logic [3:0]                             win_phase,
     output logic                                   win_from_q1,
+    output logic                                   win_from_q0,
     output logic [4:0]                             win_width,
     output logic [2*MAX_LANES-1:0]                 win_cur,
     output logic [2*MAX_LANES-1:0]                 win_next,
@@ -120,6 +121,7 @@ module packer_port #(
     logic                         plan_next_ends_q;
     logic [2:0]                   plan_next_tail_q;
     logic                         plan_from_q1_q;
+    logic                         plan_from_q0_q;
     logic [4:0]                   plan_total_q;
 
     // ------------------------------------------------------------------------------
@@ -581,6 +583,7 @@ module packer_port #(
             plan_next_ends_q  <= next_ends;
             plan_next_tail_q  <= next_tail;
             plan_from_q1_q    <= from_q1;
+            plan_from_q0_q    <= !from_q1;
         end
     end
 
@@ -648,6 +651,7 @@ module packer_port #(
     assign win_turn    = 4'(plan_turn_q);
     assign win_phase   = 4'(POS_BITS'((plan_ptr_q + plan_data_pos_q[POS_BITS-1:0]) & win_mask));
     assign win_from_q1 = plan_from_q1_q;
+    assign win_from_q0 = plan_from_q0_q;
     assign win_width   = win_size;
 
     // ------------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module window_datapath (
     input  logic [7:0][3:0]             port_turn,
     input  logic [7:0][3:0]             port_phase,
     input  logic [7:0]                  port_from_q1,
+    input  logic [7:0]                  port_from_q0,
 
     output logic [15:0][63:0]           cur_word,
     output logic [15:0][63:0]           next_word
@@ -81,7 +82,8 @@ module window_datapath (
                             cur_part[p] = cur_part[p] | port_head[p][k / 16][k % 16];
                 end
 
-                assign next_part[p] = port_from_q1[p] ? port_head[p][1][ENTRY] : port_head[p][0][ENTRY];
+                assign next_part[p] = ({64{port_from_q1[p]}} & port_head[p][1][ENTRY]) |
+                                      ({64{port_from_q0[p]}} & port_head[p][0][ENTRY]);
             end else begin : g_none
                 assign cur_part[p]  = '0;
                 assign next_part[p] = '0;
