@@ -12,6 +12,7 @@
     "rtl/elastic_buffer.sv",
     "rtl/read_scheduler.sv",
     "rtl/rate_adapter.sv",
+    "rtl/row_convert.sv",
     "rtl/window_datapath.sv",
     "rtl/packer_port.sv",
     "rtl/packer.sv",

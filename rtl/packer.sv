@@ -69,26 +69,20 @@ module packer (
     logic [2:0]        row_tail;
     logic              row_extra;
 
-    // The terminate column of a row ending on a word boundary is the next word,
-    // so its position is decoded from bytes_m1 without forming the byte count.
-    always_comb begin
-        for (int w = 0; w < 16; w++) begin
-            logic term_in, term_next;
-            term_in   = row_last && !tail_full && tail_word == 4'(w);
-            term_next = row_last && tail_full && w > 0 && tail_word == 4'(w - 1);
-            for (int x = 0; x < 8; x++) begin
-                logic is_fd, is_idle;
-                is_fd   = (term_in && 4'(x) == {1'b0, tail_end} + 4'd1) || (term_next && x == 0);
-                is_idle = (term_in && 4'(x) >  {1'b0, tail_end} + 4'd1) || (term_next && x > 0);
-                if (is_fd)        row_word[w][8*x +: 8] = 8'hFD;
-                else if (is_idle) row_word[w][8*x +: 8] = 8'h07;
-                else              row_word[w][8*x +: 8] = rd_data[64*w + 8*x +: 8];
-            end
-        end
-        row_len   = row_last ? {1'b0, tail_word} + 5'd1 + {4'd0, tail_full} : 5'd16;
-        row_tail  = tail_end + 3'd1;
-        row_extra = row_last && tail_full && tail_word == 4'd15;
-    end
+    // The conversion is a module of its own, so that mapping sees the row
+    // in true polarity at every slot and selects it with one AND-OR gate.
+    row_convert u_convert (
+        .rd_data   (rd_data),
+        .last      (row_last),
+        .tail_end  (tail_end),
+        .tail_word (tail_word),
+        .tail_full (tail_full),
+        .row_word  (row_word)
+    );
+
+    assign row_len   = row_last ? {1'b0, tail_word} + 5'd1 + {4'd0, tail_full} : 5'd16;
+    assign row_tail  = tail_end + 3'd1;
+    assign row_extra = row_last && tail_full && tail_word == 4'd15;
 
     // ------------------------------------------------------------------------------
     // Rows of an underrun frame

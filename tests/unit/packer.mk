@@ -5,8 +5,8 @@
 UNIT_PACKER_BUILD ?= build/unit_packer
 UNIT_PACKER_SRC   ?= rtl
 UNIT_PACKER_TESTS ?= tests/unit
-UNIT_PACKER_RTL   := $(addprefix $(UNIT_PACKER_SRC)/,packer.sv packer_port.sv window_datapath.sv rate_adapter.sv \
-                     gearbox.sv clock_gate.sv)
+UNIT_PACKER_RTL   := $(addprefix $(UNIT_PACKER_SRC)/,packer.sv row_convert.sv packer_port.sv window_datapath.sv \
+                     rate_adapter.sv gearbox.sv clock_gate.sv)
 UNIT_PACKER_TB    := $(UNIT_PACKER_TESTS)/packer_tb.sv
 UNIT_PACKER_JOBS  ?= 4
 

@@ -26,7 +26,7 @@ foreach lib [concat $flop_lib $logic_libs] { read_liberty -lib -overwrite $lib }
 set src   $::env(UNIT_PACKER_SRC)
 set tests $::env(UNIT_PACKER_TESTS)
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top \
-    $src/packer.sv $src/packer_port.sv $src/window_datapath.sv $src/rate_adapter.sv $src/gearbox.sv \
+    $src/packer.sv $src/row_convert.sv $src/packer_port.sv $src/window_datapath.sv $src/rate_adapter.sv $src/gearbox.sv \
     $tests/packer_icg.sv $tests/packer_gearbox.sv
 setattr -unset init
 hierarchy -check -top $top
