@@ -38,10 +38,12 @@ module gearbox #(
     // word 1, so each has its own bank and a staged lane holds at most one
     // more word 0 than word 1.
     for (genvar l = 0; l < 8; l++) begin : g_lane
-        // Words are stored inverted, so that the inverted output of the kit's
-        // flop drives the readers and pcs_data directly.
-        logic [EVEN_DEPTH-1:0][67:0] even_n_q;
-        logic [ODD_DEPTH-1:0][67:0]  odd_n_q;
+        // The output pair is stored inverted, so that the inverted output of
+        // the kit's flop drives pcs_data directly. The staging words are
+        // stored as taken, because their clock gates leave no multiplexer in
+        // front of the flop to absorb an inverter.
+        logic [EVEN_DEPTH-1:0][67:0] even_q;
+        logic [ODD_DEPTH-1:0][67:0]  odd_q;
         logic [EVEN_DEPTH-1:0]       even_head_q, even_tail_q;
         logic [ODD_DEPTH-1:0]        odd_head_q, odd_tail_q;
         logic [COUNT_BITS-1:0]       count_q;
@@ -71,9 +73,9 @@ module gearbox #(
             even_staged = '0;
             odd_staged  = '0;
             for (int e = 0; e < EVEN_DEPTH; e++)
-                if (even_head_q[e]) even_staged = even_staged | ~even_n_q[e];
+                if (even_head_q[e]) even_staged = even_staged | even_q[e];
             for (int e = 0; e < ODD_DEPTH; e++)
-                if (odd_head_q[e]) odd_staged = odd_staged | ~odd_n_q[e];
+                if (odd_head_q[e]) odd_staged = odd_staged | odd_q[e];
         end
 
         // G2 takes the staged words first, then the words taken now
@@ -102,7 +104,7 @@ module gearbox #(
         // is clocked only by its write.
         for (genvar e = 0; e < EVEN_DEPTH; e++) begin : g_even
             logic        even_clk;
-            logic [67:0] word_n_q;
+            logic [67:0] word_q;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -111,14 +113,14 @@ module gearbox #(
                 .gated_clk   (even_clk)
             );
 
-            always_ff @(posedge even_clk) word_n_q <= ~even_word;
+            always_ff @(posedge even_clk) word_q <= even_word;
 
-            assign even_n_q[e] = word_n_q;
+            assign even_q[e] = word_q;
         end
 
         for (genvar e = 0; e < ODD_DEPTH; e++) begin : g_odd
             logic        odd_clk;
-            logic [67:0] word_n_q;
+            logic [67:0] word_q;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -127,9 +129,9 @@ module gearbox #(
                 .gated_clk   (odd_clk)
             );
 
-            always_ff @(posedge odd_clk) word_n_q <= ~odd_word;
+            always_ff @(posedge odd_clk) word_q <= odd_word;
 
-            assign odd_n_q[e] = word_n_q;
+            assign odd_q[e] = word_q;
         end
 
         // The load is the enable of a clock gate, so pcs_ready reaches one
