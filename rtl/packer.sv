@@ -118,7 +118,7 @@ module packer (
     logic [23:0]             slot_extra_q;
     logic [23:0][15:0][63:0] slot_data;
 
-    logic [7:0]              release_row;
+    logic [7:0]              release_row, release_due;
     logic [23:0]             slot_next;
     logic [23:0][7:0]        slot_owner;
 
@@ -385,6 +385,7 @@ module packer (
             .delete_some   (delete_some[p]),
             .delete_more   (delete_more[p]),
             .release_row   (release_row[p]),
+            .release_due   (release_due[p]),
             .delete_owed   (delete_owed[p]),
             .delete_all    (delete_all[p]),
             .underrun      (underrun[p]),
@@ -421,7 +422,13 @@ module packer (
             end
         end
 
-        assign slot_release[p] = {1'b0, release_row[p]} + {1'b0, r3_dropped[p]};
+        // The scheduler's copy of the release is formed here from the advance,
+        // apart from the port's release that drives the slot shifts, so that
+        // it does not wait behind the buffers of those loads.
+        logic release_out;
+
+        assign release_out     = advance[p] && release_due[p];
+        assign slot_release[p] = {1'b0, release_out} + {1'b0, r3_dropped[p]};
     end
 
     // ------------------------------------------------------------------------------

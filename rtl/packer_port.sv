@@ -33,6 +33,7 @@ module packer_port #(
     input  logic                                   delete_more,
 
     output logic                                   release_row,
+    output logic                                   release_due,
     output logic [1:0]                             delete_owed,
     output logic                                   delete_all,
     output logic                                   underrun,
@@ -588,6 +589,7 @@ module packer_port #(
     end
 
     assign release_row   = present && advance && plan_release_q;
+    assign release_due   = present && plan_release_q;
     assign underrun      = present && advance && stall_underrun;
     assign stopped       = !in_frame_q && owed_q == 2'd0 && !zombie_q && !started_q && !ptr_q[0] && !enable &&
                            !plan_release_q && plan_total_q == 5'd0;
