@@ -88,7 +88,9 @@ Elastic buffer       ``elastic_buffer``      Eight ``sram_64x256`` and two
 Read scheduler       ``read_scheduler``      Per-port read offsets, frame readiness,
                                              slot counts, port choice
 Packer               ``packer``,             R3 conversion, row slots, one emission
-                     ``packer_port``         engine per port, P1 beat
+                     ``row_convert``,        engine per port, the shared word
+                     ``packer_port``,        datapath, P1 beat
+                     ``window_datapath``
 Rate adapter         ``rate_adapter``        D1, pending deletions per port
 Gearbox              ``gearbox``             G1 staging and G2 output per lane
 Register port        ``reg_port``            Register file on ``clk_reg``, the set in
@@ -176,9 +178,14 @@ with two or four lanes also takes the slots of the other port numbers of its
 lane group, which then have no lanes, and the 8-lane port takes those of
 ports 0 to 3. A port's slots form a queue: the scheduler reserves a place at
 R1, R3 writes the row into it, and P1 frees the head once all its words are
-placed. Each slot's data register is clock-gated by its load. Slots are
-cleared only by the restart of the port that owns them in the lane map in
-force.
+placed. Each slot's data register is clock-gated by its load. It takes
+either the R3 row or the row of the next slot, and both selects come from
+flops: the R3 select from the valid flags, the other from a flop of its own
+that always holds the inverse. Mapping cannot then merge the two, so each
+data bit is one AND-OR gate. The terminate conversion is a module of its own
+(``row_convert``) for the same reason, so that every slot sees the row in
+true polarity. Slots are cleared only by the restart of the port that owns
+them in the lane map in force.
 
 The slot counts follow from the hold time of a row and from the fetch of the
 next frame's first row. A row is reserved at R1, passes R2 and R3, and is
@@ -224,13 +231,40 @@ less any deletions, and the next frame's start column and first words. It
 holds at most one start column, and it never ends on a terminate column that
 is the first word of a lane pair: the pair is completed with the first owed
 idle column, the next frame's start column, or one waiting idle column when no
-frame is ready. The current frame's words pass through a
-funnel shifter over the two head rows, and the next frame's words through a
-second shifter from the next row. A window that would need a third row ends
-before the next start column, and the rest follows in the next cycle, so no
-idle column is added inside a frame. This is the emission structure with the
-least multiplexing found that keeps every configuration at full rate: two
-shifters and a rotator per port, sized by the port's largest lane count.
+frame is ready. A window that would need a third row ends before the next
+start column, and the rest follows in the next cycle, so no idle column is
+added inside a frame.
+
+The engine plans each window one cycle ahead. With the plan it registers,
+for every entry of the window, which word of the two head rows the entry
+takes, the rotation of the current frame's words and the phase of the next
+frame's words, whether each position carries a current word, a next word or
+a control column, and the choice of head row for the next frame, held in
+two flops so that mapping builds AND-OR gates for it. Entry ``c`` of a
+window of ``W`` words only ever takes a word whose index in the two head rows
+is ``c`` modulo ``W``, so it is wired to at most nine of the 32 words. The
+words themselves pass through one datapath (``window_datapath``) shared by
+all ports, with one entry for each of the 16 positions of the P1 beat. Each
+position takes the selects of the port that owns its lane, picks the current
+frame's word and the next frame's word from that port's head rows, and
+rotates both in four levels of 2:1 selects over halves. Level ``h`` turns
+each block of ``2h`` positions by the amount modulo ``2h`` from halves already
+turned modulo ``h``. A level wider than the owner's window passes its words
+straight, so windows of every width share the levels. The P1 register then
+takes the current word, the next word or the control column as coded.
+
+The datapath follows from the lane map. Lane groups never overlap, so each
+position has exactly one owner at a time, while up to four ports can own it
+in some map (positions 14 and 15 belong to port 0, 4, 6 or 7). A funnel
+shifter, a next-row select and two rotators in every port, each sized by the
+port's largest lane count, built the selection once for every possible owner,
+and the P1 select then kept the owner's words only. Port 0 alone carried
+rotators over all 16 positions. The shared datapath builds the selection
+once per position. In unit synthesis of the packer and gearbox at
+``LANE_STAGING_WORDS`` = 4 it lowered the count from 166,471 to 134,884
+cells. With the slot selects and the separate terminate conversion the two
+units went from 179,960 cells at commit 96c57e4 to 126,307, and the worst
+path into the P1 word registers from 122.0 to 167.9 ps of slack.
 
 A port with no ready frame fills its windows with waiting idle columns while
 it is enabled. These are not counted by the deficit.
@@ -266,6 +300,12 @@ it is empty or ``pcs_ready`` is high. ``pcs_ready`` drives only that load,
 the staging pop and the lane's own flags, so a pair is sent exactly once and
 at up to one pair per cycle, and no path runs from ``pcs_ready`` into P1
 (design review R6, second review case 1).
+
+Each word of a staging buffer is clocked through a clock gate of its own,
+enabled when the lane takes a word into that place, so the staging words
+need no hold multiplexers. At ``LANE_STAGING_WORDS`` = 4 this adds five gates
+a lane, 40 in all, which are held open by ``scan_en`` in shift like every
+other gate.
 
 3.7 Store and forward
 ---------------------
@@ -518,22 +558,25 @@ and nets, early and late.
 9. Size
 =======
 
-The size by unit is given below in cells, as planned and as synthesized in
+The size by unit is given below in cells, as planned, as synthesized in
 runs 001 (first RTL) and 003 (restructured packer with three slots per port
-number). Both syntheses use ``LANE_STAGING_WORDS`` = 4.
+number), and as synthesized by the flow for the RTL of commits 96c57e4 (RTL
+freeze) and 56c7489 (slot selects, shared word datapath and gated staging
+words). Every synthesis uses ``LANE_STAGING_WORDS`` = 4, and the counts
+include buffers.
 
-=================================  =======  =======  =======
-Unit                               Planned  Run 001  Run 003
-=================================  =======  =======  =======
-Ingress                            4,500    7,556    7,422
-Elastic buffer and read scheduler  2,500    5,831    7,703
-Packer and rate adapter            47,000   185,643  155,722
-Gearbox                            5,500    27,204   15,814
-Register port                      2,000    11,500   11,506
-Through bus                        2,500    2,312    2,312
-Clock, reset and test              300      142      153
-Total                              64,300   240,188  200,632
-=================================  =======  =======  =======
+=================================  =======  =======  =======  =======  =======
+Unit                               Planned  Run 001  Run 003  96c57e4  56c7489
+=================================  =======  =======  =======  =======  =======
+Ingress                            4,500    7,556    7,422    9,959    9,959
+Elastic buffer and read scheduler  2,500    5,831    7,703    17,657   17,993
+Packer and rate adapter            47,000   185,643  155,722  163,263  117,644
+Gearbox                            5,500    27,204   15,814   15,617   8,509
+Register port                      2,000    11,500   11,506   11,562   11,562
+Through bus                        2,500    2,312    2,312    2,312    2,312
+Clock, reset and test              300      142      153      245      246
+Total                              64,300   240,188  200,632  220,615  168,225
+=================================  =======  =======  =======  =======  =======
 
 The flops (37,059 in run 003) and the multiplexers that select words from
 the row slots dominate. Each step of ``LANE_STAGING_WORDS`` moves the count by
@@ -543,12 +586,20 @@ count of run 003, about 200,000 cells before scan and repair, and the die
 follows the synthesized area. For the 217,485 cells of commit f5d66dd
 (run 006) it is 364.554 x 243.0 um at 47.9% utilization.
 
+The changes of sections 3.4 and 3.6 take the flat netlist from 220,540 cells
+(39,179 flops, 28,914.6 um2) at commit 96c57e4 to 168,147 cells (39,157
+flops, 25,571.9 um2) at commit 56c7489. The sign-off counts 148,074 logic
+cells with buffers and ties aside, within the limit of 150,000, against
+198,640 at 96c57e4. The die is not changed. The elastic buffer and scheduler
+RTL is the same in both columns, so the 336 cells between them are a
+variation of mapping.
+
 9.1 Throughput by staging depth
 -------------------------------
 
 The throughput of the two workloads at each staging depth is given below, from
 the reference model's estimate and from the testbench runs on the RTL of
-commit f5d66dd, which the RTL of commit 96c57e4 repeats exactly.
+commit f5d66dd, which the RTL of commits 96c57e4 and 56c7489 repeats exactly.
 
 =============  ==============  ==============  ==============  ==============
 Staging words  Model 1 x 800G  Bench 1 x 800G  Model 8 x 100G  Bench 8 x 100G
