@@ -70,26 +70,20 @@ module packer (
     logic [2:0]        row_tail;
     logic              row_extra;
 
-    // The terminate column of a row ending on a word boundary is the next word,
-    // so its position is decoded from bytes_m1 without forming the byte count.
-    always_comb begin
-        for (int w = 0; w < 16; w++) begin
-            logic term_in, term_next;
-            term_in   = row_last && !tail_full && tail_word == 4'(w);
-            term_next = row_last && tail_full && w > 0 && tail_word == 4'(w - 1);
-            for (int x = 0; x < 8; x++) begin
-                logic is_fd, is_idle;
-                is_fd   = (term_in && 4'(x) == {1'b0, tail_end} + 4'd1) || (term_next && x == 0);
-                is_idle = (term_in && 4'(x) >  {1'b0, tail_end} + 4'd1) || (term_next && x > 0);
-                if (is_fd)        row_word[w][8*x +: 8] = 8'hFD;
-                else if (is_idle) row_word[w][8*x +: 8] = 8'h07;
-                else              row_word[w][8*x +: 8] = rd_data[64*w + 8*x +: 8];
-            end
-        end
-        row_len   = row_last ? {1'b0, tail_word} + 5'd1 + {4'd0, tail_full} : 5'd16;
-        row_tail  = tail_end + 3'd1;
-        row_extra = row_last && tail_full && tail_word == 4'd15;
-    end
+    // The conversion is a module of its own, so that mapping sees the row
+    // in true polarity at every slot and selects it with one AND-OR gate.
+    row_convert u_convert (
+        .rd_data   (rd_data),
+        .last      (row_last),
+        .tail_end  (tail_end),
+        .tail_word (tail_word),
+        .tail_full (tail_full),
+        .row_word  (row_word)
+    );
+
+    assign row_len   = row_last ? {1'b0, tail_word} + 5'd1 + {4'd0, tail_full} : 5'd16;
+    assign row_tail  = tail_end + 3'd1;
+    assign row_extra = row_last && tail_full && tail_word == 4'd15;
 
     // ------------------------------------------------------------------------------
     // Rows of a frame out of rows
@@ -115,7 +109,7 @@ module packer (
     logic [23:0]             slot_extra_q;
     logic [23:0][15:0][63:0] slot_data;
 
-    logic [7:0]              release_row;
+    logic [7:0]              release_row, release_due;
     logic [23:0]             slot_next;
     logic [23:0][7:0]        slot_owner;
 
@@ -125,17 +119,21 @@ module packer (
     // number in its lane group, and the 8-lane port those of ports 0 to 3.
     // A port changes owner only at a commit, whose restart holds the slots
     // of the ports involved empty.
-    logic [7:0][7:0] group_owner;
+    logic [7:0][7:0] group_owner, owner_next;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int n = 0; n < 8; n++) begin
-            group_owner[n] <= 8'd0;
-            if (n < 4 && cfg_present[0] && cfg_lanes[0] == 2'd3)      group_owner[n][0]     <= 1'b1;
-            else if (cfg_present[n & 4] && cfg_lanes[n & 4] == 2'd2)  group_owner[n][n & 4] <= 1'b1;
-            else if (cfg_present[n & 6] && cfg_lanes[n & 6] == 2'd1)  group_owner[n][n & 6] <= 1'b1;
-            else                                                      group_owner[n][n]     <= 1'b1;
+            owner_next[n] = 8'd0;
+            if (n < 4 && cfg_present[0] && cfg_lanes[0] == 2'd3)      owner_next[n][0]     = 1'b1;
+            else if (cfg_present[n & 4] && cfg_lanes[n & 4] == 2'd2)  owner_next[n][n & 4] = 1'b1;
+            else if (cfg_present[n & 6] && cfg_lanes[n & 6] == 2'd1)  owner_next[n][n & 6] = 1'b1;
+            else                                                      owner_next[n][n]     = 1'b1;
         end
     end
+
+    always_ff @(posedge clk) group_owner <= owner_next;
+
+    logic [23:0] valid_next;
 
     // The slots of all ports form one chain, and each owner's queue is the
     // run of slots of its port numbers.
@@ -180,11 +178,13 @@ module packer (
         assign take_row      = !(slot_valid_q[s] && next_valid);
 
         // Descriptor fields
-        always_ff @(posedge clk) begin
-            if (clear)      slot_valid_q[s] <= 1'b0;
-            else if (shift) slot_valid_q[s] <= write_moved || next_valid;
-            else            slot_valid_q[s] <= write_kept || slot_valid_q[s];
+        always_comb begin
+            if (clear)      valid_next[s] = 1'b0;
+            else if (shift) valid_next[s] = write_moved || next_valid;
+            else            valid_next[s] = write_kept || slot_valid_q[s];
         end
+
+        always_ff @(posedge clk) slot_valid_q[s] <= valid_next[s];
 
         if (s == 23) begin : g_meta_tail
             always_ff @(posedge clk) begin
@@ -226,7 +226,21 @@ module packer (
         if (s == 23) begin : g_data_tail
             always_ff @(posedge slot_clk) data_n_q <= ~row_word;
         end else begin : g_data_shift
-            always_ff @(posedge slot_clk) data_n_q <= take_row ? ~row_word : ~slot_data[s + 1];
+            // The shift select is a flop of its own, equal to !take_row in
+            // every cycle. Mapping cannot prove the two selects exclusive,
+            // so each bit takes one AND-OR gate and not a multiplexer.
+            logic take_next_d, take_next_q;
+
+            if (PLACE == 2) begin : g_edge_next
+                assign take_next_d = valid_next[s] && !owner_next[NUMBER + 1][NUMBER + 1] && valid_next[s + 1];
+            end else begin : g_inner_next
+                assign take_next_d = valid_next[s] && valid_next[s + 1];
+            end
+
+            always_ff @(posedge clk) take_next_q <= take_next_d;
+
+            always_ff @(posedge slot_clk)
+                data_n_q <= ~(({1024{take_row}} & row_word) | ({1024{take_next_q}} & slot_data[s + 1]));
         end
 
         assign slot_data[s] = ~data_n_q;
@@ -294,7 +308,12 @@ module packer (
     // Port windows
     // ------------------------------------------------------------------------------
 
-    logic [7:0][15:0][63:0] port_word;
+    logic [7:0][15:0][31:0] port_pick;
+    logic [7:0][3:0]        port_turn, port_phase;
+    logic [7:0]             port_from_q1, port_from_q0;
+    logic [7:0][4:0]        port_width;
+    logic [7:0][15:0]       port_cur, port_next;
+    logic [7:0][15:0][1:0]  port_fixed;
     logic [7:0][15:0][3:0]  port_code;
     logic [7:0][15:0]       port_valid;
     logic [7:0]             port_stopped;
@@ -303,7 +322,9 @@ module packer (
         localparam int MAX_LANES = (p == 0) ? 8 : (p == 4) ? 4 : (p % 2 == 0) ? 2 : 1;
         localparam int POSITIONS = 2 * MAX_LANES;
 
-        logic [POSITIONS-1:0][63:0] win_word;
+        logic [POSITIONS-1:0][31:0] win_pick;
+        logic [POSITIONS-1:0]       win_cur, win_next;
+        logic [POSITIONS-1:0][1:0]  win_fixed;
         logic [POSITIONS-1:0][3:0]  win_code;
         logic [POSITIONS-1:0]       win_valid;
 
@@ -349,7 +370,6 @@ module packer (
             .queue_last    (slot_last_q[3*p +: 3]),
             .queue_tail    (slot_tail_q[3*p +: 3]),
             .queue_extra   (slot_extra_q[3*p +: 2]),
-            .queue_data    (slot_data[3*p +: 2]),
             .queue_ends    (queue_held & slot_last_q[3*p +: SLOTS]),
             .queue_held    (queue_held[SLOTS-1:1]),
             .queue_odd     (queue_odd),
@@ -366,34 +386,80 @@ module packer (
             .delete_some   (delete_some[p]),
             .delete_more   (delete_more[p]),
             .release_row   (release_row[p]),
+            .release_due   (release_due[p]),
             .delete_owed   (delete_owed[p]),
             .delete_all    (delete_all[p]),
             .underrun      (underrun[p]),
             .start_due     (start_due[p]),
             .words_taken   (words_taken[p]),
-            .win_word      (win_word),
+            .win_pick      (win_pick),
+            .win_turn      (port_turn[p]),
+            .win_phase     (port_phase[p]),
+            .win_from_q1   (port_from_q1[p]),
+            .win_from_q0   (port_from_q0[p]),
+            .win_width     (port_width[p]),
+            .win_cur       (win_cur),
+            .win_next      (win_next),
+            .win_fixed     (win_fixed),
             .win_code      (win_code),
             .win_valid     (win_valid),
             .stopped       (port_stopped[p])
         );
 
         always_comb begin
-            port_word[p]  = '0;
+            port_pick[p]  = '0;
+            port_cur[p]   = '0;
+            port_next[p]  = '0;
+            port_fixed[p] = '0;
             port_code[p]  = '0;
             port_valid[p] = '0;
             for (int q = 0; q < POSITIONS; q++) begin
-                port_word[p][2*p + q]  = win_word[q];
+                port_pick[p][q]        = win_pick[q];
+                port_cur[p][2*p + q]   = win_cur[q];
+                port_next[p][2*p + q]  = win_next[q];
+                port_fixed[p][2*p + q] = win_fixed[q];
                 port_code[p][2*p + q]  = win_code[q];
                 port_valid[p][2*p + q] = win_valid[q];
             end
         end
 
-        assign slot_release[p] = {1'b0, release_row[p]} + {1'b0, r3_dropped[p]};
+        // The scheduler's copy of the release is formed here from the advance,
+        // apart from the port's release that drives the slot shifts, so that
+        // it does not wait behind the buffers of those loads.
+        logic release_out;
+
+        assign release_out     = advance[p] && release_due[p];
+        assign slot_release[p] = {1'b0, release_out} + {1'b0, r3_dropped[p]};
     end
 
     // ------------------------------------------------------------------------------
     // Stage P1
     // ------------------------------------------------------------------------------
+
+    logic [7:0][1:0][15:0][63:0] port_head;
+    logic [15:0][63:0]           cur_word, next_word;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) port_head[p] = slot_data[3*p +: 2];
+    end
+
+    window_datapath u_datapath (
+        .lane_owner   (lane_owner),
+        .port_width   (port_width),
+        .port_head    (port_head),
+        .port_pick    (port_pick),
+        .port_turn    (port_turn),
+        .port_phase   (port_phase),
+        .port_from_q1 (port_from_q1),
+        .port_from_q0 (port_from_q0),
+        .cur_word     (cur_word),
+        .next_word    (next_word)
+    );
+
+    localparam logic [63:0] IDLE_WORD  = 64'h0707070707070707;
+    localparam logic [63:0] START_WORD = 64'hD5555555555555FB;
+    localparam logic [63:0] ERROR_WORD = 64'hFEFEFEFEFEFEFEFE;
+    localparam logic [63:0] TERM_WORD  = 64'h07070707070707FD;
 
     logic [7:0] lane_load;
 
@@ -421,19 +487,32 @@ module packer (
 
         logic [63:0] word;
         logic [3:0]  code;
-        logic        valid;
+        logic [1:0]  fixed;
+        logic        valid, take_cur, take_next;
 
         always_comb begin
-            word  = '0;
-            code  = '0;
-            valid = 1'b0;
+            take_cur  = 1'b0;
+            take_next = 1'b0;
+            fixed     = '0;
+            code      = '0;
+            valid     = 1'b0;
             for (int p = 0; p <= LANE; p++) begin
                 if (lane_owner[LANE][p]) begin
-                    word  = port_word[p][q];
-                    code  = port_code[p][q];
-                    valid = port_valid[p][q];
+                    take_cur  = port_cur[p][q];
+                    take_next = port_next[p][q];
+                    fixed     = port_fixed[p][q];
+                    code      = port_code[p][q];
+                    valid     = port_valid[p][q];
                 end
             end
+
+            // Control columns as coded by the port
+            if (take_cur)           word = cur_word[q];
+            else if (take_next)     word = next_word[q];
+            else if (fixed == 2'd1) word = START_WORD;
+            else if (fixed == 2'd2) word = ERROR_WORD;
+            else if (fixed == 2'd3) word = TERM_WORD;
+            else                    word = IDLE_WORD;
         end
 
         always_ff @(posedge clk) begin

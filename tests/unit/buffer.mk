@@ -27,6 +27,7 @@ buffer_lint:
 # ------------------------------------------------------------------------------
 
 $(BUFFER_BUILD)/Vbuffer_tb: $(BUFFER_RTL) $(BUFFER_MODELS) tests/unit/buffer_tb.sv
+	mkdir -p $(BUFFER_BUILD)/obj
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module buffer_tb --Mdir $(BUFFER_BUILD)/obj -o ../Vbuffer_tb \
 	    $(BUFFER_RTL) $(BUFFER_MODELS) tests/unit/buffer_tb.sv
