@@ -25,6 +25,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set strip_width [expr {round(0.03 * [$core dx])}]
 set row_height  [expr {round(0.270 * $dbu)}]
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
 
 proc pin_span {pattern} {
     set ys {}
@@ -42,6 +43,14 @@ foreach {stage pins x0 x1} [list \
     lassign [pin_span $pins] y0 y1
     set y0 [expr {$y0 - 4 * $row_height}]
     set y1 [expr {$y1 + 4 * $row_height}]
+
+    # The legalizer finds no site for a member in a region whose edges fall
+    # between rows or sites, so the box is widened to the next whole row and
+    # shrunk to whole sites.
+    set y0 [expr {[$core yMin] + ($y0 - [$core yMin]) / $row_height * $row_height}]
+    set y1 [expr {[$core yMin] + ($y1 - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
+    set x0 [expr {[$core xMin] + ($x0 - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+    set x1 [expr {[$core xMin] + ($x1 - [$core xMin]) / $site_width * $site_width}]
     set region [odb::dbRegion_create $block through_$stage]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1
