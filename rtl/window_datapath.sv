@@ -41,6 +41,18 @@ module window_datapath (
     // Owner of each position
     // ------------------------------------------------------------------------------
 
+    // Line coverage in the Verilator build crashes on a call of can_own in the
+    // owner loop, so the positions come from a constant table.
+    function automatic logic [15:0][7:0] ownable_positions();
+        logic [15:0][7:0] ownable;
+        for (int q = 0; q < 16; q++)
+            for (int p = 0; p < 8; p++)
+                ownable[q][p] = can_own(p, q);
+        return ownable;
+    endfunction
+
+    localparam logic [15:0][7:0] OWNABLE = ownable_positions();
+
     logic [15:0][7:0] own;
     logic [15:0][4:0] width;
     logic [15:0][3:0] turn, phase;
@@ -52,7 +64,7 @@ module window_datapath (
             turn[q]  = '0;
             phase[q] = '0;
             for (int p = 0; p < 8; p++) begin
-                if (can_own(p, q) && lane_owner[q / 2][p]) begin
+                if (OWNABLE[q][p] && lane_owner[q / 2][p]) begin
                     own[q][p] = 1'b1;
                     width[q]  = width[q] | port_width[p];
                     turn[q]   = turn[q] | port_turn[p];
