@@ -673,9 +673,12 @@ The changes of sections 3.4 and 3.6 take the flat netlist from 220,540 cells
 (39,179 flops, 28,914.6 um2) at commit 96c57e4 to 168,147 cells (39,157
 flops, 25,571.9 um2) at commit 56c7489. The sign-off counts 148,074 logic
 cells with buffers and ties aside, within the limit of 150,000, against
-198,640 at 96c57e4. The die is not changed. The elastic buffer and scheduler
-RTL is the same in both columns, so the 336 cells between them are a
-variation of mapping.
+198,640 at 96c57e4. The elastic buffer and scheduler RTL is the same in
+both columns, so the 336 cells between them are a variation of mapping.
+With the deadline underrun rule of section 3.7 merged in (commit 0fa2a99)
+the netlist holds 168,538 cells (25,611.3 um2), 148,557 of them logic
+cells, 1,443 under the limit. The die follows the smaller area at 48%
+utilization, 351.162 x 234.090 um.
 
 9.1 Throughput by staging depth
 -------------------------------
