@@ -28,6 +28,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 017  96c57e4     detailed route      -857.5    -1,697    -53.3      579,831   1,444,121  220,540  28,915
 018  96c57e4     GDS                 -1828.0   -12,418   -161.5     579,831   1,444,121  220,540  28,915
 019  96c57e4     placement trial     -929.3    -945      -          797,598   -          220,540  28,915
+020  0fa2a99     global route        -919.1    -6,351    -177.2     190,532   -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -53,7 +54,9 @@ it was stopped in the second, so no routed database exists. Run 018
 routed the global route of run 017 with one iteration, and gives its
 slack and hold extracted from the routed design. Run 019 gives the stock
 placement of run 017 and its overflow from a trial route without rip-up,
-against which its placement variants are compared.
+against which its placement variants are compared. Run 020 gives the shared
+word datapath at global route, with global-route parasitics, and its
+overflow after 5 rounds of rip-up.
 
 RTL Freeze
 ==========
@@ -65,3 +68,13 @@ After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test. The late-row faults that the seed sweeps of the
 bench find (``bench_other_seeds`` and ``dry_lane_full_rate_8x100`` in
 ``signoff/pending``) are such reasons, and are not yet fixed.
+
+After the freeze the shared word datapath (commits 122fbc5 to 56c7489,
+merged with the deadline underrun rule as commit 2c35e6e) replaced the
+packer's per-port funnels and rotators. Its reasons are reports: sign-off's
+``size`` check failed with 198,640 logic cells against 150,000, and the
+global route of run 017 overflowed by 579,831, which run 019 traced in part
+to the netlist's wire. Commit 0fa2a99 then changed how the datapath writes
+one constant table, because the coverage build of the bench crashed on it.
+The RTL freeze moves to commit 0fa2a99, and the die follows its area at
+351.162 x 234.090 um (run 020).

@@ -9,26 +9,24 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Placed layout of run 017](runs/017_first_full_pass.png)
+![Placed layout of run 020](runs/020_shared_datapath.png)
 
 ## Status
 
 The design is **not signed off**. Run 018 took the RTL of commit 96c57e4
-(runs/README.rst) through every stage of the flow to a routed database,
-the GDS and the hand-off views, and ran sign-off and the project's own
-checks on it (runs/018_routed_pass.rst). The route does not fit: global
-routing left 579,831 overflow, with 70% of the M2 to M7 resource in demand,
-and one iteration of detailed routing (three hours) left 1,444,121
-violations, half of them shorts. With the detours of that route, SS reads
--1828.0 ps and hold -161.5 ps. A full sign-off run of that design has not
-yet finished: the constraint audit of one mode and corner alone ran for
-over two hours at this size. A size study traced most of the cells to the
-packer's per-port funnels and rotators and the slot shift multiplexers; a
-shared word datapath that cuts the synthesized netlist from 220,540 to
-168,147 cells is on its way into the RTL and has not yet been through the
-bench in full or the flow. Since run 018 the RTL has changed only by the
-deadline underrun rule of commit eae019f, which the bench's seed sweeps
-called for. Each figure below names its run.
+through every stage of the flow to a routed database, the GDS and the
+hand-off views, and ran sign-off on it (runs/018_routed_pass.rst). That
+route did not fit: global routing left 579,831 overflow and one iteration
+of detailed routing left 1,444,121 violations, and no full sign-off run
+finished on it. The RTL has since taken the deadline underrun rule and a
+shared word datapath in the packer, which cut the synthesized netlist from
+220,540 to 168,538 cells, so that sign-off's `size` check passes. The
+frozen RTL is now that of commit 0fa2a99 (runs/README.rst). Run 020 took it
+through placement, the clock stage and global routing: the overflow after
+five rounds falls to 190,532, and the slack after the clock stage to
+-601.4 ps at SS, but the route still does not fit, so no routed database,
+GDS or sign-off run exists for it yet (runs/020_shared_datapath.rst). Each
+figure below names its run.
 
 Closed:
 
@@ -42,22 +40,19 @@ Closed:
   twelve runs in about 7 s; every run passes with the default seed. Every run
   checks the lane rule of the Interface Specification, section 5.1, on every
   port, under lane stalls too.
-- Sign-off checks `lock`, `design`, `bench`, `coverage` (99.7% of lines,
-  98.4% of branches) and `mutants` (26 of 30 over all modules with one more
-  proved equivalent, 18 of 20 in control logic) pass on commit eae019f. Of
-  the survivors, three (9, 28 and 101) cannot change what the
-  specification defines at the ports and registers, and three (26, 27 and
-  100) change only the read order or act only when a row is already late,
-  which no short run brings about (26 corrupts the ring count of port 5,
-  whose stale row lengths then give its key). The bench also checks that
-  an error column ends a frame only after whole rows, and only in a frame
-  whose last beat was not accepted when it started; each check was seen to
-  fail on an RTL that drops stored words. `structure`, `equiv`,
-  `crossings` and `gatesim` pass on the final netlist of run 018.
+- Sign-off checks `lock`, `design`, `bench`, `coverage` (99.8% of lines,
+  98.4% of branches) and `size` (148,557 logic cells against 150,000)
+  pass on commit 0fa2a99; `mutants` passes in control logic (18 of 20)
+  and misses over all modules (see Open). The bench checks that an error
+  column ends a frame only after whole rows, and only in a frame whose last
+  beat was not accepted when it started; each check was seen to fail on an
+  RTL that drops stored words. `structure`, `equiv`, `crossings` and
+  `gatesim` passed on the final netlist of run 018 (commit 96c57e4) and
+  have not been run on the shared datapath.
 - Constraints for `func` and `shift`; the flow through detailed placement
   with its CI checks, each seen to fail on a bad input. Each through-bus
-  stage is held beside its pins, and every `clk_fab` path meets its budget
-  after placement (run 015).
+  stage is held beside its pins, and every `clk_fab` path met its budget
+  after placement in run 015 (see Open for run 020).
 - Floorplan with the macro column pairs at the ends of the field, which
   halved the overflow of a trial global route (runs 009 and 010), and
   `make route-estimate` to judge a placement that way.
@@ -79,14 +74,14 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Placed timing at SS misses the period: -929.3 ps after detailed placement
-  (run 015; -901.3 ps in run 013, before the through-bus stages were held
-  beside their pins). The worst endpoints are the scheduler's order matrix
-  and the P1 words. After the tree and ten minutes of setup repair the
-  slack reads -857.5 ps, with global-route parasitics -1443.1 ps (run
-  017), and extracted from the routed design -1828.0 ps at SS and
-  -1189.6 ps at FF, from the detours of an overflowing route (run 018).
-  `clk_fab` misses by 127.9 ps there, at the second through-bus stage.
+- Placed timing at SS misses the period: -867.1 ps after detailed placement
+  on the shared datapath, at its P1 word registers (run 020), against
+  -929.3 ps on commit 96c57e4 (run 015). After the tree and ten minutes of
+  setup repair it reads -601.4 ps (-857.5 ps in run 017), and with
+  global-route parasitics -919.1 ps (-1443.1 ps in run 017). Extracted from
+  the routed design of run 018 it read -1828.0 ps. After placement in run
+  020 the output `fab_out_valid` misses its `clk_fab` budget by 130.9 ps,
+  because repair buffers on its flop's long net sit outside the east strip.
 - The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
   of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
   at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
@@ -94,23 +89,19 @@ Open (each listed in `signoff/pending` with its figure):
   with 226.1 ps of skew at SS and 390.7 to 579.2 ps with 188.6 ps at FF, and
   the macros' clock pins leave their listed offsets (run 018, `make
   check-clocks`).
-- Hold is not met after repair: -53.3 ps at SS and -48.8 ps at FF with
+- Hold is not met after repair: -80.5 ps at SS and -78.1 ps at FF after
+  the tree in run 020 and -177.2 ps at SS with global-route parasitics;
+  on commit 96c57e4 -53.3 ps at SS and -48.8 ps at FF with
   15,109 buffers after the tree, -131.9 and -141.0 ps with global-route
   parasitics (run 017), and -161.5 and -163.5 ps routed (run 018), mostly
   on scan inputs between branches of the tree.
-- Global routing does not fit: 579,831 overflow after 5 rounds of rip-up on
-  the clock-tree database of run 017, with 70.1% of the M2 to M7 resource
-  in demand and M2 and M4 at 80%. A trial route of the placed design
-  already leaves 494,021 at 67.9% demand, and the global placement before
-  detailed placement 185,484 at 62.2% (run 017). Of what detailed placement
-  adds, the through-bus stages, held in two strips of about 450 um2 beside
-  their pins, give about 250,000 and electrical repair about 76,000 in a
-  trial route without rip-up (run 019). The strips have to grow and be set
-  before global placement, since larger ones set after it could not be
-  legalized. Even the global placement overflows, so the netlist needs more
-  track than the die at 48% utilization has, and the wire has to shrink,
-  most likely in the packer's emission multiplexers, before the route can
-  fit.
+- Global routing does not fit: 190,532 overflow after 5 rounds of rip-up on
+  the clock-tree database of run 020, with 64.7% of the M2 to M7 resource
+  in demand (579,831 at 70.1% on commit 96c57e4, run 017). Most of the
+  overflow of a trial route lies at the M4 pin edges of the data macros,
+  which carry a pin on every track and face each other across the two
+  22 um channels. A keep-out of 6 um at those edges cut the trial route
+  from 436,515 to 384,950 and is not yet taken (run 020).
 - Sign-off on the routed design of run 018 fails `slack`, `electrical`,
   `drc` and `lvs` (3,713 shorts) and holds `size` open, each listed in
   `signoff/pending`. No full run has finished: in two runs `routing`, `ir`,
@@ -119,9 +110,15 @@ Open (each listed in `signoff/pending` with its figure):
   hours (runs/018_routed_pass.rst), so `runs/signoff.csv` is not recorded.
   Every functional, logic and equivalence check passes on the final
   netlist, `gatesim` included.
-- The synthesized size is about four times the planned 50,000 cells and
-  above the 150,000 logic cells that sign-off's size check allows; the
-  planned size is corrected from the count.
+- The synthesized size (168,538 cells) is over three times the planned
+  50,000 cells; the planned size is corrected from the count.
+- `mutants` catches 25 of 30 over all modules on commit 0fa2a99, where 26
+  are needed. Three survivors change no output by reasoning but were not
+  proved by the check, one shows only when a status toggle overtakes an
+  acknowledge through the synchronizers, and one moves an underrun
+  decision by a cycle inside the bounds of the Interface Specification,
+  section 7.2 (`signoff/pending`).
+- The shared datapath has not yet had a design review entry of its own.
 - The descriptor region holds 65.4% after detailed placement (run 013),
   above the 60% region limit.
 - The 0 to -3 byte window of the deficit idle count is unmet by design; 0 to
@@ -137,7 +134,8 @@ Known weaknesses, listed as found:
   allows three cycles of recovery after a stall, which the design's
   gearbox needs in full (a recovery of two still fails), and the section
   gives the reason.
-- The bench passes with its default seed only. Commit eae019f ends a
+- The bench passes with its default seed only. The seed sweeps below give
+  the same failing seeds on commit 0fa2a99. Commit eae019f ends a
   frame read before its last row was stored by a deadline (Interface
   Specification, section 7.2), so that a row stored in time is never
   dropped and a row stored too late ends the frame with an underrun
@@ -152,8 +150,8 @@ Known weaknesses, listed as found:
   pending, which the Interface Specification does not settle. Causes and
   seeds are listed in `signoff/pending`. Four row slots per port number
   cleared `fullrate` for 8,304 more flops and were not taken.
-- The physical results below all come from the RTL of 96c57e4, before the
-  deadline underrun rule.
+- The figures of runs 018 and earlier come from the RTL of 96c57e4, before
+  the deadline underrun rule and the shared datapath.
 - The clock builder's long-net repair puts SLVT buffers into the tree, which
   is meant to be LVT only (run 012).
 - The Interface Specification, section 5.3, makes a gap exact when the next
@@ -177,26 +175,26 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -929.3 ps after detailed placement without timing repair (TNS -945 ns); -1828.0 ps routed | runs 015, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +194.9 ps after detailed placement; -127.9 ps routed | runs 015, 018 |
-| Hold at SS and FF | met | not met: -53.3 ps at SS and -48.8 ps at FF after the tree's repair; -161.5 and -163.5 ps routed | runs 017, 018 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -867.1 ps after detailed placement without timing repair (TNS -1,099 ns); -601.4 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 020, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -130.9 ps after detailed placement (`fab_out_valid`); +194.9 ps in run 015; -127.9 ps routed | runs 020, 015, 018 |
+| Hold at SS and FF | met | not met: -80.5 ps at SS and -78.1 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 020, 018 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 2.94% (15,109 buffers) on the routed database, hold still failing | run 018, `make check-cells` |
 | SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
-| Global routing | no overflow before detailed routing | 579,831 overflow after 5 rounds on the clock-tree database; 494,021 in a 5-round trial of the placed design | run 017 |
+| Global routing | no overflow before detailed routing | 190,532 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 020, 017 |
 | Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
-| 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6) | bench `workload`, eae019f |
-| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, eae019f |
-| Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed in `banks` with seeds 4, 77 and 78 | bench `delete`, `banks`, eae019f |
+| 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
+| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
+| Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed in `banks` with seeds 4, 77 and 78 | bench `delete`, `banks`, 0fa2a99 |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 99.7% and 98.4% | sign-off `coverage`, eae019f |
-| Mutants caught | 85% of all, 70% in control | 26 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, eae019f |
-| Placed cells | about 50,000 | 220,540 cells synthesized, 257,361 after the tree and repair | run 017 |
-| Standard-cell area | | 28,914.6 um2 synthesized | run 017 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 017 floorplan |
-| Utilization at floorplan | 48% | 48.0% (3:2 die of 365.742 x 243.810 um, fixed at RTL freeze) | run 017 |
+| Line and branch coverage | 90% | 99.8% and 98.4% | sign-off `coverage`, 0fa2a99 |
+| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 0fa2a99 |
+| Placed cells | about 50,000 | 168,538 cells synthesized, 204,176 after the tree and repair | run 020 |
+| Standard-cell area | | 25,611.3 um2 synthesized | run 020 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 020 floorplan |
+| Utilization at floorplan | 48% | 48.0% (3:2 die of 351.162 x 234.090 um) | run 020 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
