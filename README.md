@@ -102,9 +102,9 @@ Open (each listed in `signoff/pending` with its figure):
   which carry a pin on every track and face each other across the two
   22 um channels. A keep-out of 6 um at those edges cut the trial route
   from 436,515 to 384,950 and is not yet taken (run 020).
-- Sign-off on the routed design of run 018 fails `slack`, `electrical`,
-  `drc` and `lvs` (3,713 shorts) and holds `size` open, each listed in
-  `signoff/pending`. No full run has finished: in two runs `routing`, `ir`,
+- Sign-off on the routed design of run 018 (commit 96c57e4) fails
+  `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
+  `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
   `clocks`, the constraint audits, `faults` and `record` had not reported,
   the second time after the audit of one mode and corner had run over two
   hours (runs/018_routed_pass.rst), so `runs/signoff.csv` is not recorded.
