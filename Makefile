@@ -63,8 +63,14 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl |& tee $(BUILD)/synth.log > /dev/null
 	@grep -A3 "Chip area for module" $(BUILD)/synth_stat.txt | head -4
 
+# Keep-out in um at the M4 pin edge of each data macro, beyond its 2 um halo
+# (0 for none). Run 020 tried 6 in a trial route; it is not yet the default.
+PIN_KEEPOUT ?= 0
+export PIN_KEEPOUT
+
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
-	@$(STAMP) $@ flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/platform.tcl $(BUILD)/synth.v
+	@echo "PIN_KEEPOUT=$(PIN_KEEPOUT)" > $(BUILD)/floorplan.settings
+	@$(STAMP) $@ $(BUILD)/floorplan.settings flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/platform.tcl $(BUILD)/synth.v
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl |& tee $(BUILD)/floorplan.log | grep "^floorplan:"

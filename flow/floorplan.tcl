@@ -137,6 +137,27 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# A data macro has a pin on every M4 track of its pin edge. PIN_KEEPOUT
+# keeps cells that far from the edge, for the wires to turn onto the
+# vertical layers. The keep-out starts 1 um past the halo, clear of the
+# row's end cap, which a hard blockage would leave off its row.
+set pin_keepout [expr {round($::env(PIN_KEEPOUT) * $dbu)}]
+set cap_room    [expr {3 * $dbu}]
+if {$pin_keepout > $cap_room} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set x0 [expr {[$box xMax] + $cap_room}]
+            set x1 [expr {[$box xMax] + $pin_keepout}]
+        } else {
+            set x0 [expr {[$box xMin] - $pin_keepout}]
+            set x1 [expr {[$box xMin] - $cap_room}]
+        }
+        odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [expr {[$box yMax] + $halo}]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Channel mouths
 # ------------------------------------------------------------------------------

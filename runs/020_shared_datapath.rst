@@ -71,7 +71,8 @@ Most of the trial route's overflow lies at the M4 pin edges of the data
 macros, which carry a pin on every track and face each other across the
 two 22 um channels, on the write and read data nets and on repair buffers
 there. A keep-out of 6 um at those edges, 1 um clear of the end caps, gave
-384,950 in the same trial (49.2% demand). It is not yet taken, since it
+384,950 in the same trial (49.2% demand), with ``make route-estimate
+ESTIMATE_ITERATIONS=0 PIN_KEEPOUT=6``. It is not yet the default, since it
 has not been through the clock stage and global routing.
 
 Not Run
