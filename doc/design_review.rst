@@ -179,3 +179,85 @@ F4    236 of the 576 second-stage        Serious   Fixed; older than the change 
       about 385 um and misses its 450 ps           held in an exclusive region beside
       budget by 50.3 ps after placement            its pins; ``clk_fab`` +194.9 ps
 ====  =================================  ========  ==================================  ========================
+
+5. Review of the Shared Datapath
+================================
+
+The shared word datapath, the registered slot and next-row selects,
+``row_convert``, the gated staging words and the release formed from the
+advance were reviewed against the requirements, the Block Specification
+(sections 3.1, 3.4, 3.6 and 9) and the Interface Specification by working
+cases through the RTL of commit 56c7489. On that RTL the twelve testbench runs,
+the 72 unit bench runs at staging depths 2, 4 and 6 and the buffer unit test
+pass, and the bench gives 919.3 Gb/s at 1 x 800G and 116.9 Gb/s for the
+slowest port at 8 x 100G, the figures of the Block Specification, section
+9.1. The twelve runs were repeated with a probe that compares both registered
+selects with the terms they replace in every cycle, and the packer and gearbox
+were synthesized alone before and after the change. The one-hot lane owners,
+the rotation by halves and the terminate conversion held. The scan shift and
+four-state reset simulations of the netlist were not run. The cases below
+were found.
+
+====  ===================================  ========  ========================================  ==========================
+Case  Failing case                         Severity  Outcome                                   Covered by
+====  ===================================  ========  ========================================  ==========================
+S1    Positions 14 and 15 can belong to    Serious   No fault. ``lane_owner`` holds at most    Unit configurations 0 to
+      port 0, 4, 6 or 7, and each shared             one port per lane, reset to none, and     7; ``mixed`` and
+      entry ORs the selects of all of                a position takes its words, width,        ``registers`` runs
+      them, so two ports could mix their             rotation and phase only from a port
+      words in one position                          that owns its lane
+S2    The slot shift select is a flop and  Serious   No fault. ``take_next_q`` is formed       Probe on the twelve runs,
+      could be one cycle stale after a               from the next valid flags, which hold     23 slots in every cycle,
+      restart, a lane map change or a                the clear and the shift, and from the     no mismatch
+      release, so a slot would load the              next owners, on the ungated clock. It
+      OR of two rows or none                         equalled the inverse of ``take_row``
+                                                     in every checked cycle
+S3    The next-row select is held in two   Serious   No fault. Both flops load on the same     Probe on the twelve runs,
+      flops and could disagree after a               advance, so they are complementary        8 ports, no mismatch;
+      restart, an underrun or a release,             from the first advance on. Before it      ``resets``, ``fullrate``
+      giving the next frame no word                  and after a restart ``plan_total_q`` is
+                                                     reset, so no word is valid. An
+                                                     underrun places coded columns only
+S4    A staging word written and read in   Serious   No fault. Enables come from flops. G2     Unit bench at depths 2, 4
+      one cycle through its gated clock              takes a word written in the same cycle    and 6; ``workload``,
+                                                     from the P1 beat, and the registered      ``ports8``
+                                                     room keeps every write off a place
+                                                     that still holds an unread word
+S5    The 40 staging gates stay shut in    Serious   No fault in the RTL. Each gate takes      Scan shift simulation of
+      scan shift, so their words miss the            ``scan_en`` as its test enable, and the   the netlist, not run
+      chain's clock                                  model and the mapped ICG open on it
+S6    A full 128-byte last row             Serious   No fault. The conversion moved            Unit bench lengths 128,
+      (``tail_word`` 15, full tail) has              unchanged. ``row_extra`` marks the        256, 384 and 1024;
+      its terminate column as a                      slot, and P1 puts the terminate column    ``backtoback``
+      seventeenth word that no slot word             in place of the current word. Such a
+      carries                                        row always ends in Q0, because a window
+                                                     reaches at most 15 words into Q1
+S7    Deleted idle columns and the         Serious   No fault. Idle, start, terminate and      ``delete``,
+      column that completes a lane pair              error columns are coded per position      ``backtoback``; unit
+      pass through the shared datapath               by the port and selected after the        deletion runs
+      with a stale rotation                          datapath, which carries frame words
+                                                     only
+S8    Staging words, P1 words, the slot    Minor     No fault. Each is loaded before it is     ``resets`` run; four-state
+      shift selects, ``group_owner`` and             read, and ``p1_word_valid``,              reset simulation of the
+      the next-row selects are not reset             ``out_valid_q`` and the staging counts    netlist, not run
+                                                     are reset
+S9    The shared entry adds the owner      Minor     No fault. The worst path into the 1024    Unit synthesis before and
+      select and four levels of 2:1                  P1 word registers starts at the lane      after the change
+      selects in front of the P1 word                owners and has 161.1 ps of slack, 143.4
+      registers                                      ps before the change. No lengthening of
+                                                     that path was found
+S10   Unit synthesis of the change misses  Serious   Open, not decided. The loop's RTL is      Unit synthesis; port 0
+      by 63.7 ps (TNS -323.2 ps) in port             unchanged, and port 0 synthesized alone   synthesized alone
+      0's window plan loop, 23 cells                 meets with 32.0 ps (7.6 ps before), so
+      deep, which met with 30.5 ps                   the loss comes from mapping. The flow's
+      before. ``cfg_gap_floor`` into the             synthesis and placed timing of commit
+      loop goes from 49.1 to -39.8 ps                56c7489 are to be checked, and the Block
+                                                     Specification, section 3.4, should give
+                                                     the unit's worst path beside the P1
+                                                     figure
+S11   The scheduler's copy of the release  Serious   No fault. Both are the advance with       Scoreboard in every run;
+      could differ from the release that             ``plan_release_q`` of a present port.     unit synthesis
+      shifts the slots                               They are mapped in separate modules,
+                                                     and ``slot_release`` has 181.6 ps of
+                                                     slack, 92.7 ps before the change
+====  ===================================  ========  ========================================  ==========================

@@ -118,7 +118,10 @@ Open (each listed in `signoff/pending` with its figure):
   acknowledge through the synchronizers, and one moves an underrun
   decision by a cycle inside the bounds of the Interface Specification,
   section 7.2 (`signoff/pending`).
-- The shared datapath has not yet had a design review entry of its own.
+- The review of the shared datapath (design review table, section 5) found
+  no functional fault; one case is open: the packer's unit synthesis misses
+  by 63.7 ps in the 8-lane port's window plan, whose RTL the change did not
+  touch, where it met by 30.5 ps before.
 - The descriptor region holds 65.4% after detailed placement (run 013),
   above the 60% region limit.
 - The 0 to -3 byte window of the deficit idle count is unmet by design; 0 to
