@@ -64,8 +64,8 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@grep -A3 "Chip area for module" $(BUILD)/synth_stat.txt | head -4
 
 # Keep-out in um at the M4 pin edge of each data macro, beyond its 2 um halo
-# (0 for none). Run 020 tried 6 in a trial route; it is not yet the default.
-PIN_KEEPOUT ?= 0
+# (0 for none)
+PIN_KEEPOUT ?= 6
 export PIN_KEEPOUT
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v

@@ -11,8 +11,10 @@ source_sdc
 # First placement and scan chains
 # ------------------------------------------------------------------------------
 
-# Each region is held to 60% cell density.
-set density 0.60
+# Each region is held to 60% cell density. The placer's target sits below
+# that, because at 0.60 it packed the core band to its limit and a trial
+# route overflowed by 384,626, against 244,192 at 0.55 (run 021).
+set density 0.55
 
 # This pass only gives the scan flops a place for stitching.
 global_placement -skip_io -density $density
@@ -27,8 +29,10 @@ source $flow_dir/pins.tcl
 # Timing-driven placement rebuffers every pin that misses timing. On a
 # netlist far from closure that takes hours, so the mode can be switched off
 # for a run by TIMING_DRIVEN=0.
+# The routability mode inflates cells where its own route estimate
+# overflows, which took the same trial to 205,133.
 set mode [expr {$::env(TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$mode -density $density
+global_placement {*}$mode -routability_driven -density $density
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
