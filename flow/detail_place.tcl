@@ -27,14 +27,6 @@ set strip_width [expr {round(0.03 * [$core dx])}]
 set row_height  [expr {round(0.270 * $dbu)}]
 set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
 
-proc hold_in_stage {inst group x0 y0 x1 y1} {
-    global row_height
-    $group addInst $inst
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {min(max($x, $x0), $x1 - $width)}] [expr {min(max($y, $y0), $y1 - $row_height)}]
-}
-
 proc pin_span {pattern} {
     set ys {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -45,7 +37,6 @@ proc pin_span {pattern} {
     list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
 }
 
-set stage_boxes {}
 foreach {stage pins x0 x1} [list \
         west {fab_in_*}  [$core xMin] [expr {[$core xMin] + $strip_width}] \
         east {fab_out_*} [expr {[$core xMax] - $strip_width}] [$core xMax]] {
@@ -81,44 +72,22 @@ foreach {stage pins x0 x1} [list \
         }
     }
 
-    foreach inst $cells { hold_in_stage $inst $group $x0 $y0 $x1 $y1 }
-    dict set stage_boxes $stage [list $pins $group $x0 $y0 $x1 $y1]
+    set members 0
+    foreach inst $cells {
+        $group addInst $inst
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($x, $x0), $x1 - $width)}]
+        set y [expr {min(max($y, $y0), $y1 - $row_height)}]
+        $inst setLocation $x $y
+        incr members
+    }
     puts [format "detail_place: %d cells of the %s through-bus stage held in %.1f x %.1f um" \
-        [llength $cells] $stage [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+        $members $stage [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 }
 
 estimate_parasitics -placement
 repair_design
-
-# Repair buffers between a stage flop and its output pin are new and in no
-# group, so the legalizer would put them outside the strip, on a detour
-# (fab_out_valid missed by 130.9 ps in run 020). Each port's chain of
-# buffers and inverters back to its flop joins the stage.
-dict for {stage box} $stage_boxes {
-    lassign $box pins group x0 y0 x1 y1
-    set joined 0
-    foreach bterm [$block getBTerms] {
-        if {![string match $pins [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-        set net [$bterm getNet]
-        while {1} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            if {![[$inst getMaster] isCore]} break
-            set inputs {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-            }
-            if {[llength $inputs] != 1} break
-            if {[$inst getGroup] eq "NULL"} {
-                hold_in_stage $inst $group $x0 $y0 $x1 $y1
-                incr joined
-            }
-            set net [lindex $inputs 0]
-        }
-    }
-    puts "detail_place: $joined repair buffers joined the $stage through-bus stage"
-}
 
 detailed_placement
 check_placement -verbose
