@@ -27,6 +27,48 @@ set strip_width [expr {round(0.03 * [$core dx])}]
 set row_height  [expr {round(0.270 * $dbu)}]
 set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
 
+proc hold_in_stage {inst group x0 y0 x1 y1} {
+    global row_height
+    $group addInst $inst
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {min(max($x, $x0), $x1 - $width)}] [expr {min(max($y, $y0), $y1 - $row_height)}]
+}
+
+# Logic between a stage flop and an output pin joins the stage, back to the
+# flops, where it drives nothing but the stage and the pin. Left free, the
+# inverter after the fab_out_valid flop was placed at the die centre, where
+# its input net also reached a scan input, and its repair buffers with it
+# (-137.0 ps at global route in run 021).
+proc join_output_logic {pins group x0 y0 x1 y1} {
+    set joined 0
+    set queue {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pins [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} { lappend queue [$bterm getNet] }
+    }
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![[$inst getMaster] isCore] || [[$inst getMaster] isSequential]} continue
+        set private 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getInst] getGroup] ne $group} { set private 0 }
+        }
+        if {!$private} continue
+        if {[$inst getGroup] eq "NULL"} {
+            hold_in_stage $inst $group $x0 $y0 $x1 $y1
+            incr joined
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+        }
+    }
+    return $joined
+}
+
 proc pin_span {pattern} {
     set ys {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -37,6 +79,7 @@ proc pin_span {pattern} {
     list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
 }
 
+set stages {}
 foreach {stage pins x0 x1} [list \
         west {fab_in_*}  [$core xMin] [expr {[$core xMin] + $strip_width}] \
         east {fab_out_*} [expr {[$core xMax] - $strip_width}] [$core xMax]] {
@@ -72,22 +115,20 @@ foreach {stage pins x0 x1} [list \
         }
     }
 
-    set members 0
-    foreach inst $cells {
-        $group addInst $inst
-        lassign [$inst getLocation] x y
-        set width [[$inst getMaster] getWidth]
-        set x [expr {min(max($x, $x0), $x1 - $width)}]
-        set y [expr {min(max($y, $y0), $y1 - $row_height)}]
-        $inst setLocation $x $y
-        incr members
-    }
+    foreach inst $cells { hold_in_stage $inst $group $x0 $y0 $x1 $y1 }
+    set members [expr {[llength $cells] + [join_output_logic $pins $group $x0 $y0 $x1 $y1]}]
+    dict set stages $stage [list $pins $group $x0 $y0 $x1 $y1]
     puts [format "detail_place: %d cells of the %s through-bus stage held in %.1f x %.1f um" \
         $members $stage [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 }
 
 estimate_parasitics -placement
 repair_design
+
+# Repair buffers on that logic join the stage too
+dict for {stage box} $stages {
+    puts "detail_place: [join_output_logic {*}$box] repair buffers joined the $stage through-bus stage"
+}
 
 detailed_placement
 check_placement -verbose
