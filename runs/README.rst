@@ -29,6 +29,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 018  96c57e4     GDS                 -1828.0   -12,418   -161.5     579,831   1,444,121  220,540  28,915
 019  96c57e4     placement trial     -929.3    -945      -          797,598   -          220,540  28,915
 020  0fa2a99     global route        -919.1    -6,351    -177.2     190,532   -          168,538  25,611
+021  0fa2a99     global route        -1028.9   -6,095    -167.9     93,302    -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -56,7 +57,8 @@ slack and hold extracted from the routed design. Run 019 gives the stock
 placement of run 017 and its overflow from a trial route without rip-up,
 against which its placement variants are compared. Run 020 gives the shared
 word datapath at global route, with global-route parasitics, and its
-overflow after 5 rounds of rip-up.
+overflow after 5 rounds of rip-up. Run 021 gives the same figures with the
+routability placement of commit 8983fd3.
 
 RTL Freeze
 ==========

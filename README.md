@@ -9,7 +9,7 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Placed layout of run 020](runs/020_shared_datapath.png)
+![Placed layout of run 021](runs/021_routability_placement.png)
 
 ## Status
 
@@ -22,10 +22,13 @@ finished on it. The RTL has since taken the deadline underrun rule and a
 shared word datapath in the packer, which cut the synthesized netlist from
 220,540 to 168,538 cells, so that sign-off's `size` check passes. The
 frozen RTL is now that of commit 0fa2a99 (runs/README.rst). Run 020 took it
-through placement, the clock stage and global routing: the overflow after
-five rounds falls to 190,532, and the slack after the clock stage to
--601.4 ps at SS, but the route still does not fit, so no routed database,
-GDS or sign-off run exists for it yet (runs/020_shared_datapath.rst). Each
+through placement, the clock stage and global routing, which left 190,532
+overflow after five rounds (runs/020_shared_datapath.rst). Run 021 placed
+it at a lower density in the placer's routability mode, with keep-outs at
+the macro pin edges (commit 8983fd3), which halved that to 93,302 and
+brought every region under 60%, at the cost of about 80 ps of placed
+slack (runs/021_routability_placement.rst). The route still does not fit,
+so no routed database, GDS or sign-off run exists for this RTL yet. Each
 figure below names its run.
 
 Closed:
@@ -55,7 +58,10 @@ Closed:
   after placement in run 015 (see Open for run 020).
 - Floorplan with the macro column pairs at the ends of the field, which
   halved the overflow of a trial global route (runs 009 and 010), and
-  `make route-estimate` to judge a placement that way.
+  `make route-estimate` to judge a placement that way. Placement at a
+  density of 0.55 in routability mode with 6 um keep-outs at the macro pin
+  edges halved it again (run 021). Every region is under the 60% limit
+  after detailed placement (55.8% at most, run 021).
 - Clock stage with each clock gate copied for groups of at most 20 flops
   within 25 um (run 012), flow stages for global and detailed routing, final
   database, GDS (KLayout) and hand-off views, and `make signoff`. Run 018
@@ -74,34 +80,39 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Placed timing at SS misses the period: -867.1 ps after detailed placement
-  on the shared datapath, at its P1 word registers (run 020), against
-  -929.3 ps on commit 96c57e4 (run 015). After the tree and ten minutes of
-  setup repair it reads -601.4 ps (-857.5 ps in run 017), and with
-  global-route parasitics -919.1 ps (-1443.1 ps in run 017). Extracted from
-  the routed design of run 018 it read -1828.0 ps. After placement in run
-  020 the output `fab_out_valid` misses its `clk_fab` budget by 130.9 ps,
-  because repair buffers on its flop's long net sit outside the east strip.
+- Placed timing at SS misses the period: -944.5 ps after detailed
+  placement (run 021; -867.1 ps with the denser placement of run 020), at
+  the P1 word registers, whose worst path spends 930 ps fanning the lane
+  owner register out to the 16 word positions. After the tree and ten
+  minutes of setup repair it reads -742.9 ps, and with global-route
+  parasitics -1028.9 ps (run 021). Extracted from the routed design of run
+  018 (commit 96c57e4) it read -1828.0 ps. At global route in run 021 the
+  output `fab_out_valid` misses its `clk_fab` budget by 137.0 ps, because
+  the inverter after its flop was placed at the die centre; commit 9e16ec4
+  holds it in the east strip, which has not yet been through the clock
+  stage.
 - The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
   of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
   at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
   throughout, not unbalanced (run 012). Routed, it reads 536.6 to 762.8 ps
   with 226.1 ps of skew at SS and 390.7 to 579.2 ps with 188.6 ps at FF, and
   the macros' clock pins leave their listed offsets (run 018, `make
-  check-clocks`).
-- Hold is not met after repair: -80.5 ps at SS and -78.1 ps at FF after
-  the tree in run 020 and -177.2 ps at SS with global-route parasitics;
+  check-clocks`). The clock stage of run 021 reports 305.3 to 422.8 ps with
+  117.5 ps of skew at SS and 196.1 to 303.3 ps with 107.1 ps at FF.
+- Hold is not met after repair: -98.8 ps at SS and -98.1 ps at FF after
+  the tree in run 021, at the ingress registers, where repair stopped with
+  RSZ-0064 after one pass, and -167.9 ps at SS with global-route
+  parasitics (-80.5, -78.1 and -177.2 ps in run 020);
   on commit 96c57e4 -53.3 ps at SS and -48.8 ps at FF with
   15,109 buffers after the tree, -131.9 and -141.0 ps with global-route
   parasitics (run 017), and -161.5 and -163.5 ps routed (run 018), mostly
   on scan inputs between branches of the tree.
-- Global routing does not fit: 190,532 overflow after 5 rounds of rip-up on
-  the clock-tree database of run 020, with 64.7% of the M2 to M7 resource
-  in demand (579,831 at 70.1% on commit 96c57e4, run 017). Most of the
-  overflow of a trial route lies at the M4 pin edges of the data macros,
-  which carry a pin on every track and face each other across the two
-  22 um channels. A keep-out of 6 um at those edges cut the trial route
-  from 436,515 to 384,950 and is not yet taken (run 020).
+- Global routing does not fit: 93,302 overflow after 5 rounds of rip-up on
+  the clock-tree database of run 021, with 64.8% of the M2 to M7 resource
+  in demand, spread over M2, M4 and M6 (190,532 in run 020, 579,831 on
+  commit 96c57e4 in run 017). What is left lies west of the centre on the
+  packer's slot heads, window words and lane data, which a placement
+  setting does not remove (run 021).
 - Sign-off on the routed design of run 018 (commit 96c57e4) fails
   `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
   `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
@@ -122,8 +133,6 @@ Open (each listed in `signoff/pending` with its figure):
   no functional fault; one case is open: the packer's unit synthesis misses
   by 63.7 ps in the 8-lane port's window plan, whose RTL the change did not
   touch, where it met by 30.5 ps before.
-- The descriptor region holds 65.4% after detailed placement (run 013),
-  above the 60% region limit.
 - The 0 to -3 byte window of the deficit idle count is unmet by design; 0 to
   -7 bytes is held.
 
@@ -178,15 +187,15 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -867.1 ps after detailed placement without timing repair (TNS -1,099 ns); -601.4 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 020, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -130.9 ps after detailed placement (`fab_out_valid`); +194.9 ps in run 015; -127.9 ps routed | runs 020, 015, 018 |
-| Hold at SS and FF | met | not met: -80.5 ps at SS and -78.1 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 020, 018 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -944.5 ps after detailed placement without timing repair (TNS -1,309 ns); -742.9 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 021, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +82.5 ps after detailed placement, -137.0 ps at global route (`fab_out_valid`); -127.9 ps routed on 96c57e4 | runs 021, 018 |
+| Hold at SS and FF | met | not met: -98.8 ps at SS and -98.1 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 021, 018 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 2.94% (15,109 buffers) on the routed database, hold still failing | run 018, `make check-cells` |
 | SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
-| Global routing | no overflow before detailed routing | 190,532 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 020, 017 |
+| Global routing | no overflow before detailed routing | 93,302 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 021, 017 |
 | Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
@@ -194,7 +203,7 @@ Known weaknesses, listed as found:
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
 | Line and branch coverage | 90% | 99.8% and 98.4% | sign-off `coverage`, 0fa2a99 |
 | Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 0fa2a99 |
-| Placed cells | about 50,000 | 168,538 cells synthesized, 204,176 after the tree and repair | run 020 |
+| Placed cells | about 50,000 | 168,538 cells synthesized, 206,511 after the tree and repair | runs 020, 021 |
 | Standard-cell area | | 25,611.3 um2 synthesized | run 020 |
 | Macro area | 12,624 um2 | 12,624.4 um2 | run 020 floorplan |
 | Utilization at floorplan | 48% | 48.0% (3:2 die of 351.162 x 234.090 um) | run 020 |
