@@ -80,3 +80,12 @@ to the netlist's wire. Commit 0fa2a99 then changed how the datapath writes
 one constant table, because the coverage build of the bench crashed on it.
 The RTL freeze moves to commit 0fa2a99, and the die follows its area at
 351.162 x 234.090 um (run 020).
+
+Commit e737efe gives each of the 16 P1 positions its own copy of its
+lane's owner register, loaded from the same next state. Its reason is the
+placed timing report of run 021, whose worst path spends 930 ps fanning
+one owner flop out to 601 gates of the word datapath. The copies add 45
+flops and 611 logic cells (149,168 against the 150,000 of the size
+check), and the bench, coverage and mutant figures are those of 0fa2a99.
+The RTL freeze moves to commit e737efe, and the die follows its area at
+351.540 x 234.360 um.
