@@ -253,33 +253,17 @@ module packer (
     // Registered to keep the configuration out of the advance and release
     // paths. A lane changes owner only at a commit, whose restart holds the
     // ports involved empty for that cycle.
-    logic [7:0][7:0] lane_owner_next;
+    logic [7:0][7:0] lane_owner;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int l = 0; l < 8; l++) begin
-            lane_owner_next[l] = 8'd0;
-            if (!rst_n)                                               lane_owner_next[l]        = 8'd0;
-            else if (cfg_present[0] && cfg_lanes[0] == 2'd3)          lane_owner_next[l][0]     = 1'b1;
-            else if (cfg_present[l & 4] && cfg_lanes[l & 4] == 2'd2)  lane_owner_next[l][l & 4] = 1'b1;
-            else if (cfg_present[l & 6] && cfg_lanes[l & 6] == 2'd1)  lane_owner_next[l][l & 6] = 1'b1;
-            else if (cfg_present[l] && cfg_lanes[l] == 2'd0)          lane_owner_next[l][l]     = 1'b1;
+            lane_owner[l] <= 8'd0;
+            if (!rst_n)                                               lane_owner[l]        <= 8'd0;
+            else if (cfg_present[0] && cfg_lanes[0] == 2'd3)          lane_owner[l][0]     <= 1'b1;
+            else if (cfg_present[l & 4] && cfg_lanes[l & 4] == 2'd2)  lane_owner[l][l & 4] <= 1'b1;
+            else if (cfg_present[l & 6] && cfg_lanes[l & 6] == 2'd1)  lane_owner[l][l & 6] <= 1'b1;
+            else if (cfg_present[l] && cfg_lanes[l] == 2'd0)          lane_owner[l][l]     <= 1'b1;
         end
-    end
-
-    // The lane controls read lane_owner, and the word path of each P1
-    // position reads a copy of its lane's row, so that no owner flop drives
-    // the word selects of more than one position. All copies load the same
-    // next state and are marked keep, since synthesis would merge them
-    // otherwise.
-    logic [7:0][7:0]  lane_owner;
-    logic [15:0][7:0] position_owner;
-
-    (* keep *)
-    always_ff @(posedge clk) lane_owner <= lane_owner_next;
-
-    for (genvar q = 0; q < 16; q++) begin : g_owner_copy
-        (* keep *)
-        always_ff @(posedge clk) position_owner[q] <= lane_owner_next[q / 2];
     end
 
     // A lane holds its port back while it has words pending that its
@@ -460,16 +444,16 @@ module packer (
     end
 
     window_datapath u_datapath (
-        .position_owner (position_owner),
-        .port_width     (port_width),
-        .port_head      (port_head),
-        .port_pick      (port_pick),
-        .port_turn      (port_turn),
-        .port_phase     (port_phase),
-        .port_from_q1   (port_from_q1),
-        .port_from_q0   (port_from_q0),
-        .cur_word       (cur_word),
-        .next_word      (next_word)
+        .lane_owner   (lane_owner),
+        .port_width   (port_width),
+        .port_head    (port_head),
+        .port_pick    (port_pick),
+        .port_turn    (port_turn),
+        .port_phase   (port_phase),
+        .port_from_q1 (port_from_q1),
+        .port_from_q0 (port_from_q0),
+        .cur_word     (cur_word),
+        .next_word    (next_word)
     );
 
     localparam logic [63:0] IDLE_WORD  = 64'h0707070707070707;
@@ -513,7 +497,7 @@ module packer (
             code      = '0;
             valid     = 1'b0;
             for (int p = 0; p <= LANE; p++) begin
-                if (position_owner[q][p]) begin
+                if (lane_owner[LANE][p]) begin
                     take_cur  = port_cur[p][q];
                     take_next = port_next[p][q];
                     fixed     = port_fixed[p][q];

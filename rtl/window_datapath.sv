@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module window_datapath (
-    input  logic [15:0][7:0]            position_owner,
+    input  logic [7:0][7:0]             lane_owner,
     input  logic [7:0][4:0]             port_width,
     input  logic [7:0][1:0][15:0][63:0] port_head,
     input  logic [7:0][15:0][31:0]      port_pick,
@@ -64,7 +64,7 @@ module window_datapath (
             turn[q]  = '0;
             phase[q] = '0;
             for (int p = 0; p < 8; p++) begin
-                if (OWNABLE[q][p] && position_owner[q][p]) begin
+                if (OWNABLE[q][p] && lane_owner[q / 2][p]) begin
                     own[q][p] = 1'b1;
                     width[q]  = width[q] | port_width[p];
                     turn[q]   = turn[q] | port_turn[p];
