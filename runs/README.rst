@@ -30,6 +30,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 019  96c57e4     placement trial     -929.3    -945      -          797,598   -          220,540  28,915
 020  0fa2a99     global route        -919.1    -6,351    -177.2     190,532   -          168,538  25,611
 021  0fa2a99     global route        -1028.9   -6,095    -167.9     93,302    -          168,538  25,611
+022  e737efe     clock tree          -851.9    -5,443    -54.6      273,521   -          169,130  25,669
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -58,7 +59,9 @@ placement of run 017 and its overflow from a trial route without rip-up,
 against which its placement variants are compared. Run 020 gives the shared
 word datapath at global route, with global-route parasitics, and its
 overflow after 5 rounds of rip-up. Run 021 gives the same figures with the
-routability placement of commit 8983fd3.
+routability placement of commit 8983fd3. Run 022 gives its clock stage
+after one round of setup repair and hold repair, and its overflow from a
+trial route of the placed design without rip-up.
 
 RTL Freeze
 ==========
@@ -81,11 +84,9 @@ one constant table, because the coverage build of the bench crashed on it.
 The RTL freeze moves to commit 0fa2a99, and the die follows its area at
 351.162 x 234.090 um (run 020).
 
-Commit e737efe gives each of the 16 P1 positions its own copy of its
-lane's owner register, loaded from the same next state. Its reason is the
-placed timing report of run 021, whose worst path spends 930 ps fanning
-one owner flop out to 601 gates of the word datapath. The copies add 45
-flops and 611 logic cells (149,168 against the 150,000 of the size
-check), and the bench, coverage and mutant figures are those of 0fa2a99.
-The RTL freeze moves to commit e737efe, and the die follows its area at
-351.540 x 234.360 um.
+Commit e737efe gave each of the 16 P1 positions its own copy of its
+lane's owner register, for the reason of the placed timing report of run
+021, whose worst path spends 930 ps fanning one owner flop out. Its
+placements routed about 30% worse in every trial (run 022), so commit
+79374c6 took the copies out again, and the RTL freeze stays at the RTL of
+commit 0fa2a99.
