@@ -86,11 +86,13 @@ Open (each listed in `signoff/pending` with its figure):
   owner register out to the 16 word positions. After the tree and ten
   minutes of setup repair it reads -742.9 ps, and with global-route
   parasitics -1028.9 ps (run 021). Extracted from the routed design of run
-  018 (commit 96c57e4) it read -1828.0 ps. At global route in run 021 the
-  output `fab_out_valid` misses its `clk_fab` budget by 137.0 ps, because
-  the inverter after its flop was placed at the die centre; commit 9e16ec4
-  holds it in the east strip, which has not yet been through the clock
-  stage.
+  018 (commit 96c57e4) it read -1828.0 ps. A register copy of the lane
+  owners for each P1 position took the worst P1 path to -736.6 ps, but its
+  placements routed about 30% worse, so it was taken out (run 022). At
+  global route in run 021 the output `fab_out_valid` misses its `clk_fab`
+  budget by 137.0 ps, because the inverter after its flop was placed at
+  the die centre; commit 9e16ec4 holds it in the east strip, which has not
+  yet been through the clock stage.
 - The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
   of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
   at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
