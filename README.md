@@ -85,14 +85,14 @@ Open (each listed in `signoff/pending` with its figure):
   the P1 word registers, whose worst path spends 930 ps fanning the lane
   owner register out to the 16 word positions. After the tree and ten
   minutes of setup repair it reads -742.9 ps, and with global-route
-  parasitics -1028.9 ps (run 021). Extracted from the routed design of run
+  parasitics -1009.1 ps (run 023). Extracted from the routed design of run
   018 (commit 96c57e4) it read -1828.0 ps. A register copy of the lane
   owners for each P1 position took the worst P1 path to -736.6 ps, but its
   placements routed about 30% worse, so it was taken out (run 022). At
-  global route in run 021 the output `fab_out_valid` misses its `clk_fab`
-  budget by 137.0 ps, because the inverter after its flop was placed at
-  the die centre; commit 9e16ec4 holds it in the east strip, which has not
-  yet been through the clock stage.
+  global route `clk_fab` misses by 34.4 ps at the enable of the east
+  through-bus stage's clock gates, which the first stage drives across the
+  die (run 023), after the logic behind `fab_out_valid` was held in its
+  strip (-137.0 ps in run 021).
 - The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
   of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
   at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
@@ -103,15 +103,16 @@ Open (each listed in `signoff/pending` with its figure):
   117.5 ps of skew at SS and 196.1 to 303.3 ps with 107.1 ps at FF.
 - Hold is not met after repair: -98.8 ps at SS and -98.1 ps at FF after
   the tree in run 021, at the ingress registers, where repair stopped with
-  RSZ-0064 after one pass, and -167.9 ps at SS with global-route
-  parasitics (-80.5, -78.1 and -177.2 ps in run 020);
+  RSZ-0064 after one pass, and -158.3 ps at SS and -173.3 ps at FF with
+  global-route parasitics (run 023; -80.5, -78.1 and -177.2 ps in run
+  020);
   on commit 96c57e4 -53.3 ps at SS and -48.8 ps at FF with
   15,109 buffers after the tree, -131.9 and -141.0 ps with global-route
   parasitics (run 017), and -161.5 and -163.5 ps routed (run 018), mostly
   on scan inputs between branches of the tree.
-- Global routing does not fit: 93,302 overflow after 5 rounds of rip-up on
-  the clock-tree database of run 021, with 64.8% of the M2 to M7 resource
-  in demand, spread over M2, M4 and M6 (190,532 in run 020, 579,831 on
+- Global routing does not fit: 93,803 overflow after 5 rounds of rip-up on
+  the clock-tree database of run 023 (93,302 in run 021), with 64.9% of
+  the M2 to M7 resource in demand, spread over M2, M4 and M6 (190,532 in run 020, 579,831 on
   commit 96c57e4 in run 017). What is left lies west of the centre on the
   packer's slot heads, window words and lane data, which a placement
   setting does not remove (run 021).
@@ -190,14 +191,14 @@ Known weaknesses, listed as found:
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -944.5 ps after detailed placement without timing repair (TNS -1,309 ns); -742.9 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 021, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +82.5 ps after detailed placement, -137.0 ps at global route (`fab_out_valid`); -127.9 ps routed on 96c57e4 | runs 021, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | +82.5 ps after detailed placement; -34.4 ps at global route (east clock gate enables); -127.9 ps routed on 96c57e4 | runs 021, 023, 018 |
 | Hold at SS and FF | met | not met: -98.8 ps at SS and -98.1 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 021, 018 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 2.94% (15,109 buffers) on the routed database, hold still failing | run 018, `make check-cells` |
 | SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
-| Global routing | no overflow before detailed routing | 93,302 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 021, 017 |
+| Global routing | no overflow before detailed routing | 93,803 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 023, 017 |
 | Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
