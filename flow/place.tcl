@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 load_stage $build/scan.odb
+
+# Synthesis buffers each net for its fanout before any cell has a place, and
+# those trees then steer global placement. They are taken out here, and
+# electrical repair buffers the nets again from the placement.
+remove_buffers
 source_sdc
 
 # ------------------------------------------------------------------------------
