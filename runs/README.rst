@@ -32,6 +32,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 021  0fa2a99     global route        -1028.9   -6,095    -167.9     93,302    -          168,538  25,611
 022  e737efe     clock tree          -851.9    -5,443    -54.6      273,521   -          169,130  25,669
 023  0fa2a99     global route        -1009.1   -6,248    -158.3     93,803    -          168,538  25,611
+024  0fa2a99     global route        -888.8    -6,277    -159.7     16,101    -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -63,7 +64,8 @@ overflow after 5 rounds of rip-up. Run 021 gives the same figures with the
 routability placement of commit 8983fd3. Run 022 gives its clock stage
 after one round of setup repair and hold repair, and its overflow from a
 trial route of the placed design without rip-up. Run 023 repeats run 021 with
-the detailed placement of commit 9e16ec4.
+the detailed placement of commit 9e16ec4, and run 024 with the buffers
+of synthesis removed before placement (commit ac13780).
 
 RTL Freeze
 ==========
