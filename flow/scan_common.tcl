@@ -42,7 +42,7 @@ proc clocks_of_net {net} {
 # chain ends on, or leaves from, a first stage into another flop.
 proc read_paths {file} {
     set paths {}
-    if {![file exists $file]} { return $paths }
+    if {![file exists $file]} { error "scan: $file is missing, so the synchronizers are unknown" }
     set stream [open $file]
     foreach line [split [read $stream] "\n"] {
         set line [string trim $line]
