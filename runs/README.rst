@@ -67,6 +67,14 @@ trial route of the placed design without rip-up. Run 023 repeats run 021 with
 the detailed placement of commit 9e16ec4, and run 024 with the buffers
 of synthesis removed before placement (commit ac13780).
 
+Runs 021 to 024 placed in scratch folders that held the synthesized
+netlist but not the synthesis lists of synchronizer instances, which the
+scan stitching read as empty. Their chains were therefore stitched without
+keeping synchronizers whole, unlike the chains that the committed flow
+makes from a full build, so their placements and figures are not what a
+clean checkout rebuilds. Commit fe7c531 makes the stitching stop on a
+missing list.
+
 RTL Freeze
 ==========
 

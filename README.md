@@ -28,7 +28,9 @@ it at a lower density in the placer's routability mode, with keep-outs at
 the macro pin edges (commit 8983fd3), which halved that to 93,302
 (runs/021_routability_placement.rst). Run 024 also removes the buffers of
 synthesis before placement (commit ac13780), which brings it to 16,101
-(runs/024_placement_buffers.rst). The route still does not fit, so no
+(runs/024_placement_buffers.rst). Runs 021 to 024 stitched their scan
+chains without the synchronizer list, so a clean build of the same commit
+places differently (runs/README.rst). The route still does not fit, so no
 routed database, GDS or sign-off run exists for this RTL yet. Each figure
 below names its run.
 
