@@ -33,6 +33,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 022  e737efe     clock tree          -851.9    -5,443    -54.6      273,521   -          169,130  25,669
 023  0fa2a99     global route        -1009.1   -6,248    -158.3     93,803    -          168,538  25,611
 024  0fa2a99     global route        -888.8    -6,277    -159.7     16,101    -          168,538  25,611
+025  0fa2a99     global route        -826.0    -6,371    -168.7     13,623    -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -73,7 +74,8 @@ scan stitching read as empty. Their chains were therefore stitched without
 keeping synchronizers whole, unlike the chains that the committed flow
 makes from a full build, so their placements and figures are not what a
 clean checkout rebuilds. Commit fe7c531 makes the stitching stop on a
-missing list.
+missing list. Run 025 rebuilds run 024 with the committed flow in its own
+build folder.
 
 RTL Freeze
 ==========

@@ -29,8 +29,10 @@ the macro pin edges (commit 8983fd3), which halved that to 93,302
 (runs/021_routability_placement.rst). Run 024 also removes the buffers of
 synthesis before placement (commit ac13780), which brings it to 16,101
 (runs/024_placement_buffers.rst). Runs 021 to 024 stitched their scan
-chains without the synchronizer list, so a clean build of the same commit
-places differently (runs/README.rst). The route still does not fit, so no
+chains without the synchronizer list, so run 025 rebuilt run 024 with the
+committed flow (commit fe7c531): 13,623 overflow after five rounds and
+every region under 60% (runs/025_clean_placement.rst). The route still
+does not fit, so no
 routed database, GDS or sign-off run exists for this RTL yet. Each figure
 below names its run.
 
@@ -64,7 +66,9 @@ Closed:
   `make route-estimate` to judge a placement that way. Placement at a
   density of 0.55 in routability mode with 6 um keep-outs at the macro pin
   edges halved it again (run 021), and removing the buffers of synthesis
-  before placement took the global route from 93,803 to 16,101 (run 024).
+  before placement took the global route from 93,803 to 13,623 (runs 024
+  and 025). Every region is under the 60% limit after detailed placement
+  (58.7% at most, run 025).
 - Clock stage with each clock gate copied for groups of at most 20 flops
   within 25 um (run 012), flow stages for global and detailed routing, final
   database, GDS (KLayout) and hand-off views, and `make signoff`. Run 018
@@ -83,44 +87,42 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Placed timing at SS misses the period: -918.3 ps after detailed
-  placement (run 024; -944.5 ps in run 021), at the P1 word registers,
-  whose worst path in run 021 spends 930 ps fanning the lane owner
-  register out to the 16 word positions. After the tree and ten minutes
-  of setup repair it reads -641.5 ps, and with global-route parasitics
-  -888.8 ps (run 024). Extracted from the routed design of run
+- Placed timing at SS misses the period: -1048.7 ps after detailed
+  placement (run 025; -944.5 ps in run 021), with the P1 word registers
+  among the worst, whose worst path in run 021 spends 930 ps fanning the
+  lane owner register out to the 16 word positions. After the tree and ten
+  minutes of setup repair it reads -825.4 ps, and with global-route
+  parasitics -826.0 ps (run 025). Extracted from the routed design of run
   018 (commit 96c57e4) it read -1828.0 ps. A register copy of the lane
   owners for each P1 position took the worst P1 path to -736.6 ps, but its
   placements routed about 30% worse, so it was taken out (run 022). At
-  global route `clk_fab` misses by 56.2 ps at the enable of the east
-  through-bus stage's clock gates, which the first stage drives across the
-  die (run 024; 34.4 ps in run 023), after the logic behind `fab_out_valid`
-  was held in its strip (-137.0 ps in run 021).
+  global route `clk_fab` misses by 74.8 ps at `fab_out_valid` (run 025),
+  not yet traced, and by 34.4 ps at the enable of the east clock gates in
+  run 023, after the logic behind `fab_out_valid` was held in its strip
+  (-137.0 ps in run 021).
 - The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
   of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
   at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
   throughout, not unbalanced (run 012). Routed, it reads 536.6 to 762.8 ps
   with 226.1 ps of skew at SS and 390.7 to 579.2 ps with 188.6 ps at FF, and
   the macros' clock pins leave their listed offsets (run 018, `make
-  check-clocks`). The clock stage of run 024 reports 337.8 to 425.5 ps with
-  87.7 ps of skew at SS and 214.1 to 287.1 ps with 72.9 ps at FF.
-- Hold is not met after repair: -77.8 ps at SS and -61.1 ps at FF after
-  the tree in run 024 (-98.8 and -98.1 ps in run 021), at the ingress
-  registers, where repair stops with RSZ-0064 after one pass, and
-  -159.7 ps at SS and -143.8 ps at FF with global-route parasitics
-  (run 024);
+  check-clocks`). The clock stage of run 025 reports 333.4 to 453.9 ps with
+  120.5 ps of skew at SS and 211.8 to 303.8 ps with 92.1 ps at FF.
+- Hold is not met after repair: -81.3 ps at SS and -69.7 ps at FF after
+  the tree in run 025 (-98.8 and -98.1 ps in run 021), where repair stops
+  with RSZ-0064 after one pass (at the ingress registers in run 021), and
+  -168.7 ps at SS and -151.4 ps at FF with global-route parasitics
+  (run 025);
   on commit 96c57e4 -53.3 ps at SS and -48.8 ps at FF with
   15,109 buffers after the tree, -131.9 and -141.0 ps with global-route
   parasitics (run 017), and -161.5 and -163.5 ps routed (run 018), mostly
   on scan inputs between branches of the tree.
-- Global routing does not fit: 16,101 overflow after 5 rounds of rip-up on
-  the clock-tree database of run 024, with 56.7% of the M2 to M7 resource
+- Global routing does not fit: 13,623 overflow after 5 rounds of rip-up on
+  the clock-tree database of run 025, with 57.1% of the M2 to M7 resource
   in demand (93,803 in run 023 with the buffers of synthesis kept, 190,532
-  in run 020, 579,831 on commit 96c57e4 in run 017). What is left lies at
-  the pin edges of macro columns 2 and 3 and in the channel between them.
-- The descriptor region holds 67.8% after detailed placement, above the
-  60% region limit, since the placement without the buffers of synthesis
-  packs the core band more tightly (run 024; 55.8% in run 021).
+  in run 020, 579,831 on commit 96c57e4 in run 017). In run 024 what was
+  left lay at the pin edges of macro columns 2 and 3 and in the channel
+  between them.
 - Sign-off on the routed design of run 018 (commit 96c57e4) fails
   `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
   `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
@@ -195,15 +197,15 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -918.3 ps after detailed placement without timing repair (TNS -2,593 ns); -641.5 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 024, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -56.2 ps at global route (east clock gate enables); -127.9 ps routed on 96c57e4 | runs 024, 018 |
-| Hold at SS and FF | met | not met: -77.8 ps at SS and -61.1 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 024, 018 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1048.7 ps after detailed placement without timing repair (TNS -3,606 ns); -825.4 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 025, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -74.8 ps at global route (`fab_out_valid`); -127.9 ps routed on 96c57e4 | runs 025, 018 |
+| Hold at SS and FF | met | not met: -81.3 ps at SS and -69.7 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 025, 018 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 2.94% (15,109 buffers) on the routed database, hold still failing | run 018, `make check-cells` |
 | SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
-| Global routing | no overflow before detailed routing | 16,101 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 024, 017 |
+| Global routing | no overflow before detailed routing | 13,623 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 025, 017 |
 | Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
@@ -211,7 +213,7 @@ Known weaknesses, listed as found:
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
 | Line and branch coverage | 90% | 99.8% and 98.4% | sign-off `coverage`, 0fa2a99 |
 | Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 0fa2a99 |
-| Placed cells | about 50,000 | 168,538 cells synthesized, 201,818 after the tree and repair | runs 020, 024 |
+| Placed cells | about 50,000 | 168,538 cells synthesized, 202,563 after the tree and repair | runs 020, 025 |
 | Standard-cell area | | 25,611.3 um2 synthesized | run 020 |
 | Macro area | 12,624 um2 | 12,624.4 um2 | run 020 floorplan |
 | Utilization at floorplan | 48% | 48.0% (3:2 die of 351.162 x 234.090 um) | run 020 |
