@@ -7,7 +7,8 @@ netlist of commit 0fa2a99 with ``make`` in the project's own build folder,
 on eight threads, with the flow of commit fe7c531. It repeats run 024 with
 the synthesis lists of synchronizer instances in place, which the scratch
 folders of runs 021 to 024 lacked, so that scan stitching keeps every
-synchronizer whole. The continuous-integration build of the same commit
+synchronizer whole. The continuous-integration build of commit 35bf848,
+whose flow differs only in that stop on a missing list,
 gave the same global placement (TNS -299,563.0 ns before repair).
 
 Results
