@@ -134,14 +134,13 @@ cts-tree: $(BUILD)/detail_place.odb
 
 # Rip-up rounds of global routing, whether overflow may stand, and the
 # detailed router's last iteration, counted from 0. The design still
-# overflows, so the route keeps its overflow after five rounds (ten gained
-# nothing in run 011) and the detailed router stops after iteration 0, which
-# alone takes two and a half hours on fourteen threads and leaves 1,444,121
-# violations (run 017). That takes the full design to the GDS with its DRC
-# count recorded.
+# overflows, so the route keeps its overflow after five rounds. Each further
+# round takes about five minutes at this size, and fifty did not finish in an
+# hour (run 026). The detailed router resolves most of that overflow, and is
+# stopped after iteration 30.
 GR_ITERATIONS       ?= 5
 GR_ALLOW_CONGESTION ?= 1
-DR_END_ITERATION    ?= 0
+DR_END_ITERATION    ?= 30
 export GR_ITERATIONS GR_ALLOW_CONGESTION DR_END_ITERATION
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb

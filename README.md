@@ -31,10 +31,14 @@ synthesis before placement (commit ac13780), which brings it to 16,101
 (runs/024_placement_buffers.rst). Runs 021 to 024 stitched their scan
 chains without the synchronizer list, so run 025 rebuilt run 024 with the
 committed flow (commit fe7c531): 13,623 overflow after five rounds and
-every region under 60% (runs/025_clean_placement.rst). The route still
-does not fit, so no
-routed database, GDS or sign-off run exists for this RTL yet. Each figure
-below names its run.
+every region under 60% (runs/025_clean_placement.rst). Further rounds of
+rip-up take about four minutes each at this size, so run 026 took that
+global route into detailed routing, which cut the router's count from
+187,418 after its first iteration to 23,568 after its seventh, most of it
+below the macro columns (runs/026_detailed_route_trial.rst). The router
+had not finished when these figures were taken, so no routed database,
+GDS or sign-off run exists for this RTL yet. Each figure below names its
+run.
 
 Closed:
 
@@ -97,9 +101,13 @@ Open (each listed in `signoff/pending` with its figure):
   owners for each P1 position took the worst P1 path to -736.6 ps, but its
   placements routed about 30% worse, so it was taken out (run 022). At
   global route `clk_fab` misses by 74.8 ps at `fab_out_valid` (run 025),
-  not yet traced, and by 34.4 ps at the enable of the east clock gates in
-  run 023, after the logic behind `fab_out_valid` was held in its strip
-  (-137.0 ps in run 021).
+  and by 34.4 ps at the enable of the east clock gates in run 023, after
+  the logic behind `fab_out_valid` was held in its strip (-137.0 ps in run
+  021). The path of run 025 starts at the reset synchronizer copy that gates
+  `fab_out_valid`, placed twelve wire buffers from the pin; commit cd17f57
+  holds it in the east strip, which passes every `clk_fab` endpoint after
+  detailed placement with ideal clocks (run 026), and has not been taken
+  through the clock stage yet.
 - The clock tree misses: after the clock stage it gives 332.3 to 416.3 ps
   of insertion with 84.0 ps of skew at SS, against 350 and 80 ps, and passes
   at FF with 215.1 to 276.1 ps and 61.0 ps (run 017); the tree is slow
@@ -122,7 +130,11 @@ Open (each listed in `signoff/pending` with its figure):
   in demand (93,803 in run 023 with the buffers of synthesis kept, 190,532
   in run 020, 579,831 on commit 96c57e4 in run 017). In run 024 what was
   left lay at the pin edges of macro columns 2 and 3 and in the channel
-  between them.
+  between them. A route with 50 rounds had passed round 14 after 55
+  minutes and was stopped (run 026).
+- Detailed routing of that route left 23,568 violations after iteration 6
+  of 30, two thirds of them below the bottom edge of the macro columns
+  (run 026), and had not finished when these figures were taken.
 - Sign-off on the routed design of run 018 (commit 96c57e4) fails
   `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
   `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
@@ -198,7 +210,7 @@ Known weaknesses, listed as found:
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1048.7 ps after detailed placement without timing repair (TNS -3,606 ns); -825.4 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 025, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -74.8 ps at global route (`fab_out_valid`); -127.9 ps routed on 96c57e4 | runs 025, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -74.8 ps at global route (`fab_out_valid`), which commit cd17f57 removes after detailed placement (ideal clocks); -127.9 ps routed on 96c57e4 | runs 025, 026, 018 |
 | Hold at SS and FF | met | not met: -81.3 ps at SS and -69.7 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 025, 018 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
@@ -206,7 +218,7 @@ Known weaknesses, listed as found:
 | SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
 | Global routing | no overflow before detailed routing | 13,623 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 025, 017 |
-| Detailed routing | no violation | 1,444,121 violations after one iteration, every net routed | run 018 |
+| Detailed routing | no violation | 23,568 violations after iteration 6 of 30, still routing (187,418 after iteration 0); 1,444,121 after one iteration on 96c57e4 | runs 026, 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
 | Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed in `banks` with seeds 4, 77 and 78 | bench `delete`, `banks`, 0fa2a99 |
