@@ -135,12 +135,13 @@ cts-tree: $(BUILD)/detail_place.odb
 # Rip-up rounds of global routing, whether overflow may stand, and the
 # detailed router's last iteration, counted from 0. The design still
 # overflows, so the route keeps its overflow after five rounds. Each further
-# round takes about five minutes at this size, and fifty did not finish in an
-# hour (run 026). The detailed router resolves most of that overflow, and is
-# stopped after iteration 30.
+# round takes about four minutes at this size (run 026). The detailed router
+# takes 13 to 28 minutes an iteration here, and after iteration 5 each
+# removes under a tenth of what is left (run 026), so it stops after
+# iteration 7.
 GR_ITERATIONS       ?= 5
 GR_ALLOW_CONGESTION ?= 1
-DR_END_ITERATION    ?= 30
+DR_END_ITERATION    ?= 7
 export GR_ITERATIONS GR_ALLOW_CONGESTION DR_END_ITERATION
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb

@@ -7,7 +7,10 @@ flow of commit fe7c531, 13,623 overflow after 5 rounds of rip-up) into
 detailed routing, with ``flow/detail_route.tcl`` on twelve threads and
 ``DR_END_ITERATION`` = 30. It asks whether the detailed router can resolve
 an overflow of that size, since more rip-up rounds of global routing cost
-too much time at this size.
+too much time at this size. The route was stopped in iteration 8, when the
+time per iteration showed that 30 would not end within the working period,
+and started again with ``DR_END_ITERATION`` = 7 on the same database and
+thread count.
 
 Global Routing Rounds
 =====================
@@ -23,7 +26,7 @@ Detailed Routing
 ================
 
 Pin access took 8 minutes. The router's count after each iteration falls
-from 187,418 to 23,568 by iteration 6, at a peak of 38.5 GB:
+from 187,418 to 22,055 by iteration 7, at a peak of 38.5 GB:
 
 =========  ==========  ============
 Iteration  Violations  Elapsed
@@ -35,11 +38,14 @@ Iteration  Violations  Elapsed
 4          29,560      18 min 43 s
 5          25,812      15 min 14 s
 6          23,568      13 min 27 s
+7          22,055      13 min 38 s
 =========  ==========  ============
 
 Run 018 had left 1,444,121 after iteration 0 on the overflow of commit
-96c57e4 (579,831). Iterations 4 to 6 took about half the time of the
-first four, and each removed fewer markers than the one before.
+96c57e4 (579,831). Iterations 4 to 7 took about half the time of the
+first four, and after iteration 5 each removed under a tenth of what was
+left. At that pace 30 iterations would have taken about eight hours in
+all and still left thousands. The flow's detailed route now stops after iteration 7.
 
 The marker report of iteration 5 holds 25,642 markers, two thirds of them
 (17,204) below the bottom edge of the macro columns at y = 101 um. The
@@ -88,7 +94,7 @@ this run was placed before the change.
 Not Run
 =======
 
-The detailed router had not finished when this record was written, so no
+The second route had not finished when this record was written, so no
 final database, GDS or sign-off figure of this run is given. The hold
 misses of global route (-168.7 ps at SS) are not repaired on the routed
 database yet, and setup misses by about 0.8 ns.

@@ -34,9 +34,9 @@ committed flow (commit fe7c531): 13,623 overflow after five rounds and
 every region under 60% (runs/025_clean_placement.rst). Further rounds of
 rip-up take about four minutes each at this size, so run 026 took that
 global route into detailed routing, which cut the router's count from
-187,418 after its first iteration to 23,568 after its seventh, most of it
-below the macro columns (runs/026_detailed_route_trial.rst). The router
-had not finished when these figures were taken, so no routed database,
+187,418 after its first iteration to 22,055 after its eighth, most of it
+below the macro columns, and now stops there (runs/026_detailed_route_trial.rst).
+That route had not finished when these figures were taken, so no routed database,
 GDS or sign-off run exists for this RTL yet. Each figure below names its
 run.
 
@@ -132,9 +132,11 @@ Open (each listed in `signoff/pending` with its figure):
   left lay at the pin edges of macro columns 2 and 3 and in the channel
   between them. A route with 50 rounds had passed round 14 after 55
   minutes and was stopped (run 026).
-- Detailed routing of that route left 23,568 violations after iteration 6
-  of 30, two thirds of them below the bottom edge of the macro columns
-  (run 026), and had not finished when these figures were taken.
+- Detailed routing of that route left 22,055 violations after iteration 7,
+  two thirds of them below the bottom edge of the macro columns, and after
+  iteration 5 each iteration removed under a tenth of what was left
+  (run 026). The route that stops after iteration 7 had not finished when
+  these figures were taken.
 - Sign-off on the routed design of run 018 (commit 96c57e4) fails
   `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
   `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
@@ -218,7 +220,7 @@ Known weaknesses, listed as found:
 | SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
 | Global routing | no overflow before detailed routing | 13,623 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 025, 017 |
-| Detailed routing | no violation | 23,568 violations after iteration 6 of 30, still routing (187,418 after iteration 0); 1,444,121 after one iteration on 96c57e4 | runs 026, 018 |
+| Detailed routing | no violation | 22,055 violations after iteration 7 (187,418 after iteration 0); 1,444,121 after one iteration on 96c57e4 | runs 026, 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
 | Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed in `banks` with seeds 4, 77 and 78 | bench `delete`, `banks`, 0fa2a99 |
