@@ -91,10 +91,47 @@ change, timed with ideal clocks, takes ``fab_out_valid`` from -311.8 ps to
 a pass, with every ``clk_fab`` endpoint at 282.1 ps or more. The database of
 this run was placed before the change.
 
+Routed Result
+=============
+
+The second route repeated the first iteration by iteration (187,418 after
+iteration 0, 22,055 after iteration 7) and ended in 2 hours 30 minutes
+with every net routed. ``flow/final.tcl`` and the GDS then ran on it:
+
+::
+
+   detail_route: 22055 DRC violations (22055 in the report), 0 unrouted nets
+   final: 202563 cells, 36498.1 um2, SLVT 12.4%
+   final: SS wns -1097.8 tns -9179831.1 hold -172.6, FF wns -566.2 tns -938332.8 hold -167.2
+   def2gds: build/dr026/final.gds written, 228 cells, 20 via cells
+
+The worst setup path ends at ``u_packer.g_p1[6].word_n_q[46]``, and
+``fab_out_valid`` misses by 65.8 ps, since this placement predates commit
+cd17f57. The report lists 10,898 slew and 11 capacitance violations. The
+own checks on the final database and its SPEF:
+
+::
+
+   check cells hold_buffers: pass (19218 buffers, 1401.0 um2, 3.84% of 36498.1 um2 and 9.49% of 202563 cells)
+   check cells slvt: pass (25076 of 202563 cells, 12.38%)
+   check clocks insertion_SS: FAIL
+     latest arrival 591.9 ps at u_packer.g_slot[2].data_n_q[945]$_DFF_P_/CLK, at most 350.0 ps allowed
+   check clocks skew_SS: FAIL
+     skew 245.0 ps between u_packer.slot_len_q[53]$_DFFE_PP_/CLK (346.8) and u_packer.g_slot[2].data_n_q[945]$_DFF_P_/CLK (591.9), at most 80.0 ps allowed
+   check clocks insertion_FF: FAIL
+     latest arrival 425.0 ps at u_packer.g_slot[0].data_n_q[42]$_DFF_P_/CLK, at most 350.0 ps allowed
+   check clocks skew_FF: FAIL
+     skew 205.3 ps between u_packer.slot_len_q[53]$_DFFE_PP_/CLK (219.8) and u_packer.g_slot[0].data_n_q[42]$_DFF_P_/CLK (425.0), at most 80.0 ps allowed
+
+The offset schedule fails at both corners, with the macros of column 1 up
+to 145.2 ps from the mean at FF. Sign-off ran only ``structure`` (7 of 7
+items) and ``crossings`` (6 of 6 items), which both pass on this final
+netlist (``--only``, so the verdict is PARTIAL).
+
 Not Run
 =======
 
-The second route had not finished when this record was written, so no
-final database, GDS or sign-off figure of this run is given. The hold
-misses of global route (-168.7 ps at SS) are not repaired on the routed
-database yet, and setup misses by about 0.8 ns.
+The full sign-off run, the scan shift and reset simulations on this
+netlist, the hand-off views and a hold repair on the routed database were
+not run. The database is that of run 025's placement, without commit
+cd17f57.

@@ -34,7 +34,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 023  0fa2a99     global route        -1009.1   -6,248    -158.3     93,803    -          168,538  25,611
 024  0fa2a99     global route        -888.8    -6,277    -159.7     16,101    -          168,538  25,611
 025  0fa2a99     global route        -826.0    -6,371    -168.7     13,623    -          168,538  25,611
-026  0fa2a99     detailed route      -826.0    -6,371    -168.7     13,623    22,055     168,538  25,611
+026  0fa2a99     GDS                 -1097.8   -9,180    -172.6     13,623    22,055     168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -69,9 +69,9 @@ trial route of the placed design without rip-up. Run 023 repeats run 021 with
 the detailed placement of commit 9e16ec4, and run 024 with the buffers
 of synthesis removed before placement (commit ac13780).
 
-Run 026 routed the global route of run 025 in detail, and gives the
-slack and hold of that global route and, as DRC, the router's count after
-its iteration 7.
+Run 026 routed the global route of run 025 in detail, and gives its
+extracted slack and hold and, as DRC, the router's count after its
+iteration 7.
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the

@@ -36,9 +36,10 @@ rip-up take about four minutes each at this size, so run 026 took that
 global route into detailed routing, which cut the router's count from
 187,418 after its first iteration to 22,055 after its eighth, most of it
 below the macro columns, and now stops there (runs/026_detailed_route_trial.rst).
-That route had not finished when these figures were taken, so no routed database,
-GDS or sign-off run exists for this RTL yet. Each figure below names its
-run.
+That route reached a final database and GDS with every net routed and
+22,055 violations, at -1097.8 ps of setup and -172.6 ps of hold extracted
+at SS; no full sign-off run exists for this RTL yet. Each figure below
+names its run.
 
 Closed:
 
@@ -135,8 +136,7 @@ Open (each listed in `signoff/pending` with its figure):
 - Detailed routing of that route left 22,055 violations after iteration 7,
   two thirds of them below the bottom edge of the macro columns, and after
   iteration 5 each iteration removed under a tenth of what was left
-  (run 026). The route that stops after iteration 7 had not finished when
-  these figures were taken.
+  (run 026).
 - Sign-off on the routed design of run 018 (commit 96c57e4) fails
   `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
   `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
