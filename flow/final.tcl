@@ -13,6 +13,11 @@ load_corners $build/detail_route.odb
 # Plain fillers only, in every flavour, so that each gap matches the implant
 # of its neighbours. Decap cells carry M1 shapes that can break spacing to
 # the routed wires.
+#
+# The placement blockages go first. Left unfilled, the pin keep-outs cut
+# each channel row into an n-well island between its end caps that no tap
+# reaches.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 set fillers {}
 foreach vt {L R SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 filler_placement $fillers

@@ -9,10 +9,14 @@ design  = "design.json"
 # time-out is stretched.
 patience = 4
 
+# A trial build is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
