@@ -24,7 +24,7 @@ LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: synth floorplan scan place detail_place report ir ci-flow check-cases clean FORCE \
-        ci model-test bench signoff-bench signoff-early throughput picture
+        ci model-test bench bench-misses signoff-bench signoff-early throughput picture
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
@@ -289,6 +289,9 @@ bench:
 throughput:
 	$(MAKE) -f tb/bench.mk throughput
 
+bench-misses:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-misses
+
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_bench
 
@@ -304,7 +307,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/views.done
 	$(SIGNOFF_CHECKS)
 
 # The test command of the README
-ci: model-test signoff-bench ci-flow check-cases signoff-early
+ci: model-test signoff-bench bench-misses ci-flow check-cases signoff-early
 
 # The four-state reset simulation of the synthesized netlist takes about three
 # minutes, so CI runs it too. The other own checks need the routed design.

@@ -229,6 +229,7 @@ module apapane_txp_tb;
   int unsigned      len_list [64];
   int               len_list_size = 0;
   int               len_list_index [8];
+  logic [7:0]       len_list_ports = 8'hFF;
   int unsigned      mac_drop_pm   = 0;
   int unsigned      mac_garbage_pm = 0;
   bit               mac_dropped   = 1'b0;
@@ -584,6 +585,7 @@ module apapane_txp_tb;
       "resets":     watchdog_ns = 60000.0;
       "registers":  watchdog_ns = 80000.0;
       "longframe":  watchdog_ns = 80000.0;
+      "reenable":   watchdog_ns = 400000.0;
       default:      watchdog_ns = 40000.0;
     endcase
 
@@ -601,6 +603,7 @@ module apapane_txp_tb;
       "fabric":     bench.test_fabric();
       "longframe":  bench.test_longframe();
       "fullrate":   bench.test_fullrate();
+      "reenable":   bench.test_reenable();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

@@ -8,7 +8,7 @@
 
   function automatic int unsigned next_length(int port);
     int unsigned length;
-    if (len_list_size > 0) begin
+    if (len_list_size > 0 && len_list_ports[port]) begin
       length = len_list[len_list_index[port] % len_list_size];
       len_list_index[port]++;
       return length;

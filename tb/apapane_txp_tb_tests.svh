@@ -1268,3 +1268,43 @@
     quiet_and_check(8'h04);
     expect_min("port 2 underruns with deletions pending", underruns_seen[2], 10);
   endtask
+
+  // ===========================================================================
+  // reenable: one 100G port stalled, disabled, drained and enabled again
+  // ===========================================================================
+
+  // Not among the sign-off runs. It fails on the current RTL with a gap of
+  // one idle column where none is owed, and stands as a listed miss.
+  task automatic test_reenable();
+    layout_ports100(8'hFF);
+
+    // Port 1 lengths of one to three rows, with short, near-full and half rows
+    for (int i = 0; i < 60; i++) begin
+      int unsigned rows;
+      rows = 1 + (i * 7) % 3;
+      case (i % 3)
+        0:       len_list[i] = 128 * rows + 1 + (i * 5) % 3;
+        1:       len_list[i] = 128 * rows + 9 + (i * 5) % 3;
+        default: len_list[i] = 128 * (rows - 1) + 64 + (i * 13) % 64;
+      endcase
+    end
+    len_list_size  = 60;
+    len_list_ports = 8'h02;
+    bring_up(2'd1, 8'hFF);
+
+    for (int round = 0; round < 12; round++) begin
+      ready_pm[1] = 0;
+      wait_core(300);
+
+      stop_ports(8'h02);
+      set_enables(enable_force & ~8'h02);
+      ready_pm[1] = 1000;
+      wait_sent(8'h02);
+      wait_drained(8'h02);
+
+      set_enables(enable_force | 8'h02);
+      start_traffic(8'h02);
+      wait_core(int'(rand_range(RNG_TEST, 50, 200)));
+    end
+    quiet_and_check(8'hFF);
+  endtask
