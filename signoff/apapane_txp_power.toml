@@ -168,8 +168,6 @@ sources.VSS = [
     ["M9", 40.160, 181.500],
     ["M9", 40.160, 187.500],
     ["M9", 40.160, 193.500],
-    ["M9", 40.160, 231.500],
-    ["M9", 40.160, 237.500],
     ["M9", 88.160, 31.500],
     ["M9", 88.160, 37.500],
     ["M9", 88.160, 43.500],
@@ -182,8 +180,6 @@ sources.VSS = [
     ["M9", 88.160, 181.500],
     ["M9", 88.160, 187.500],
     ["M9", 88.160, 193.500],
-    ["M9", 88.160, 231.500],
-    ["M9", 88.160, 237.500],
     ["M9", 136.160, 31.500],
     ["M9", 136.160, 37.500],
     ["M9", 136.160, 43.500],
@@ -196,8 +192,6 @@ sources.VSS = [
     ["M9", 136.160, 181.500],
     ["M9", 136.160, 187.500],
     ["M9", 136.160, 193.500],
-    ["M9", 136.160, 231.500],
-    ["M9", 136.160, 237.500],
     ["M9", 184.160, 31.500],
     ["M9", 184.160, 37.500],
     ["M9", 184.160, 43.500],
@@ -210,8 +204,6 @@ sources.VSS = [
     ["M9", 184.160, 181.500],
     ["M9", 184.160, 187.500],
     ["M9", 184.160, 193.500],
-    ["M9", 184.160, 231.500],
-    ["M9", 184.160, 237.500],
     ["M9", 244.160, 31.500],
     ["M9", 244.160, 37.500],
     ["M9", 244.160, 43.500],
@@ -236,10 +228,6 @@ sources.VSS = [
     ["M9", 232.160, 181.500],
     ["M9", 232.160, 187.500],
     ["M9", 232.160, 193.500],
-    ["M9", 244.160, 231.500],
-    ["M9", 244.160, 237.500],
-    ["M9", 232.160, 231.500],
-    ["M9", 232.160, 237.500],
     ["M9", 292.160, 31.500],
     ["M9", 292.160, 37.500],
     ["M9", 292.160, 43.500],
@@ -264,10 +252,6 @@ sources.VSS = [
     ["M9", 280.160, 181.500],
     ["M9", 280.160, 187.500],
     ["M9", 280.160, 193.500],
-    ["M9", 292.160, 231.500],
-    ["M9", 292.160, 237.500],
-    ["M9", 280.160, 231.500],
-    ["M9", 280.160, 237.500],
     ["M9", 340.160, 31.500],
     ["M9", 340.160, 37.500],
     ["M9", 340.160, 43.500],
@@ -280,6 +264,4 @@ sources.VSS = [
     ["M9", 340.160, 181.500],
     ["M9", 340.160, 187.500],
     ["M9", 340.160, 193.500],
-    ["M9", 340.160, 231.500],
-    ["M9", 340.160, 237.500],
 ]
