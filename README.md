@@ -212,13 +212,13 @@ Known weaknesses, listed as found:
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1048.7 ps after detailed placement without timing repair (TNS -3,606 ns); -825.4 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 025, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | -74.8 ps at global route (`fab_out_valid`), which commit cd17f57 removes after detailed placement (ideal clocks); -127.9 ps routed on 96c57e4 | runs 025, 026, 018 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met at global route with commit cd17f57, worst +161.1 ps at `fab_out_data[317]` (-74.8 ps at `fab_out_valid` before it); -65.8 ps routed without it | runs 027, 025, 026 |
 | Hold at SS and FF | met | not met: -81.3 ps at SS and -69.7 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 025, 018 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | up to 416.3 ps, skew 84.0 ps at SS and 215.1 to 276.1 ps, skew 61.0 ps at FF after the tree; up to 762.8 ps, skew 226.1 ps at SS and up to 579.2 ps, skew 188.6 ps at FF routed | runs 017, 018, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, one macro 124.6 ps from the mean and none at its listed offset | runs 017, 018, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 2.94% (15,109 buffers) on the routed database, hold still failing | run 018, `make check-cells` |
-| SLVT share | at most 28% of cells | 27.45% on the routed database | run 018, `make check-cells` |
-| Static IR drop | at most 2.5% per rail | 0.94% VDD, 0.98% VSS, macro power only, early | run 002 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 333.4 to 453.9 ps, skew 120.5 ps at SS and 211.8 to 303.8 ps, skew 92.1 ps at FF after the tree; up to 591.9 ps, skew 245.0 ps at SS and up to 425.0 ps, skew 205.3 ps at FF routed | runs 025, 026, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, macros up to 145.2 ps from the mean at FF and off their listed offsets | runs 017, 026, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 3.84% (19,218 buffers) on the routed database, hold still failing | run 026, `make check-cells` |
+| SLVT share | at most 28% of cells | 12.38% on the routed database | run 026, `make check-cells` |
+| Static IR drop | at most 2.5% per rail | 3.44% VDD, 3.21% VSS at descriptor macro 1, 216 mW (sign-off `ir`) | run 027 |
 | Global routing | no overflow before detailed routing | 13,623 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 025, 017 |
 | Detailed routing | no violation | 22,055 violations after iteration 7 (187,418 after iteration 0); 1,444,121 after one iteration on 96c57e4 | runs 026, 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
@@ -247,14 +247,17 @@ The test command is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/apapane_txp.toml
---only lock,design,bench,coverage,mutants`, the flow through global
-placement with its checks and their bad inputs, `signoff run --early` on the
+--only lock,design,bench,coverage,mutants`, the bench runs that fail on the
+current RTL as listed misses (`make bench-misses`, which fails if one of them
+passes), the flow through global placement with its checks and their bad
+inputs, `signoff run --early` on the
 placed database, and the four-state reset simulation of the synthesized
 netlist. `.ci/run` installs what is missing and calls it.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off views, then runs `signoff run signoff/apapane_txp.toml` and the own
-checks (`make checks`). It takes hours and runs outside CI.
+checks (`make checks`). It takes hours and runs outside CI. Sign-off reads
+`build/flow`; `-D flow=build/NAME` points it at another build folder.
 
 Other targets: `make bench` (the testbench alone, under two minutes),
 `make throughput` (the two workloads at `LANE_STAGING_WORDS` 2 and 6), the
