@@ -112,7 +112,7 @@ $(BUILD)/ir_early.rpt: $(BUILD)/ir.stamp
 SETUP_MINUTES ?= 10
 export SETUP_MINUTES
 
-.PHONY: cts cts-tree global_route detail_route final views signoff route-estimate power-sources
+.PHONY: cts cts-tree global_route detail_route final views signoff route-estimate power-sources eco
 
 cts:          $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
@@ -165,6 +165,11 @@ $(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) flow/final.tcl |& tee $(BUILD)/final.log | grep "^final:"
+
+# Hold and slew repair on the routed database, outside the stage chain. Its
+# incremental global route ran over 90 minutes on one thread (run 027).
+eco: $(BUILD)/detail_route.odb
+	$(OPENROAD) flow/eco.tcl |& tee $(BUILD)/eco.log | grep "^eco:"
 
 # The GDS is streamed by KLayout from the DEF, with the kit's cell layouts.
 # The fakeram macros have a LEF only, so their cells stay empty.
