@@ -38,8 +38,14 @@ global route into detailed routing, which cut the router's count from
 below the macro columns, and now stops there (runs/026_detailed_route_trial.rst).
 That route reached a final database and GDS with every net routed and
 22,055 violations, at -1097.8 ps of setup and -172.6 ps of hold extracted
-at SS; no full sign-off run exists for this RTL yet. Each figure below
-names its run.
+at SS. A full sign-off run on it (run 027) was cut off after 3 hours 40
+minutes, having passed 17 checks and failed `ir` and `clocks`, with
+`drc`, `lvs` and `mutants` open, so no full run is recorded yet
+(runs/027_routed_signoff.rst). Run 028 rebuilds every stage from
+synthesis with the fixes that runs 026 and 027 called for: the
+synchronizer copy of commit cd17f57, the fill without placement
+blockages (commit 4c26555) and denser M5 straps over the descriptor
+macros. Each figure below names its run.
 
 Closed:
 
@@ -86,9 +92,16 @@ Closed:
   run 018 the scan shift passes all 32 chains of the final netlist (39,165
   flops), and hold buffers (2.94% of the cell area) and SLVT (27.45% of the
   cells) pass; the reset simulation passes on the synthesized netlist.
-- Early static IR check on the floorplanned grid, and pad feed points for
-  sign-off's drop check (`signoff/apapane_txp_power.toml`, from
-  `make power-sources`).
+- Pad feed points for sign-off's drop check as 16 um pads on a 50 um
+  pitch for each rail on M9 (`signoff/apapane_txp_power.toml`, written
+  from the floorplan by `make power-sources`, 150 VDD and 108 VSS points).
+- Fill without placement blockages, so that no channel row between the
+  macro columns is left as an n-well without a tap: sign-off's `wells`
+  item failed 355 islands on the final database of run 026 and passes on
+  the same route taken through the final stage again (run 027).
+- On the final netlist of run 026 the scan shift passes all 32 chains
+  (39,176 flops), and hold buffers (3.84% of the cell area) and SLVT
+  (12.38% of the cells) pass. The hand-off views were written from it.
 
 Open (each listed in `signoff/pending` with its figure):
 
@@ -137,14 +150,15 @@ Open (each listed in `signoff/pending` with its figure):
   two thirds of them below the bottom edge of the macro columns, and after
   iteration 5 each iteration removed under a tenth of what was left
   (run 026).
-- Sign-off on the routed design of run 018 (commit 96c57e4) fails
-  `slack`, `electrical`, `drc` and `lvs` (3,713 shorts), each listed in
-  `signoff/pending`, and failed `size` with 198,640 logic cells. No full run has finished: in two runs `routing`, `ir`,
-  `clocks`, the constraint audits, `faults` and `record` had not reported,
-  the second time after the audit of one mode and corner had run over two
-  hours (runs/018_routed_pass.rst), so `runs/signoff.csv` is not recorded.
-  Every functional, logic and equivalence check passes on the final
-  netlist, `gatesim` included.
+- Sign-off on the routed design of run 026 (run 027, cut off before its
+  verdict) fails `ir` and `clocks` (port registers up to 152.0 ps from the
+  mean arrival at SS against 44.4 ps, clock pin slew up to 194.5 ps at TT
+  against 60 ps), and leaves `drc` (12 of 15 rules broken, most below
+  macro column 1) and `lvs` (633 shorts) open; `routing`, `power`,
+  `parasitics`, `slack`, `electrical`, `levels`, `goals` and `faults` had
+  not reported when it stopped. On the routed design of run 018 (commit
+  96c57e4) `slack` and `electrical` failed. No full run has finished, so
+  `runs/signoff.csv` is not recorded.
 - The synthesized size (168,538 cells) is over three times the planned
   50,000 cells; the planned size is corrected from the count.
 - `mutants` catches 25 of 30 over all modules on commit 0fa2a99, where 26
@@ -153,6 +167,22 @@ Open (each listed in `signoff/pending` with its figure):
   acknowledge through the synchronizers, and one moves an underrun
   decision by a cycle inside the bounds of the Interface Specification,
   section 7.2 (`signoff/pending`).
+- The bench run `reenable` (port 1 stalled, disabled, drained and enabled
+  again twelve times among eight 100G ports) fails with one idle column
+  where none is owed (Interface Specification, section 5.3), the late
+  start of the class under the seed sweeps below. It is kept as a listed
+  miss and run by `make bench-misses`.
+- The static drop check reads 3.44% on VDD and 3.21% on VSS against 2.5%,
+  both at descriptor macro 1 (run 027, on run 026). Run 028 carries denser
+  M5 straps over the descriptor macros, not yet judged. The early drop
+  check (`make ir`) stops with PSM-0069 on the current floorplan, where
+  the macros' input tie cells stand off the rows, and without the standard
+  cells it reports drops that sign-off does not see, so it judges nothing
+  at present.
+- The hold and slew repair of the routed database (`make eco`,
+  `flow/eco.tcl`) took hold at SS from -172.6 to -147.3 ps with 21,186
+  buffers on run 026, but its incremental global route had not finished
+  after 90 minutes on one thread, so it has not produced a routed result.
 - The review of the shared datapath (design review table, section 5) found
   no functional fault; one case is open: the packer's unit synthesis misses
   by 63.7 ps in the 8-lane port's window plan, whose RTL the change did not
@@ -265,7 +295,8 @@ stages `synth`, `floorplan`, `scan`, `place`, `detail_place`, `cts`,
 `global_route`, `detail_route`, `final` and `views`, and `make report`,
 `make ir`, `make picture`, `make checks-cases`, `make cts-tree` (the clock
 tree alone), `make route-estimate` (a trial global route of the placed
-design) and `make power-sources`. Global and detailed routing take
+design), `make power-sources` and `make eco` (hold and slew repair of the
+routed database, outside the stage chain). Global and detailed routing take
 `GR_ITERATIONS`, `GR_ALLOW_CONGESTION` and `DR_END_ITERATION`. Unit benches:
 `make -f tests/unit/packer.mk unit_packer`,
 `make -f tests/unit/buffer.mk buffer_test`,
