@@ -566,8 +566,11 @@ The power grid has rails on M1 and M2, straps on M5 and M6 over the cells and
 over the macros down to their M4 supply pins, M7 straps that join M6 to M8,
 and a uniform mesh of 1.6 um straps at a 12 um pitch on M8 and M9. Wider
 straps over the macro field, as first planned, were left out, because
-pdngen's macro grids split the mesh into islands there, and the early drop
-check passes without them. Static drop is judged with each rail fed at 16 um
+pdngen's macro grids split the mesh into islands there. The descriptor
+macros are 6 um tall, so only two or three straps of the 5.4 um M5 pitch
+crossed them, and sign-off read 3.44% of drop at descriptor macro 1 against
+2.5% (run 027). Each descriptor macro therefore has its own M5 straps at a
+1.08 um pitch, joined to M6. Static drop is judged with each rail fed at 16 um
 pads on a 50 um pitch on M9, with 5 mW for each 64x256 macro and 1 mW for
 each 64x28 (design review R12).
 
