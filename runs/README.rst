@@ -35,6 +35,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 024  0fa2a99     global route        -888.8    -6,277    -159.7     16,101    -          168,538  25,611
 025  0fa2a99     global route        -826.0    -6,371    -168.7     13,623    -          168,538  25,611
 026  0fa2a99     GDS                 -1097.8   -9,180    -172.6     13,623    22,055     168,538  25,611
+027  0fa2a99     global route        -833.2    -         -174.0     13,885    -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -72,6 +73,12 @@ of synthesis removed before placement (commit ac13780).
 Run 026 routed the global route of run 025 in detail, and gives its
 extracted slack and hold and, as DRC, the router's count after its
 iteration 7.
+
+Run 027 ran sign-off on the final database of run 026, which was cut off
+before its verdict, and took the detailed placement of commit cd17f57
+through the clock stage and global routing. It gives that global route's
+slack and hold with global-route parasitics and its overflow after 5
+rounds; its TNS was not recorded at that stage.
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the
