@@ -167,7 +167,8 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) flow/final.tcl |& tee $(BUILD)/final.log | grep "^final:"
 
 # Hold and slew repair on the routed database, outside the stage chain. Its
-# incremental global route ran over 90 minutes on one thread (run 027).
+# incremental global route ran over 90 minutes on one thread in run 027,
+# when it still took the default 50 rip-up rounds.
 eco: $(BUILD)/detail_route.odb
 	$(OPENROAD) flow/eco.tcl |& tee $(BUILD)/eco.log | grep "^eco:"
 

@@ -69,7 +69,11 @@ foreach net [$block getNets] {
 set added [expr {[llength [$block getInsts]] - [dict size $status]}]
 puts "eco: $added cells added, wires of $changed nets taken off"
 
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+# Without these the incremental route takes the default 50 rip-up rounds on
+# a design that keeps its overflow, and then stops on it.
+set route_args [list -congestion_iterations $::env(GR_ITERATIONS) -congestion_report_file $build/congestion_eco.rpt]
+if {$::env(GR_ALLOW_CONGESTION)} { lappend route_args -allow_congestion }
+global_route -end_incremental {*}$route_args
 
 # ------------------------------------------------------------------------------
 # Route
