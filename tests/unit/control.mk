@@ -39,7 +39,7 @@ control-lint:
 
 control-slang:
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/slang.log -p "read_slang $(CONTROL) $(OTHER_RTL) $(UNIT_FILES) --top apapane_txp; hierarchy -check -top apapane_txp"
+	yosys -q -l $(BUILD)/slang.log -p "read_slang -D SYNTHESIS --ignore-assertions $(CONTROL) $(OTHER_RTL) $(UNIT_FILES) --top apapane_txp; hierarchy -check -top apapane_txp"
 
 # ------------------------------------------------------------------------------
 # Unit benches
