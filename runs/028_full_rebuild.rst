@@ -1,0 +1,102 @@
+=========================
+Run 028: Full Rebuild
+=========================
+
+Run 028 builds every stage from synthesis to the GDS in an empty build
+folder, with ``make`` and the flow of commit 0f35e19 (RTL of commit 0fa2a99).
+It carries the three fixes that runs 026 and 027 called for: the fabric
+reset synchronizer copy held in the east through-bus strip (commit
+cd17f57), the fill without placement blockages (commit 4c26555), and M5
+straps at a 1.08 um pitch over each descriptor macro (commit 0f35e19).
+Synthesis ran on one thread, placement on eight, and the clock stage,
+global routing, detailed routing and the final stage on twelve.
+
+Results
+=======
+
+The table compares run 028 with runs 025 and 027, which share the RTL, at
+SS in ``func``. Run 027 took the detailed placement of commit cd17f57 on
+the global placement of run 025 through the same stages.
+
+=================================  ===============  ===============  ===============
+Figure                             Run 025          Run 027          Run 028
+=================================  ===============  ===============  ===============
+WNS after detailed placement (ps)  -1048.7          -                -889.3
+TNS after detailed placement (ns)  -3,606           -                -2,712
+SS latency and skew (ps)           333.4 to 453.9,  -                336.3 to 433.0,
+                                   120.5                             96.7
+WNS, hold after the clock stage    -825.4, -81.3    -825.0, -79.1    -716.2, -47.9
+FF WNS, hold after the clock stage -135.1, -69.7    -132.6, -67.8    -99.8, -52.8
+Overflow after 5 rounds            13,623           13,885           14,620
+WNS, hold at global route          -826.0, -168.7   -833.2, -174.0   -791.8, -153.1
+Worst ``clk_fab`` setup at GR      -74.8            +161.1           +171.3
+=================================  ===============  ===============  ===============
+
+The placement differs from that of run 025, although the netlist, the
+thread count and the placement script are the same. The floorplan differs
+only in the descriptor macros' straps, and the cause was not traced
+further. Every region stays under 60% after detailed placement.
+
+Synthesis gave the same netlist area as run 020 (25,611.3 um2) in 5
+minutes 28 seconds. Global placement took 11 minutes, and detailed
+placement with its report 4.
+
+Clock Stage
+===========
+
+The tree came out 24 ps less skewed at SS than that of run 025, and one
+round of setup repair (2,376 s) took the design from -920.0 to -719.9 ps:
+
+::
+
+   cts: clk_core registers SS latency 336.3 to 433.0, mean 374.1, skew 96.7 ps; FF latency 212.9 to 297.9, mean 245.5, skew 85.0 ps
+   cts: 202242 cells, 36474.3 um2, SLVT 12.6%, hold buffers 19017 at 1386.3 um2 (3.8% of cell area)
+   cts: SS wns -716.2 tns -3447676.6 hold -47.9, FF wns -99.8 tns -1340.5 hold -52.8
+
+``make check-clocks`` on the clock-stage database fails at SS with the
+latest arrival at 431.5 ps (``u_ingress.i1_data_q[795]``) and 96.7 ps of
+skew, and at FF on skew alone (85.4 ps, insertion 211.3 to 296.6 ps). At SS
+477 registers and at FF 404 lie over 40 ps from the mean without a row in
+the offset schedule. Every macro offset is within its bounds, the largest
+51.3 ps at SS (``u_data_b1_q2``).
+
+Global Routing
+==============
+
+Five rounds of rip-up left 14,620 overflow, 7% above run 025, in 12
+minutes 45 seconds:
+
+::
+
+   M4             2085208       1347867           64.64%             6 /  1 / 3706
+   M6             1732253       1074463           62.03%             6 /  1 / 6664
+   Total         10911978       6213183           56.94%            19 / 19 / 14620
+
+Every ``clk_fab`` setup endpoint passes, the worst being
+``fab_out_data[317]`` at 171.3 ps. Hold at the fabric outputs misses by up
+to 63.2 ps (``u_bus.fab_out_data[142]``), as hold does everywhere until the
+routed repair.
+
+Detailed Routing
+================
+
+The router took 8 minutes for pin access, then each iteration took 35 to
+39 minutes on twelve threads, against 26 to 28 in run 026, at a peak of
+38.6 GB:
+
+=========  ==========  ==========  ============
+Iteration  Run 026     Run 028     Elapsed
+=========  ==========  ==========  ============
+0          187,418     190,342     37 min 30 s
+1          95,234      98,388      38 min 54 s
+2          98,573      102,600     35 min 35 s
+=========  ==========  ==========  ============
+
+The route continues to iteration 7.
+
+
+Not Run
+=======
+
+The final stage, the GDS, the hand-off views, the own checks on the routed
+design and sign-off had not run when this record was written.

@@ -45,7 +45,11 @@ minutes, having passed 17 checks and failed `ir` and `clocks`, with
 synthesis with the fixes that runs 026 and 027 called for: the
 synchronizer copy of commit cd17f57, the fill without placement
 blockages (commit 4c26555) and denser M5 straps over the descriptor
-macros. Each figure below names its run.
+macros. Synthesis gave the same netlist, and the clock stage ended at
+-716.2 ps of setup and -47.9 ps of hold at SS, against -825.4 and -81.3 ps
+in run 025; global routing left 14,620 overflow after five rounds and
+every `clk_fab` path met (runs/028_full_rebuild.rst). Each figure below
+names its run.
 
 Closed:
 
@@ -241,15 +245,15 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1048.7 ps after detailed placement without timing repair (TNS -3,606 ns); -825.4 ps after the tree; -1828.0 ps routed on 96c57e4 | runs 025, 018 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met at global route with commit cd17f57, worst +161.1 ps at `fab_out_data[317]` (-74.8 ps at `fab_out_valid` before it); -65.8 ps routed without it | runs 027, 025, 026 |
-| Hold at SS and FF | met | not met: -81.3 ps at SS and -69.7 ps at FF after the tree's repair; -161.5 and -163.5 ps routed on 96c57e4 | runs 025, 018 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 333.4 to 453.9 ps, skew 120.5 ps at SS and 211.8 to 303.8 ps, skew 92.1 ps at FF after the tree; up to 591.9 ps, skew 245.0 ps at SS and up to 425.0 ps, skew 205.3 ps at FF routed | runs 025, 026, `make check-clocks` |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -889.3 ps after detailed placement without timing repair (TNS -2,712 ns); -716.2 ps after the tree; -791.8 ps at global route; -1097.8 ps routed (run 026) | runs 028, 026 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met at global route, worst +171.3 ps at `fab_out_data[317]` (-74.8 ps at `fab_out_valid` before commit cd17f57); -65.8 ps routed without it | runs 028, 025, 026 |
+| Hold at SS and FF | met | not met: -47.9 ps at SS and -52.8 ps at FF after the tree's repair, -153.1 and -149.9 ps at global route; -172.6 ps at SS routed | runs 028, 026 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 336.3 to 433.0 ps, skew 96.7 ps at SS and 212.9 to 297.9 ps, skew 85.0 ps at FF after the tree; up to 591.9 ps, skew 245.0 ps at SS and up to 425.0 ps, skew 205.3 ps at FF routed | runs 028, 026, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, macros up to 145.2 ps from the mean at FF and off their listed offsets | runs 017, 026, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.84% (19,218 buffers) on the routed database, hold still failing | run 026, `make check-cells` |
+| Hold buffers | at most 10% of cell area | 3.8% (19,017 buffers) after the tree; 3.84% (19,218) on the routed database of run 026, hold still failing | runs 028, 026, `make check-cells` |
 | SLVT share | at most 28% of cells | 12.38% on the routed database | run 026, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 3.44% VDD, 3.21% VSS at descriptor macro 1, 216 mW (sign-off `ir`) | run 027 |
-| Global routing | no overflow before detailed routing | 13,623 overflow after 5 rounds on the clock-tree database (579,831 on 96c57e4) | runs 025, 017 |
+| Global routing | no overflow before detailed routing | 14,620 overflow after 5 rounds on the clock-tree database (13,623 in run 025, 579,831 on 96c57e4) | runs 028, 025, 017 |
 | Detailed routing | no violation | 22,055 violations after iteration 7 (187,418 after iteration 0); 1,444,121 after one iteration on 96c57e4 | runs 026, 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
