@@ -80,9 +80,9 @@ routed repair.
 Detailed Routing
 ================
 
-The router took 8 minutes for pin access, then each iteration took 35 to
-39 minutes on twelve threads, against 26 to 28 in run 026, at a peak of
-38.6 GB:
+The router took 8 minutes for pin access and track assignment, then 17 to
+40 minutes an iteration on twelve threads, against 13 to 28 in run 026, at
+a peak of 38.6 GB, and ended after 3 hours 56 minutes with every net routed:
 
 =========  ==========  ==========  ============
 Iteration  Run 026     Run 028     Elapsed
@@ -90,10 +90,19 @@ Iteration  Run 026     Run 028     Elapsed
 0          187,418     190,342     37 min 30 s
 1          95,234      98,388      38 min 54 s
 2          98,573      102,600     35 min 35 s
+3          38,960      41,635      40 min 17 s
+4          29,560      32,386      23 min 26 s
+5          25,812      28,276      22 min 17 s
+6          23,568      25,518      20 min 28 s
+7          22,055      23,909      16 min 49 s
 =========  ==========  ==========  ============
 
-The route continues to iteration 7.
+::
 
+   detail_route: 23909 DRC violations (23909 in the report), 0 unrouted nets
+
+The count follows that of run 026 within 10% at every iteration, in line
+with the 7% more overflow that global routing left.
 
 Not Run
 =======

@@ -254,7 +254,7 @@ Known weaknesses, listed as found:
 | SLVT share | at most 28% of cells | 12.38% on the routed database | run 026, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 3.44% VDD, 3.21% VSS at descriptor macro 1, 216 mW (sign-off `ir`) | run 027 |
 | Global routing | no overflow before detailed routing | 14,620 overflow after 5 rounds on the clock-tree database (13,623 in run 025, 579,831 on 96c57e4) | runs 028, 025, 017 |
-| Detailed routing | no violation | 22,055 violations after iteration 7 (187,418 after iteration 0); 1,444,121 after one iteration on 96c57e4 | runs 026, 018 |
+| Detailed routing | no violation | 23,909 violations after iteration 7 with every net routed (22,055 in run 026 on its global route); 1,444,121 after one iteration on 96c57e4 | runs 028, 026, 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
 | Deletion latency | 8 counted cycles | met in every checked gap with the default seeds; missed in `banks` with seeds 4, 77 and 78 | bench `delete`, `banks`, 0fa2a99 |
