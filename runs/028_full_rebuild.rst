@@ -104,8 +104,77 @@ Iteration  Run 026     Run 028     Elapsed
 The count follows that of run 026 within 10% at every iteration, in line
 with the 7% more overflow that global routing left.
 
+Final Database
+==============
+
+The final stage extracts the route and times it at both corners, and the
+GDS was streamed from its DEF:
+
+::
+
+   final: 202242 cells, 36474.3 um2, SLVT 12.6%
+   final: SS wns -1065.3 tns -8343081.4 hold -145.2, FF wns -468.9 tns -1058476.2 hold -146.2
+   def2gds: build/flow/final.gds written, 232 cells, 20 via cells
+
+Setup at SS is 32.5 ps better than in run 026 and hold 27.4 ps better.
+The worst path ends at ``u_packer.g_p1[0].word_n_q[41]``, with a launch
+clock of 628.0 ps at ``u_packer.g_slot[13].data_n_q[201]`` against 345.4
+ps at the capture flop, so 289.6 ps of the miss is clock skew of the
+routed tree. Every ``clk_fab`` setup endpoint passes, the worst being the
+enable of an east clock gate copy at 47.3 ps. The report lists 11,449 slew
+and 13 capacitance violations, the worst at the test enables of the
+packer's slot clock gate copies (1,397.5 ps against 320 ps).
+
+Own Checks
+==========
+
+On the final database and its SPEF, hold buffers and SLVT pass, and the
+clock checks fail at both corners:
+
+::
+
+   check cells hold_buffers: pass (19017 buffers, 1386.3 um2, 3.80% of 36474.3 um2 and 9.40% of 202242 cells)
+   check cells slvt: pass (25395 of 202242 cells, 12.56%)
+   check clocks insertion_SS: FAIL
+     latest arrival 584.6 ps at u_packer.g_slot[13].data_n_q[713]$_DFF_P_/CLK, at most 350.0 ps allowed
+   check clocks skew_SS: FAIL
+     skew 227.1 ps between u_reg.u_core.up_underrun_count[63]$_DFFE_PP_/CLK (357.4) and u_packer.g_slot[13].data_n_q[713]$_DFF_P_/CLK (584.6), at most 80.0 ps allowed
+   check clocks insertion_FF: FAIL
+     latest arrival 422.7 ps at u_packer.g_slot[13].data_n_q[713]$_DFF_P_/CLK, at most 350.0 ps allowed
+   check clocks skew_FF: FAIL
+     skew 185.5 ps between u_reg.u_core.up_underrun_count[63]$_DFFE_PP_/CLK (237.2) and u_packer.g_slot[13].data_n_q[713]$_DFF_P_/CLK (422.7), at most 80.0 ps allowed
+
+The mean arrival grows from 374.1 to 421.8 ps at SS between the clock
+stage and the route, and the late tail by about 150 ps, so the routed
+clock wires, not the tree's structure, add most of the skew, as in run
+026 (591.9 ps, 245.0 ps). 9,513 registers at SS and 4,398 at FF lie over
+40 ps from the mean without a row in the offset schedule. At SS the macros
+leave their listed offsets by up to 83.5 ps (``u_data_b0_q1`` at 90.8 ps
+against 7.3 ps listed), inside the 100 ps bound but not as scheduled; at
+FF they pass.
+
+``make check-scan`` on the final netlist passes every chain (32 chains,
+39,176 flops, build 292 s).
+
+Sign-off
+========
+
+Only ``lvs`` and ``ir`` were run on the final database, with ``--only``
+and an own ``--out``, because the rebuild left too little of the working
+period for a full run. ``lvs`` passes ``wells`` and five other items, and
+fails on the shorts of the route:
+
+::
+
+   OPEN  lvs          6 of 7 items passed, 1081 s
+           fail shorts: 665 shorts: VDD to VSS to _000299_ to _000319_, net10546 to net10696 to net12568 to net12664, ...
+
+``ir`` had not finished when this record was written.
+
 Not Run
 =======
 
-The final stage, the GDS, the hand-off views, the own checks on the routed
-design and sign-off had not run when this record was written.
+The full sign-off run, sign-off's ``drc``, ``slack``, ``clocks`` and
+``electrical`` on this database, the hand-off views and the routed repair
+(``make eco``) were not run. The reset simulation was run on the
+synthesized netlist and passes.
