@@ -9,7 +9,7 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Placed layout of run 024](runs/024_placement_buffers.png)
+![Routed layout of run 028](runs/028_full_rebuild.png)
 
 ## Status
 
@@ -45,10 +45,12 @@ minutes, having passed 17 checks and failed `ir` and `clocks`, with
 synthesis with the fixes that runs 026 and 027 called for: the
 synchronizer copy of commit cd17f57, the fill without placement
 blockages (commit 4c26555) and denser M5 straps over the descriptor
-macros. Synthesis gave the same netlist, and the clock stage ended at
--716.2 ps of setup and -47.9 ps of hold at SS, against -825.4 and -81.3 ps
-in run 025; global routing left 14,620 overflow after five rounds and
-every `clk_fab` path met (runs/028_full_rebuild.rst). Each figure below
+macros. It reached the final database and GDS with every net routed and
+23,909 violations, at -1065.3 ps of setup and -145.2 ps of hold extracted
+at SS (-1097.8 and -172.6 ps in run 026). On it sign-off's `lvs` passes
+`wells` and fails only on 665 shorts, and the scan shift, hold-buffer and
+SLVT checks pass (runs/028_full_rebuild.rst). The rebuild took about six
+hours, so a full sign-off run on it is still to come. Each figure below
 names its run.
 
 Closed:
@@ -245,13 +247,13 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -889.3 ps after detailed placement without timing repair (TNS -2,712 ns); -716.2 ps after the tree; -791.8 ps at global route; -1097.8 ps routed (run 026) | runs 028, 026 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met at global route, worst +171.3 ps at `fab_out_data[317]` (-74.8 ps at `fab_out_valid` before commit cd17f57); -65.8 ps routed without it | runs 028, 025, 026 |
-| Hold at SS and FF | met | not met: -47.9 ps at SS and -52.8 ps at FF after the tree's repair, -153.1 and -149.9 ps at global route; -172.6 ps at SS routed | runs 028, 026 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 336.3 to 433.0 ps, skew 96.7 ps at SS and 212.9 to 297.9 ps, skew 85.0 ps at FF after the tree; up to 591.9 ps, skew 245.0 ps at SS and up to 425.0 ps, skew 205.3 ps at FF routed | runs 028, 026, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, passes after the tree; routed, macros up to 145.2 ps from the mean at FF and off their listed offsets | runs 017, 026, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.8% (19,017 buffers) after the tree; 3.84% (19,218) on the routed database of run 026, hold still failing | runs 028, 026, `make check-cells` |
-| SLVT share | at most 28% of cells | 12.38% on the routed database | run 026, `make check-cells` |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -889.3 ps after detailed placement without timing repair (TNS -2,712 ns); -716.2 ps after the tree; -791.8 ps at global route; -1065.3 ps routed, 289.6 ps of it clock skew on the worst path | run 028 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +47.3 ps at an east clock gate enable (+171.3 ps at global route; -74.8 ps at `fab_out_valid` before commit cd17f57) | runs 028, 025 |
+| Hold at SS and FF | met | not met: -47.9 ps at SS and -52.8 ps at FF after the tree's repair, -145.2 and -146.2 ps routed | run 028 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 336.3 to 433.0 ps, skew 96.7 ps at SS and 212.9 to 297.9 ps, skew 85.0 ps at FF after the tree; 357.4 to 584.6 ps, skew 227.1 ps at SS and 237.2 to 422.7 ps, skew 185.5 ps at FF routed | run 028, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, within 100 ps routed but up to 83.5 ps off their listed offsets at SS; 9,513 unscheduled registers over 40 ps from the mean at SS | run 028, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 3.80% (19,017 buffers) on the routed database, hold still failing | run 028, `make check-cells` |
+| SLVT share | at most 28% of cells | 12.56% on the routed database | run 028, `make check-cells` |
 | Static IR drop | at most 2.5% per rail | 3.44% VDD, 3.21% VSS at descriptor macro 1, 216 mW (sign-off `ir`) | run 027 |
 | Global routing | no overflow before detailed routing | 14,620 overflow after 5 rounds on the clock-tree database (13,623 in run 025, 579,831 on 96c57e4) | runs 028, 025, 017 |
 | Detailed routing | no violation | 23,909 violations after iteration 7 with every net routed (22,055 in run 026 on its global route); 1,444,121 after one iteration on 96c57e4 | runs 028, 026, 018 |
