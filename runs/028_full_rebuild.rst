@@ -169,7 +169,23 @@ fails on the shorts of the route:
    OPEN  lvs          6 of 7 items passed, 1081 s
            fail shorts: 665 shorts: VDD to VSS to _000299_ to _000319_, net10546 to net10696 to net12568 to net12664, ...
 
-``ir`` had not finished when this record was written.
+``ir`` fails on both rails. The descriptor macros' straps took VSS from
+3.21% to 2.87% and moved its worst point off the macros, but left VDD
+where it was:
+
+::
+
+   OPEN  ir           0 of 2 items passed, 2290 s
+           fail drop/VDD: 3.4309 % (at most 2.5), 24 mV at u_buffer.u_desc_b0.u_macro (141.275, 98.112)
+           fail drop/VSS: 2.8667 % (at most 2.5), 20.1 mV at u_gearbox.g_lane[0].u_gate.u_icg_copy9 (151.281, 6.48)
+
+The floorplan log explains the difference. The only M6 VDD strap that
+crosses each descriptor macro lies at its lower edge, overlapping it by
+8 nm, and pdngen joined none of the new VDD straps to it (28 warnings
+PDN-0110, all on VDD), while the VSS strap crosses the macro and took all
+14 of its straps. The VDD current of the macros therefore still leaves
+through the two or three core M5 straps. An M6 strap pair in each
+descriptor macro's own grid is the next step.
 
 Not Run
 =======

@@ -178,9 +178,11 @@ Open (each listed in `signoff/pending` with its figure):
   where none is owed (Interface Specification, section 5.3), the late
   start of the class under the seed sweeps below. It is kept as a listed
   miss and run by `make bench-misses`.
-- The static drop check reads 3.44% on VDD and 3.21% on VSS against 2.5%,
-  both at descriptor macro 1 (run 027, on run 026). Run 028 carries denser
-  M5 straps over the descriptor macros, not yet judged. The early drop
+- The static drop check reads 3.43% on VDD at descriptor macro 0 and 2.87%
+  on VSS against 2.5% (run 028). The denser M5 straps over the descriptor
+  macros took VSS down from 3.21%, but pdngen joined none of their VDD
+  straps to M6, since the only M6 VDD strap across each macro lies at its
+  edge, so VDD stayed at 3.44%. The early drop
   check (`make ir`) stops with PSM-0069 on the current floorplan, where
   the macros' input tie cells stand off the rows, and without the standard
   cells it reports drops that sign-off does not see, so it judges nothing
@@ -254,7 +256,7 @@ Known weaknesses, listed as found:
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, within 100 ps routed but up to 83.5 ps off their listed offsets at SS; 9,513 unscheduled registers over 40 ps from the mean at SS | run 028, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 3.80% (19,017 buffers) on the routed database, hold still failing | run 028, `make check-cells` |
 | SLVT share | at most 28% of cells | 12.56% on the routed database | run 028, `make check-cells` |
-| Static IR drop | at most 2.5% per rail | 3.44% VDD, 3.21% VSS at descriptor macro 1, 216 mW (sign-off `ir`) | run 027 |
+| Static IR drop | at most 2.5% per rail | 3.43% VDD at descriptor macro 0, 2.87% VSS at a gearbox clock gate (sign-off `ir`); 3.44% and 3.21% in run 026 | runs 028, 027 |
 | Global routing | no overflow before detailed routing | 14,620 overflow after 5 rounds on the clock-tree database (13,623 in run 025, 579,831 on 96c57e4) | runs 028, 025, 017 |
 | Detailed routing | no violation | 23,909 violations after iteration 7 with every net routed (22,055 in run 026 on its global route); 1,444,121 after one iteration on 96c57e4 | runs 028, 026, 018 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
