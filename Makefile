@@ -89,7 +89,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) flow/place.tcl |& tee $(BUILD)/place.log | grep "^scan:\|^tns\|^worst"
 
 $(BUILD)/detail_place.stamp: FORCE $(BUILD)/place.odb
-	@$(STAMP) $@ flow/detail_place.tcl flow/platform.tcl $(SDC) $(BUILD)/place.odb
+	@$(STAMP) $@ flow/detail_place.tcl flow/fanout_trees.tcl flow/platform.tcl $(SDC) $(BUILD)/place.odb
 
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.stamp
 	$(OPENROAD) flow/detail_place.tcl |& tee $(BUILD)/detail_place.log > /dev/null
@@ -135,13 +135,12 @@ cts-tree: $(BUILD)/detail_place.odb
 # Rip-up rounds of global routing, whether overflow may stand, and the
 # detailed router's last iteration, counted from 0. The design still
 # overflows, so the route keeps its overflow after five rounds. Each further
-# round takes about four minutes at this size (run 026). The detailed router
-# takes 13 to 28 minutes an iteration here, and after iteration 5 each
-# removes under a tenth of what is left (run 026), so it stops after
-# iteration 7.
+# round takes about four minutes at this size (run 026). On the route of
+# run 030 iterations 5 to 7 took about two minutes each and still removed a
+# sixth to a quarter of what was left, so the router goes on to iteration 10.
 GR_ITERATIONS       ?= 5
 GR_ALLOW_CONGESTION ?= 1
-DR_END_ITERATION    ?= 7
+DR_END_ITERATION    ?= 10
 export GR_ITERATIONS GR_ALLOW_CONGESTION DR_END_ITERATION
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb

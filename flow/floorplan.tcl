@@ -121,7 +121,10 @@ foreach bank {0 1} {
 # ------------------------------------------------------------------------------
 
 # Bank 0 is mirrored so that both M4 pin edges face the state logic between them.
-set desc_y [expr {$field_y0 - $desc_height}]
+# The macros stand two rows below the field, so that two M6 straps of each
+# rail cross their M5 straps. Flush with the field, a single VDD strap took a
+# macro's whole current, and sign-off read 3.37% of drop there (run 030).
+set desc_y [expr {$field_y0 - $desc_height - 0.54}]
 place_macro -macro_name [find_macro u_buffer*u_desc_b0*u_macro] -location [list [at_x 0.38] $desc_y] -orientation MY
 place_macro -macro_name [find_macro u_buffer*u_desc_b1*u_macro] \
     -location [list [expr {[at_x 0.62] - $desc_width}] $desc_y] -orientation R0

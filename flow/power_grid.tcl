@@ -49,9 +49,12 @@ add_pdn_connect -grid data_macros -layers {M4 M5}
 # cross each of them carried it all: sign-off's drop check read 3.44% on VDD
 # and 3.21% on VSS at descriptor macro 1 against 2.5%, about 9 mV above the
 # cells around it (run 026 final). Their own M5 straps at a 1.08 um pitch
-# cross every bar five times as often and join the M6 straps above.
+# cross every bar five times as often and join the M6 straps above. At
+# 0.120 um these straps and their two-cut vias still held about 2 ohms
+# between the bars and M6 (run 030), so they are drawn at 0.312 um, which
+# takes five cuts a via.
 define_pdn_grid -name descriptor_macros -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2 2 2 2}
-add_pdn_stripe -grid descriptor_macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_stripe -grid descriptor_macros -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid descriptor_macros -layers {M4 M5}
 add_pdn_connect -grid descriptor_macros -layers {M5 M6}
 
