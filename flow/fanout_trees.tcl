@@ -8,8 +8,13 @@
 # (run 030). These nets get a tree by location here instead, and
 # repair_design then only sizes it and repeats its long wires.
 
-set fanout_threshold 32
+# A leaf group also spans at most 50 um (half perimeter). Without that bound,
+# nets of 33 to 128 loads spread over the die got leaves of 16 loads a
+# quarter of the die wide, and global routing took 15% more wire and left
+# 10,074 overflow against 1,114 (run 032).
+set fanout_threshold 128
 set leaf_loads       24
+set leaf_span        50.0
 set branch_loads     6
 set tree_buffer      BUFx6f_ASAP7_75t_L
 
@@ -19,17 +24,19 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
-# Recursive bisection across the longer side of the group's box
-proc split_loads {loads limit} {
-    if {[llength $loads] <= $limit} { return [list $loads] }
+# Recursive bisection across the longer side of the group's box, down to
+# at most limit loads within span dbu
+proc split_loads {loads limit span} {
+    if {[llength $loads] < 2} { return [list $loads] }
     set xs [lmap load $loads { lindex $load 1 }]
     set ys [lmap load $loads { lindex $load 2 }]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && $dx + $dy <= $span} { return [list $loads] }
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_loads [lrange $sorted $half end] $limit]]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_loads [lrange $sorted $half end] $limit $span]]
 }
 
 # Loads of a net are its input pins; output ports stay on the driver.
@@ -72,8 +79,9 @@ foreach net [$block getNets] {
 
 foreach net $candidates {
     set limit $leaf_loads
+    set span  [expr {round($leaf_span * [$block getDbUnitsPerMicron])}]
     while {[llength [set loads [net_loads $net]]] > $branch_loads} {
-        foreach group [split_loads $loads $limit] {
+        foreach group [split_loads $loads $limit $span] {
             if {[llength $group] < 2} continue
             set sum_x 0
             set sum_y 0
@@ -99,6 +107,7 @@ foreach net $candidates {
             incr buffer_count
         }
         set limit $branch_loads
+        set span  [expr {2 * [$core dx] + 2 * [$core dy]}]
     }
     incr tree_count
 }
