@@ -39,6 +39,8 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 028  0fa2a99     GDS                 -1065.3   -8,343    -145.2     14,620    23,909     168,538  25,611
 029  0fa2a99     global route        -791.8    -5,424    -153.1     14,620    -          168,538  25,611
 030  0fa2a99     GDS                 -1491.7   -13,396   -85.5      1,114     955        168,538  25,611
+032  0fa2a99     global route        -922.3    -8,225    -113.2     10,074    -          168,538  25,611
+033  0fa2a99     global route        -916.7    -9,173    -133.4     3,268     -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -93,6 +95,13 @@ those of run 028; its detailed route was stopped once the scan order was
 found to cause most of the overflow (commit 8b495a7). Run 030 takes that
 commit from placement on, and gives its extracted slack and hold and, as
 DRC, the router's count after its iteration 7.
+
+Sign-off ran in full on the final database of run 030, with the record of
+its figures in ``runs/signoff.csv`` (run 031, ``runs/031_full_signoff.rst``).
+Runs 032 and 033 rebuild from synthesis with the fanout trees and the
+descriptor macro grid of commits 93faabc and 0765b9c, and give their
+figures at global route with global-route parasitics and their overflow
+after 5 rounds.
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the
