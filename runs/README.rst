@@ -39,6 +39,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 028  0fa2a99     GDS                 -1065.3   -8,343    -145.2     14,620    23,909     168,538  25,611
 029  0fa2a99     global route        -791.8    -5,424    -153.1     14,620    -          168,538  25,611
 030  0fa2a99     GDS                 -1491.7   -13,396   -85.5      1,114     955        168,538  25,611
+031  0fa2a99     sign-off            -1491.7   -13,400   -85.5      1,114     962        168,538  25,611
 032  0fa2a99     global route        -922.3    -8,225    -113.2     10,074    -          168,538  25,611
 033  0fa2a99     global route        -916.7    -9,173    -133.4     3,268     -          168,538  25,611
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
