@@ -59,10 +59,21 @@ but its placement came out slower: -1116.6 ps of setup at SS at global
 route against -791.8 ps. Detailed routing then left 955 violations after
 its eighth iteration, against 23,909, in 1 hour 32 minutes, and sign-off's
 `lvs` finds 141 shorts against 665; extracted, setup reads -1491.7 ps and
-hold -85.5 ps at SS (runs/030_scan_order_route.rst). No full sign-off
-run has been recorded yet; `runs/signoff.csv` holds the figures of
-`lock`, `design`, `bench`, `coverage`, `mutants` and `size` (run 029).
-Each figure below names its run.
+hold -85.5 ps at SS (runs/030_scan_order_route.rst). Run 031 is the first
+full sign-off run on a routed database, on the final database of run 030:
+it ends SIGNOFF FAIL with 20 checks passed, `routing` failed on the 962
+markers that detailed routing left (now a pending row), and `mutants`,
+`ir`, `drc`, `lvs`, `slack`, `clocks` and `electrical` open; its figures
+are in `runs/signoff.csv` (runs/031_full_signoff.rst). The worst setup
+paths of that run pass through serial chains of repair buffers, so the flow
+now builds buffer trees by location for nets over 128 loads (commit
+0765b9c), and the descriptor macros get wider M5 straps two rows below the
+field for their drop (commit 93faabc). Runs 032 and 033 took that flow to
+global routing: -916.7 ps at SS and -187.4 ps at FF against -1116.6 and
+-561.3 ps in run 030, at 3,268 overflow against 1,114
+(runs/032_fanout_trees.rst). That flow has not been routed in detail,
+so the routed and sign-off figures below are those of runs 030 and 031,
+from the flow of commit 8b495a7. Each figure below names its run.
 
 Closed:
 
@@ -170,17 +181,19 @@ Open (each listed in `signoff/pending` with its figure):
 - Detailed routing of run 030 left 955 violations after iteration 7, with
   iterations 5 to 7 still removing a sixth to a quarter of what was left
   (23,909 in run 028).
-- On the routed design of run 030, sign-off run with `--only` leaves `lvs`
-  (141 shorts), `drc` (7 of 10 judged rules broken, 2 to 4 markers each)
-  and `ir` (3.37% on VDD, 2.88% on VSS) open. The last full run, on the
-  routed design of run 026 (run 027, cut off before its verdict), also
-  failed `clocks` (port registers up to 152.0 ps from the mean arrival at
-  SS against 44.4 ps, clock pin slew up to 194.5 ps at TT against 60 ps);
-  `routing`, `power`, `parasitics`, `slack`, `electrical`, `levels`,
-  `goals` and `faults` had not reported when it stopped. On the routed
-  design of run 018 (commit 96c57e4) `slack` and `electrical` failed.
-  `runs/signoff.csv` holds only the figures of the checks that need no
-  layout (run 029).
+- The full sign-off run on the routed design of run 030 (run 031) ends
+  SIGNOFF FAIL: `routing` fails on 962 router markers, and `slack` (setup
+  -1.4917 ns at SS, hold -0.0855 ns in `func` and -0.1513 ns in `shift`),
+  `clocks` (port registers up to 99.5 ps from the mean arrival against
+  44.4 ps, clock pin slew up to 130.5 ps against 60 ps), `electrical`
+  (4,804 slew and 3 capacitance violations at SS), `lvs` (141 shorts),
+  `drc` (7 of 10 judged rules broken, 2 to 4 markers each), `ir` and
+  `mutants` are open. It has not been repeated with the new `routing`
+  row, so no run has ended SIGNOFF OPEN yet.
+- The fanout trees and descriptor macro grid of commits 93faabc and
+  0765b9c have been taken to global routing only (runs 032 and 033).
+  Detailed routing of run 032 was stopped and that of run 033 was ended by
+  the machine's memory limit beside the sign-off run.
 - The synthesized size (168,538 cells) is over three times the planned
   50,000 cells; the planned size is corrected from the count.
 - `mutants` catches 25 of 30 over all modules on commit 0fa2a99, where 26
@@ -194,11 +207,13 @@ Open (each listed in `signoff/pending` with its figure):
   where none is owed (Interface Specification, section 5.3), the late
   start of the class under the seed sweeps below. It is kept as a listed
   miss and run by `make bench-misses`.
-- The static drop check reads 3.43% on VDD at descriptor macro 0 and 2.87%
-  on VSS against 2.5% (run 028). The denser M5 straps over the descriptor
-  macros took VSS down from 3.21% but left VDD at 3.44%, although both
-  rails' straps join an M6 strap across each macro in the same way, so
-  the cause on VDD is not known yet. The early drop
+- The static drop check reads 3.37% on VDD at descriptor macro 0 and 2.88%
+  on VSS against 2.5% (runs 030 and 031), with each descriptor macro at
+  4.17 mW. By an estimate from the kit's resistances, the macro's M5
+  straps, their two-cut vias and its single M6 strap a rail hold about 2
+  ohms, which matches the excess. Commit 93faabc widens the straps and
+  moves the macros under two M6 straps a rail; no final database with it
+  exists yet, so the drop has not been read again. The early drop
   check (`make ir`) stops with PSM-0069 on the current floorplan, where
   the macros' input tie cells stand off the rows, and without the standard
   cells it reports drops that sign-off does not see, so it judges nothing
@@ -265,15 +280,15 @@ Known weaknesses, listed as found:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -944.8 ps after detailed placement without timing repair (TNS -5,409 ns); -718.4 ps after the tree; -1116.6 ps at global route; -1491.7 ps routed (run 028: -889.3, -716.2, -791.8 and -1065.3 ps) | run 030 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -944.8 ps after detailed placement without timing repair (TNS -5,409 ns); -718.4 ps after the tree; -1116.6 ps at global route; -1491.7 ps routed, -1.4917 ns in sign-off (run 028: -889.3, -716.2, -791.8 and -1065.3 ps); with the fanout trees -868.8 ps placed, -876.2 ps after the tree and -916.7 ps at global route (run 033) | runs 030, 031, 033 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +231.8 ps at a west clock gate enable (+47.3 ps in run 028; -74.8 ps at `fab_out_valid` before commit cd17f57) | runs 030, 028, 025 |
 | Hold at SS and FF | met | not met: -56.2 ps at SS and -46.0 ps at FF after the tree's repair, which stopped at its buffer limit (RSZ-0060); -85.5 and -89.9 ps routed | run 030 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 320.6 to 422.6 ps, skew 102.0 ps at SS and 209.7 to 286.5 ps, skew 76.8 ps at FF after the tree; 334.1 to 498.0 ps, skew 164.0 ps at SS and 212.8 to 350.1 ps, skew 137.3 ps at FF routed | run 030, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | none scheduled; all ten macros listed, within 100 ps routed, both descriptor macros over 40 ps off their listed offsets at SS; 1,564 unscheduled registers over 40 ps from the mean at SS | run 030, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 3.83% (18,729 buffers) on the routed database, hold still failing | run 030, `make check-cells` |
 | SLVT share | at most 28% of cells | 13.49% on the routed database | run 030, `make check-cells` |
-| Static IR drop | at most 2.5% per rail | 3.37% VDD at descriptor macro 0, 2.88% VSS at a clock buffer (sign-off `ir`); 3.43% and 2.87% in run 028 | runs 030, 028 |
-| Global routing | no overflow before detailed routing | 1,114 overflow after 5 rounds on the clock-tree database (14,620 in run 028 before the scan order of commit 8b495a7, 579,831 on 96c57e4) | runs 030, 028, 017 |
+| Static IR drop | at most 2.5% per rail | 3.37% VDD at descriptor macro 0, 2.88% VSS at a clock buffer (sign-off `ir`); 3.43% and 2.87% in run 028 | runs 031, 028 |
+| Global routing | no overflow before detailed routing | 1,114 overflow after 5 rounds on the clock-tree database (14,620 in run 028 before the scan order of commit 8b495a7, 579,831 on 96c57e4); 3,268 with the fanout trees of commit 0765b9c | runs 030, 033, 028, 017 |
 | Detailed routing | no violation | 955 violations after iteration 7 with every net routed (23,909 in run 028); sign-off `lvs` 141 shorts (665 in run 028), `drc` 7 of 10 judged rules broken with 2 to 4 markers each on the 173 windows it ran | runs 030, 028 |
 | 1 x 800G throughput | at least 800 Gb/s | 919.3 Gb/s (809.0 at depth 2, 968.5 at 6 on eae019f) | bench `workload`, 0fa2a99 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on eae019f) | bench `ports8`, 0fa2a99 |
