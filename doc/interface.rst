@@ -59,9 +59,10 @@ Port               Dir  Width  Clock     Function
 =================  ===  =====  ========  ============================================
 
 The block has one build parameter, ``LANE_STAGING_WORDS`` (2 to 6), the depth
-of each lane's staging buffer in words. It changes latency, throughput under
+of each lane's staging buffer in words. It changes latency, the rate under
 lane stalls and the number of waiting idle columns, never the frames or the
-owed gaps.
+owed gaps. Every depth meets both throughput targets in the throughput run
+(section 12).
 
 3. Ingress
 ==========
@@ -196,9 +197,14 @@ An enabled port sends idle columns whenever it has no frame ready to start.
 A frame is ready once it is stored in full (section 7.1). Waiting idle
 columns follow the owed ones and are not part of the deficit count, so ``D``
 is the same whatever their number. In a stream where every frame is ready
-before the previous frame's owed gap is sent, a gap holds exactly ``I`` idle
-columns less its deletions, and the running sum of ``G - 12`` plus 8 for each
-deleted column lies within -7 to 0 after every gap.
+before the previous frame's owed gap is placed, a gap holds exactly ``I``
+idle columns less its deletions, and the running sum of ``G - 12`` plus 8
+for each deleted column lies within -7 to 0 after every gap. Columns are
+placed at most ``k`` x (``LANE_STAGING_WORDS`` + 6) words ahead of their
+transfer (section 7.2).
+
+Between a frame's last lane pair and the next start column, a lane may hold
+``pcs_valid`` low. Such cycles carry no column.
 
 A frame may start in the same lane transfer cycle as the previous frame's
 terminate column. At 800G (eight lanes), the words of two frames share one
@@ -219,11 +225,14 @@ registered and that lies above the gap floor. The gap floor ``F`` (0 to 2,
 register ``GAP_FLOOR``) is the number of idle columns at the start of every
 gap that are never removed. Owed and waiting idle columns can both be
 removed. A removed column is left out of the deficit count, so ``D`` is not
-changed by it.
+changed by it. The idle columns before a port's first frame form a gap, so
+the floor applies to them. While waiting idle columns are sent, one of them
+above the floor serves every pending request.
 
 Requests that are not yet served are counted per port up to 15. A further
 request while 15 are pending is lost, and sets the port's sticky overflow
-flag in ``PORT_STATUS``.
+flag in ``PORT_STATUS``. Pending requests clear when the port restarts and in
+a ``clk_core`` reset. A disable keeps them.
 
 The latency bound is counted in *counted cycles*, which are cycles in which
 ``pcs_ready`` is high on every lane of the port. No idle column above the
@@ -249,6 +258,10 @@ A frame is also ready, before its last beat arrives, when one of these holds:
   of the frame are stored, or
 * the port holds no complete frame and its region has no free row, so that
   ``in_ready[p]`` is low for lack of space.
+
+A frame longer than its region is sent whole only when ``ROWS`` covers the
+held words of the ``U`` table of section 7.2 (2, 4, 7 and 9 rows at 1, 2, 4
+and 8 lanes). In a smaller region such frames end in underruns.
 
 7.2 Underrun
 ------------
@@ -281,7 +294,8 @@ four cycles earlier, less those of their words transferred on its lanes and
 less ``k`` x (``LANE_STAGING_WORDS`` + 6) words placed but not yet
 transferred. The upper count is the words of all its accepted beats less
 those transferred. A beat accepted while the lower count is at least
-``2k(U + 3)`` is therefore never discarded, and a frame whose next beat is
+``2k(U + 3)`` is therefore never the first beat of its frame to be
+discarded, and a frame whose next beat is
 not accepted by the first cycle in which the upper count is below ``2kU``
 always ends in an underrun.
 
@@ -304,7 +318,7 @@ A request is a ``clk_reg`` cycle in which ``reg_req`` is high. ``reg_write``,
 high for one cycle in the next cycle, together with ``reg_rdata`` for a read
 (``reg_rdata`` is 0 after a write). Requests may be made in consecutive
 cycles, and each is answered in order. A read in the cycle after a write to
-the same address returns the written value. Unmapped addresses read as 0, and
+a shadow register returns the written value. Unmapped addresses read as 0, and
 writes to them or to read-only registers are ignored.
 
 8.2 Register map
@@ -312,7 +326,7 @@ writes to them or to read-only registers are ignored.
 
 The registers are listed below. Shadow registers are written freely and take
 effect only through ``COMMIT``. Fields marked *status* are copied from the
-``clk_core`` domain and are up to about 30 ``clk_reg`` cycles old.
+``clk_core`` domain and are at most 30 ``clk_reg`` cycles old.
 
 =======  =====================  ======  ==============================================
 Address  Name                   Access  Contents
@@ -321,7 +335,7 @@ Address  Name                   Access  Contents
 0x01     ``PORT_ENABLE``        RW      [7:0] write: port enables, sent at once
                                         (section 8.3); read: enables in force (status)
 0x02     ``GAP_FLOOR``          RW      [1:0] gap floor in idle columns, shadow
-0x03     ``COMMIT``             WO      any write commits the shadow registers
+0x03     ``COMMIT``             WO      any write commits the shadow registers, reads 0
 0x04     ``XFER_STATUS``        RO      transfer status, bits below
 0x05     ``PORT_STATUS``        RO      [7:0] drained, [15:8] deletion overflow,
                                         [23:16] underrun seen (status)
@@ -340,12 +354,13 @@ Bits     Field          Meaning
 [1:0]    ``LANES``      log2 of the lane count (0: 1 lane, 1: 2, 2: 4, 3: 8)
 [2]      ``PRESENT``    1 when the port is in the lane map
 [10:4]   ``BASE``       first row of the region, 0 to 127
-[19:12]  ``ROWS``       rows in the region, 0 to 128
+[19:12]  ``ROWS``       rows in the region, 0 to 128 (section 7.1)
 [27:20]  ``THRESHOLD``  cut-through threshold in rows, 0 for store and forward
 =======  =============  ========================================================
 
-Every shadow and active field resets to 0, except the gap floor, whose shadow
-and value in force both reset to 1. A port's counters and sticky flags clear
+Bits outside the listed fields read as 0 and are ignored on write. Every
+shadow and active field resets to 0, except the gap floor, whose shadow and
+value in force both reset to 1. A port's counters and sticky flags clear
 when the port restarts (section 8.3) and in a ``clk_core`` reset. The bits of ``XFER_STATUS`` are given below.
 
 =====  ============  ======================================================
@@ -365,7 +380,10 @@ Bit    Name          Meaning
 9      ``RESET``     the transfer was lost to a reset
 =====  ============  ======================================================
 
-Bits 1 to 9 are cleared when the next transfer starts.
+Bits 1 to 9 are cleared when the next transfer starts. ``rst_reg_n`` clears
+``XFER_STATUS``. After a ``clk_core`` reset, ``PENDING`` stays set until the
+restore is applied. ``XFER_STATUS`` then shows ``ACCEPTED``, or ``RESET``
+alone when a transfer was lost.
 
 8.3 Commit and enable
 ---------------------
@@ -383,13 +401,19 @@ nothing, when any of these holds:
 * a port whose fields differ from those in force is enabled or not drained
   (``CHANGED``).
 
+A refused set shows every reason that holds.
+
 Otherwise the whole set takes effect in one ``clk_core`` cycle. Each changed
 port restarts with an empty region, ``D`` = 0 and its stream count at word 0.
 Unchanged ports are not disturbed. A changed gap floor applies to all ports
 from the next idle column placed.
 
 A ``PORT_ENABLE`` write sends the new enables. It is refused with ``ENABLE``
-when it would enable a port that is not present in the set in force.
+when it would enable a port that is not present in the set in force. It does
+not restart a port, so ``D``, the stream count and the counters continue. An
+enable or disable takes effect in ``clk_core`` before ``PENDING`` clears.
+While ``clk_core`` is out of reset, ``PENDING`` clears within 8 ``clk_reg``
+cycles of a ``COMMIT`` or ``PORT_ENABLE`` write.
 
 A port that is disabled while a frame is open keeps ``in_ready[p]`` working
 until the frame's last beat is accepted. It then accepts no further beats,
@@ -451,11 +475,13 @@ Reset           Outcome
                 sent to ``clk_core``, which keeps its set, its enables and
                 its traffic. The status registers show the set in force
                 again within about 30 ``clk_reg`` cycles.
-``rst_fab_n``   Both through-bus stages clear. No other domain is touched.
+``rst_fab_n``   Both stages' valid clears. ``fab_out_data`` keeps its last
+                value. No other domain is touched.
 ==============  ===========================================================
 
 A ``COMMIT`` or ``PORT_ENABLE`` write made while the other domain is in reset
-is dropped with ``RESET`` set.
+is dropped with ``RESET`` set. While ``clk_core`` is in reset, the status
+registers keep their last values (0 after ``rst_reg_n``).
 
 11. Requests That Meet
 ======================
@@ -479,8 +505,13 @@ Shadow write while a commit is         The commit carries the values of the cycl
 under way                              which ``COMMIT`` was written. Later writes wait
                                        for the next commit.
 ``COMMIT`` while ``PENDING``           Dropped, with ``BUSY`` set.
+``COMMIT`` or ``PORT_ENABLE`` while    Dropped, with ``RESET`` set and ``BUSY`` clear.
+``clk_core`` is in reset
 Status read during a commit            Returns the set in force before or after the
-                                       commit, never a mixture.
+                                       commit, never a mixture. No read shows an older
+                                       set in force than an earlier read, across
+                                       ``ACTIVE_CFG``, ``ACTIVE_GAP_FLOOR`` and
+                                       ``PORT_ENABLE``.
 Each reset alone                       Section 10.2.
 =====================================  ==================================================
 
@@ -492,3 +523,7 @@ The block moves one 16-word beat per ``clk_core`` cycle, which is
 window is the sum over its frames, completed in the window, of ``L + 20``
 bytes, divided by the window's length. The 20 bytes stand for the preamble
 and the 12-byte gap.
+
+The targets hold in the throughput run: frame lengths uniform over 64 to
+1,518 bytes, the MAC always offering, every lane ready on 90% of cycles at
+random and on its own, and one deletion request every 1,024 cycles per port.

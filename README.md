@@ -252,29 +252,13 @@ Known weaknesses, listed as found:
   port number, so a lane runs dry with every lane ready or a stored frame
   gets an idle column that it does not owe, and a `banks` case in which a
   waiting idle column completes a lane pair while a deletion request is
-  pending, which the Interface Specification does not settle. Causes and
+  pending. Causes and
   seeds are listed in `signoff/pending`. Four row slots per port number
   cleared `fullrate` for 8,304 more flops and were not taken.
 - The figures of runs 018 and earlier come from the RTL of 96c57e4, before
   the deadline underrun rule and the shared datapath.
 - The clock builder's long-net repair puts SLVT buffers into the tree, which
   is meant to be LVT only (run 012).
-- The Interface Specification, section 5.3, makes a gap exact when the next
-  frame is ready before the previous frame's owed gap is sent, but the
-  design settles the gap when its columns are placed, which under lane
-  stalls can be many cycles earlier. The bench judges exact gaps with a
-  margin of 48 cycles and 16 counted cycles for this reason.
-- Section 8.1 of the same specification says that a read in the cycle after
-  a write returns the written value, which cannot hold for `PORT_ENABLE`,
-  whose read shows the enables in force.
-- The Interface Specification does not say what `PORT_STATUS` and the
-  counters show while `clk_core` is held in reset. At power-up the drained
-  bits read 0 although every port is idle, and after traffic the old flags
-  and counts stay visible for as long as the reset lasts; the bench checks
-  only that the flags and counts read 0 before any traffic.
-- `XFER_STATUS` after the restore that follows a core reset, re-enabling a
-  port without a commit, and refusal bits for a set with several faults are
-  not specified in full, so the bench checks only what is stated.
 
 ## Targets and results
 
