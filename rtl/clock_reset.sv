@@ -22,6 +22,7 @@ module clock_reset (
 );
 
     logic crossing_rst_n;
+    logic core_crossing_rst_n;
 
     // ------------------------------------------------------------------------------
     // Clocks
@@ -42,7 +43,12 @@ module clock_reset (
     // Either reset clears both halves of the clk_reg and clk_core handshakes
     assign crossing_rst_n = rst_core_n & rst_reg_n;
 
-    reset_sync u_xrst_core (.clk(core_clk), .rst_n_in(crossing_rst_n), .test_mode, .rst_n_out(core_xrst_n));
-    reset_sync u_xrst_reg  (.clk(reg_clk),  .rst_n_in(crossing_rst_n), .test_mode, .rst_n_out(reg_xrst_n));
+    // clk_core also waits for the clk_reg synchronizer to release, so that a
+    // short reset cannot reopen clk_core while clk_reg may still take a status
+    // snapshot sent before the reset.
+    assign core_crossing_rst_n = crossing_rst_n & reg_xrst_n;
+
+    reset_sync u_xrst_reg  (.clk(reg_clk),  .rst_n_in(crossing_rst_n),      .test_mode, .rst_n_out(reg_xrst_n));
+    reset_sync u_xrst_core (.clk(core_clk), .rst_n_in(core_crossing_rst_n), .test_mode, .rst_n_out(core_xrst_n));
 
 endmodule

@@ -65,9 +65,21 @@ module reg_core (
     end
 
     // ------------------------------------------------------------------------------
+    // Crossing reset
+    // ------------------------------------------------------------------------------
+
+    // xrst_n falls at any moment of the cycle, so every handshake flop and load
+    // enable below takes this copy, whose assertion is registered. A reset edge
+    // then cannot load part of a set or make a request appear.
+    logic handshake_rst_n;
+
+    sync_bit u_sync_xrst (.clk, .rst_n(1'b1), .d(xrst_n), .q(handshake_rst_n));
+
+    // ------------------------------------------------------------------------------
     // Configuration handshake
     // ------------------------------------------------------------------------------
 
+    logic       request_staged;
     logic       request_sync;
     logic       request_seen_q;
     logic       request_arrived;
@@ -75,9 +87,12 @@ module reg_core (
     logic [4:0] result_q;
     logic       apply;
 
-    sync_bit u_sync_request (.clk, .rst_n(xrst_n), .d(down_request), .q(request_sync));
+    // The request passes two stages more than the crossing reset, so that a
+    // request still on its way when the crossing reset falls is dropped.
+    sync_bit u_sync_request       (.clk, .rst_n(handshake_rst_n), .d(down_request),   .q(request_staged));
+    sync_bit u_sync_request_delay (.clk, .rst_n(handshake_rst_n), .d(request_staged), .q(request_sync));
 
-    assign request_arrived = xrst_n & rst_n & (request_sync != request_seen_q);
+    assign request_arrived = handshake_rst_n & (request_sync != request_seen_q);
 
     // Result bits: FLOOR, ENABLE, REGION, LANE, CHANGED
     always_comb begin
@@ -93,13 +108,14 @@ module reg_core (
     assign apply = request_arrived & (result == 5'd0);
 
     always_ff @(posedge clk) begin
-        if (!xrst_n) begin
-            request_seen_q <= 1'b0;
-            result_q       <= 5'd0;
-        end else if (request_arrived) begin
-            request_seen_q <= request_sync;
-            result_q       <= result;
-        end
+        if (!handshake_rst_n)     request_seen_q <= 1'b0;
+        else if (request_arrived) request_seen_q <= request_sync;
+    end
+
+    // The result is held for clk_reg through a reset, since clk_reg can still
+    // be taking the acknowledge when the crossing reset reaches clk_core.
+    always_ff @(posedge clk) begin
+        if (request_arrived) result_q <= result;
     end
 
     assign down_ack    = request_seen_q;
@@ -146,14 +162,14 @@ module reg_core (
     logic request_q;
     logic snapshot;
 
-    sync_bit u_sync_status_ack (.clk, .rst_n(xrst_n), .d(up_ack), .q(status_ack_sync));
+    sync_bit u_sync_status_ack (.clk, .rst_n(handshake_rst_n), .d(up_ack), .q(status_ack_sync));
 
     // A new snapshot is taken as soon as the previous one has been acknowledged
-    assign snapshot = xrst_n & rst_n & (status_ack_sync == request_q);
+    assign snapshot = handshake_rst_n & (status_ack_sync == request_q);
 
     always_ff @(posedge clk) begin
-        if (!xrst_n)       request_q <= 1'b0;
-        else if (snapshot) request_q <= ~request_q;
+        if (!handshake_rst_n) request_q <= 1'b0;
+        else if (snapshot)    request_q <= ~request_q;
     end
 
     always_ff @(posedge clk) begin

@@ -126,6 +126,17 @@ module reg_file (
     end
 
     // ------------------------------------------------------------------------------
+    // Crossing reset
+    // ------------------------------------------------------------------------------
+
+    // xrst_n falls at any moment of the cycle, so every handshake flop and load
+    // enable below takes this copy, whose assertion is registered. Only the
+    // starts and the transfer status also see xrst_n itself.
+    logic handshake_rst_n;
+
+    sync_bit u_sync_xrst (.clk, .rst_n(1'b1), .d(xrst_n), .q(handshake_rst_n));
+
+    // ------------------------------------------------------------------------------
     // Configuration handshake
     // ------------------------------------------------------------------------------
 
@@ -138,19 +149,25 @@ module reg_file (
     logic       restore_due_q;
     logic       restore_start;
     logic       software_start;
+    logic       transfer_due;
     logic [1:0] kind_q;
 
-    sync_bit u_sync_ack (.clk, .rst_n(xrst_n), .d(down_ack), .q(ack_sync));
+    sync_bit u_sync_ack (.clk, .rst_n(handshake_rst_n), .d(down_ack), .q(ack_sync));
 
-    assign pending     = request_q != ack_seen_q;
-    assign ack_arrived = xrst_n & (ack_sync != ack_seen_q);
-    assign accepted    = down_result == 5'd0;
+    assign pending      = request_q != ack_seen_q;
+    assign transfer_due = pending | restore_due_q;
+    assign ack_arrived  = handshake_rst_n & (ack_sync != ack_seen_q);
+    assign accepted     = down_result == 5'd0;
 
-    assign restore_start  = xrst_n & restore_due_q & ~pending;
-    assign software_start = xrst_n & transfer_write & ~restore_due_q & ~pending;
+    // xrst_n blocks a start from the moment the crossing reset falls, so that a
+    // write made while the other domain is in reset is dropped. A start cut at
+    // an edge is dropped by clk_core, whose request path is two stages longer
+    // than its crossing reset.
+    assign restore_start  = xrst_n & handshake_rst_n & restore_due_q & ~pending;
+    assign software_start = xrst_n & handshake_rst_n & transfer_write & ~restore_due_q & ~pending;
 
     always_ff @(posedge clk) begin
-        if (!xrst_n) begin
+        if (!handshake_rst_n) begin
             request_q  <= 1'b0;
             ack_seen_q <= 1'b0;
         end else begin
@@ -159,9 +176,10 @@ module reg_file (
         end
     end
 
+    // The kind is part of the transfer data, so no reset clears it while
+    // clk_core may still be taking the request.
     always_ff @(posedge clk) begin
-        if (!rst_n)              kind_q <= KIND_COMMIT;
-        else if (restore_start)  kind_q <= KIND_RESTORE;
+        if (restore_start)       kind_q <= KIND_RESTORE;
         else if (software_start) kind_q <= commit_write ? KIND_COMMIT : KIND_ENABLE;
     end
 
@@ -172,17 +190,17 @@ module reg_file (
     logic [2:0]       transfer_error;
 
     // A core reset with nothing seen in force since a register reset has
-    // nothing to restore, and a reset_sync pair released one edge apart must
-    // not start a restore after a register reset alone.
+    // nothing to restore, and the crossing reset, which is released after the
+    // register reset, must not start a restore after a register reset alone.
     logic [7:0][27:0] snap_cfg;
     logic [1:0]       snap_gap_floor;
     logic [7:0]       snap_enable;
     logic             snap_valid_q;
 
     always_ff @(posedge clk) begin
-        if (!rst_n)               restore_due_q <= 1'b0;
-        else if (!xrst_n)         restore_due_q <= restore_due_q | snap_valid_q;
-        else if (restore_start)   restore_due_q <= 1'b0;
+        if (!rst_n)                restore_due_q <= 1'b0;
+        else if (!handshake_rst_n) restore_due_q <= restore_due_q | snap_valid_q;
+        else if (restore_start)    restore_due_q <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -219,7 +237,7 @@ module reg_file (
     logic       transfer_lost;
     logic [9:0] xfer_status;
 
-    assign transfer_lost = ~xrst_n & pending & (kind_q != KIND_RESTORE);
+    assign transfer_lost = ~handshake_rst_n & pending & (kind_q != KIND_RESTORE);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -235,8 +253,10 @@ module reg_file (
             reason_q   <= 5'd0;
             reset_q    <= 1'b0;
         end else begin
-            if (transfer_write && xrst_n)                 busy_q  <= 1'b1;
-            if ((transfer_write && !xrst_n) || transfer_lost) reset_q <= 1'b1;
+            // After xrst_n is released and before its registered copy is, a
+            // write counts as BUSY only if a transfer or restore is due.
+            if (transfer_write && xrst_n && transfer_due)                        busy_q  <= 1'b1;
+            if ((transfer_write && !(xrst_n && transfer_due)) || transfer_lost) reset_q <= 1'b1;
             if (ack_arrived && kind_q != KIND_RESTORE) begin
                 accepted_q <= accepted;
                 refused_q  <= ~accepted;
@@ -245,7 +265,7 @@ module reg_file (
         end
     end
 
-    assign xfer_status = {reset_q, reason_q, busy_q, refused_q, accepted_q, pending | restore_due_q};
+    assign xfer_status = {reset_q, reason_q, busy_q, refused_q, accepted_q, transfer_due};
 
     // ------------------------------------------------------------------------------
     // Status handshake
@@ -258,9 +278,9 @@ module reg_file (
     logic status_skip_q;
     logic status_taken;
 
-    sync_bit u_sync_status (.clk, .rst_n(xrst_n), .d(up_request), .q(status_sync));
+    sync_bit u_sync_status (.clk, .rst_n(handshake_rst_n), .d(up_request), .q(status_sync));
 
-    assign status_arrived = xrst_n & (status_sync != status_seen_q);
+    assign status_arrived = handshake_rst_n & (status_sync != status_seen_q);
 
     // While a restore is due or under way, the snapshot is the set to restore.
     // After an acknowledge, the next snapshot may predate the change, so it
@@ -269,7 +289,7 @@ module reg_file (
     assign status_taken = status_arrived & ~status_hold & ~status_skip_q & ~ack_arrived;
 
     always_ff @(posedge clk) begin
-        if (!xrst_n) begin
+        if (!handshake_rst_n) begin
             status_seen_q <= 1'b0;
             status_skip_q <= 1'b0;
         end else begin
