@@ -109,7 +109,9 @@ set_false_path -hold -to [get_ports scan_out*]
 # Each handshake toggle enters a sync_bit first stage, and its data bus is held
 # until the acknowledge returns. The paths are bounded at one period of the
 # destination clock, so a toggle and the data it qualifies settle before the
-# second stage samples, a full destination cycle ahead of any use.
+# second stage samples, a full destination cycle ahead of any use. The clk_reg
+# crossing reset also holds the clk_core crossing reset_sync, and its release
+# there is bounded alike.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core] 888.9
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg] 5000.0
 
@@ -123,11 +125,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # ------------------------------------------------------------------------------
 
 # Each reset is asserted asynchronously and released through its reset_sync,
-# and it also forces the port handshakes low directly. It is bounded at one
-# period of its own clock, with no hold check, like a crossing.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 888.9
-set_max_delay -ignore_clock_latency -from [get_ports rst_fab_n] 1000.0
-set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] 5000.0
+# and it also forces the port handshakes low directly. rst_core_n and
+# rst_reg_n both reach the crossing reset_sync of clk_core and of clk_reg, so
+# each path is bounded at one period of the clock that it reaches, with no
+# hold check, like a crossing.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_core]  888.9
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_reg]  5000.0
+set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n]  -to [get_clocks clk_core]  888.9
+set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n]  -to [get_clocks clk_reg]  5000.0
+set_max_delay -ignore_clock_latency -from [get_ports rst_fab_n]                            1000.0
 
 # Hold is not checked on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_reg_n}]

@@ -65,4 +65,6 @@ set_output_delay {*}$scan -min    0.0 [all_outputs]
 # With the reset synchronizers bypassed, each reset port reaches the port
 # handshakes it forces low through gates alone. Resets are held released
 # while the chains shift, so these port-to-port paths carry no shift data.
+# Every other reset path ends at a scan_clk flop and is timed from the input
+# delay above.
 set_false_path -from [get_ports {rst_core_n rst_fab_n rst_reg_n}] -to [all_outputs]

@@ -60,17 +60,34 @@ reason = "scan flops are swapped and stitched after synthesis"
 
 # Each domain's reset is asserted asynchronously and released through a
 # reset_sync. The crossing reset, which clears both halves of each handshake,
-# combines rst_core_n and rst_reg_n ahead of its two synchronizers.
+# combines rst_core_n and rst_reg_n ahead of its two synchronizers, and the
+# clk_core one is also held by the clk_reg one until that releases.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fab_n", "rst_reg_n"]
 reason = "outside reset pins, each into reset_sync chains only"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg.u_file.down_request", "u_reg.u_core.down_ack",
-          "u_reg.u_core.up_request", "u_reg.u_file.up_ack"]
-reason = "request and acknowledge toggles of the configuration and status handshakes"
+scheme = "reset"
+from   = ["u_clocks.u_xrst_reg.stage2_q"]
+reason = "clk_reg crossing reset, into the clk_core crossing reset_sync only, so that clk_core leaves the crossing reset after clk_reg"
+
+# Each half resets its handshake flops, synchronizers included, from a sync_bit
+# copy of its crossing reset, whose assertion is registered. The clk_core
+# request passes four stages, two more than that copy, so that a request still
+# on its way when the crossing reset falls is dropped.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg.u_file.down_request"]
+stages   = 4
+gated_by = ["u_reg.u_core.u_sync_xrst.stage2_q"]
+reason   = "request toggle of the configuration handshake"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg.u_core.down_ack", "u_reg.u_core.up_request", "u_reg.u_file.up_ack"]
+gated_by = ["u_reg.u_core.u_sync_xrst.stage2_q", "u_reg.u_file.u_sync_xrst.stage2_q"]
+reason   = "acknowledge toggle of the configuration handshake, request and acknowledge toggles of the status handshake"
 
 [[crossing]]
 scheme = "qualified"
