@@ -455,7 +455,9 @@ Reset           Outcome
 ==============  ===========================================================
 
 A ``COMMIT`` or ``PORT_ENABLE`` write made while the other domain is in reset
-is dropped with ``RESET`` set.
+is dropped with ``RESET`` set. One made in the first two ``clk_reg`` cycles
+after either reset is released is also dropped, with ``BUSY`` set while a
+restore is due and ``RESET`` set otherwise.
 
 11. Requests That Meet
 ======================

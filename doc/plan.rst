@@ -502,6 +502,24 @@ from the shadow registers, and resends only that set after a core reset; after
 a register reset it sends nothing (design review R7, second review case 2).
 ``clk_fab`` meets no other clock.
 
+The crossing reset that clears both halves combines ``rst_core_n`` and
+``rst_reg_n`` in a ``reset_sync`` for each clock, so it falls at any moment of
+the cycle. Each half takes a copy of it through a ``sync_bit``, and every
+handshake flop and every load enable of the set in force and of the status
+snapshot uses only that copy, so a reset leaves the whole old set or the whole
+new one. No reset clears the data of a handshake (the transfer, its kind and
+the commit result). The ``clk_core`` request passes four stages, two more than
+the copy, so that a request still on its way when the reset falls is dropped.
+The register side blocks new transfers with the crossing reset itself, so that
+a write made while the other domain is in reset is dropped. The ``clk_core``
+crossing reset is released only after the ``clk_reg`` one, so that after a
+short reset ``clk_core`` cannot send a new snapshot while ``clk_reg`` may still
+take the one sent before it. The register side needs no such wait, because
+``clk_core`` is the faster clock. A zero-delay simulation cannot show a partial
+load, so the testbench asserts that these load enables never change between
+two edges of their own clock while resets fall within the cycle, and the
+constraints bound each reset path by the clock that it reaches.
+
 6. Ports and Pins
 =================
 
