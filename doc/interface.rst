@@ -480,8 +480,10 @@ Reset           Outcome
 ==============  ===========================================================
 
 A ``COMMIT`` or ``PORT_ENABLE`` write made while the other domain is in reset
-is dropped with ``RESET`` set. While ``clk_core`` is in reset, the status
-registers keep their last values (0 after ``rst_reg_n``).
+is dropped with ``RESET`` set. One made in the first two ``clk_reg`` cycles
+after either reset is released is also dropped, with ``BUSY`` set while a
+restore is due and ``RESET`` set otherwise. While ``clk_core`` is in reset,
+the status registers keep their last values (0 after ``rst_reg_n``).
 
 11. Requests That Meet
 ======================
