@@ -113,20 +113,30 @@ A bank row spans four ``fakeram7_64x256`` macros side by side, macro ``q``
 holding words ``4q`` to ``4q+3``, and the bank's ``fakeram7_64x28`` holds the
 row's descriptor at the same address. Each port's region is the run of rows
 ``BASE`` to ``BASE+ROWS-1``, and each port writes and reads its region in
-order, so consecutive rows of a port alternate between the banks.
+order, so consecutive rows of a port alternate between the banks. The one
+exception is the wrap of a region with an odd number of rows, where rows
+``BASE+ROWS-1`` and ``BASE`` lie in the same bank.
 
 The banks are single-port, so a write and a read can share a cycle only on
 different banks. The write always gets its bank. The ingress chooses it one
 cycle ahead, from registers, between the beat in I1 and the one held beat,
 and the scheduler reads only the other bank in that cycle. The scheduler in
 turn reports the bank it expects to read next (``want_bank``): the bank of a
-port passed over for the write, else that of the port next in order. The
+port passed over for the write, else that of the port next in order, else
+the bank of the next row of the port read now. A registered flag marks the
+region's last row, so that row is known to be followed by ``BASE``. The
 ingress keeps its write off that bank, and writes to it only when both
 pending beats are on it or when the held beat has already waited one cycle.
 A beat is therefore written at most two cycles after I1, at most one write
 is waiting at any time, and each port writes its rows in order (design
 review R5). No term of the R1 grant reaches the macros' write data, address
 or enables.
+
+The held beat can take up one change in the order of the banks, and it is
+freed again only by a cycle without a new beat. While the MAC offers a beat
+in every cycle and a port reads a row in every cycle, each wrap of an odd
+region, of the read or of the write, can therefore cost the port one read. An
+8-lane port covers these reads from slack in its slots (section 3.4).
 
 The descriptor is 28 bits wide and is assigned as given below.
 
@@ -212,6 +222,15 @@ word sum and deepen the selection of the two oldest rows. The gain would be
 small, because the port drains up to one row a cycle and the scheduler reads
 at most one, so slack refills only while the port sends short rows or gaps.
 A 4-lane port takes the twelve slots of its group.
+
+The 800G port builds that slack before each frame. It starts a frame once
+the frame's last row or its first five rows are held, and stalls in the gap
+until then. Each wrap of the read or of the write inside the frame costs at
+most one read (section 3.2). Four rows of slack covered every testbench run
+with odd regions of 33 to 127 rows and frames that fit them, and three rows
+did not. The slack is refilled only by these stalls and by lane stalls, so
+with the lanes ready the wait costs one cycle for each read lost in the
+frame before.
 
 Before a row enters a slot, R3 converts its terminate word. For a last row
 with ``m`` full words and ``n`` bytes over, word ``m`` becomes the terminate

@@ -375,6 +375,17 @@ module packer_port #(
     logic [2:0] next_tail;
     gap_plan_t  plan_a, plan_b;
 
+    // Fifth row of the next frame held, for the start rule at eight lanes
+    localparam int AHEAD_ROWS = 4;
+
+    logic rows_ahead;
+
+    if (SLOTS > AHEAD_ROWS + 2) begin : g_ahead
+        assign rows_ahead = queue_held[32'(plan_release_q) + 32'(in_frame_q || zombie_q) + AHEAD_ROWS];
+    end else begin : g_no_ahead
+        assign rows_ahead = 1'b1;
+    end
+
     always_comb begin
         hold = frame_ready || row_arriving;
 
@@ -404,15 +415,18 @@ module packer_port #(
         // Below eight lanes a frame starts only once its last row is held,
         // and the row after it too while another frame is ready, because a
         // row read late leaves the lanes dry inside the frame. The port then
-        // stalls in the gap instead. The wait ends when the slots are full or
-        // no stored row is left to read, which keeps cut-through frames and
-        // underruns going. At eight lanes it costs more than it saves. Slots
-        // count as full only once a pending release has freed its slot, and
-        // a terminate waiting as the first word of a lane pair starts the
-        // next frame as soon as its first row is held, because only the
-        // start column can complete that pair.
+        // stalls in the gap instead. At eight lanes, which need a read every
+        // cycle, a frame starts once its last row or its first five rows are
+        // held. The four rows of slack cover the reads lost inside the frame
+        // at the wraps of an odd region, where two consecutive rows lie in
+        // one bank. The wait ends when the slots are full or no stored row
+        // is left to read, which keeps cut-through frames and underruns
+        // going. Slots count as full only once a pending release has freed
+        // its slot, and a terminate waiting as the first word of a lane pair
+        // starts the next frame as soon as its first row is held, because
+        // only the start column can complete that pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
-                                   !rows_waiting || started_q || ptr_q[0] || win_size[4]);
+                                   !rows_waiting || started_q || ptr_q[0] || (win_size[4] && (ends_held || rows_ahead)));
         sum_next   = deficit_sum(deficit_a, next_tail);
 
         plan_a = plan_gap(room_a, pos_a, owed_a, base_a, 1'b1, next_valid, next_last, next_len,

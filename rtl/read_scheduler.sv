@@ -56,6 +56,7 @@ module read_scheduler #(
 
     logic [7:0][6:0]           offset_q;
     logic [7:0][6:0]           row_q;
+    logic [7:0]                wrap_q;
     logic [7:0][7:0]           complete_q;
     logic [7:0][7:0]           open_q;
     logic [7:0]                cut_q;
@@ -156,19 +157,22 @@ module read_scheduler #(
     // alone, so that the ingress can keep its write off that bank. A port
     // passed over for the bank of the write still wants it. Otherwise the
     // port next in order is taken, or the next row of the port read now when
-    // no other port is eligible.
+    // no other port is eligible. That row is BASE after the region's last
+    // row, which lies in the same bank when ROWS is odd.
     logic [7:0] grant_second;
     logic [6:0] row_second;
+    logic [7:0] next_bank;
 
     always_comb begin
         grant_second = arbitrate(eligible_q & ~grant_any, ahead_q);
         row_second   = 7'd0;
         for (int p = 0; p < 8; p++) row_second = row_second | ({7{grant_second[p]}} & row_q[p]);
+        for (int p = 0; p < 8; p++) next_bank[p] = wrap_q[p] ? cfg_base[p][0] : ~row_q[p][0];
 
         want_valid = |eligible_q;
         if (held_valid && row_any[0] == held_bank) want_bank = row_any[0];
         else if (|grant_second)                    want_bank = row_second[0];
-        else                                       want_bank = ~row_any[0];
+        else                                       want_bank = |(grant_any & next_bank);
     end
 
     // Ports above the one read come first in the next round
@@ -636,15 +640,16 @@ module read_scheduler #(
     // Read pointer
     // ------------------------------------------------------------------------------
 
-    logic [7:0]      wrap;
+    // wrap_q marks the region's last row, so the wrap is known from a flop
+    logic [7:0]      wrap_next;
     logic [7:0][6:0] offset_advance;
     logic [7:0][6:0] row_advance;
 
     always_comb begin
         for (int p = 0; p < 8; p++) begin
-            wrap[p]           = {1'b0, offset_q[p]} + 8'd1 == cfg_rows[p];
-            offset_advance[p] = wrap[p] ? 7'd0 : offset_q[p] + 7'd1;
-            row_advance[p]    = wrap[p] ? cfg_base[p] : row_q[p] + 7'd1;
+            offset_advance[p] = wrap_q[p] ? 7'd0 : offset_q[p] + 7'd1;
+            row_advance[p]    = wrap_q[p] ? cfg_base[p] : row_q[p] + 7'd1;
+            wrap_next[p]      = wrap_q[p] ? cfg_rows[p] == 8'd1 : {1'b0, offset_q[p]} + 8'd2 == cfg_rows[p];
         end
     end
 
@@ -657,6 +662,7 @@ module read_scheduler #(
             if (!rst_n || cfg_restart[p]) begin
                 offset_q[p]   <= 7'd0;
                 row_q[p]      <= rst_n ? cfg_base[p] : 7'd0;
+                wrap_q[p]     <= rst_n && cfg_rows[p] == 8'd1;
                 complete_q[p] <= 8'd0;
                 open_q[p]     <= 8'd0;
                 cut_q[p]      <= 1'b0;
@@ -673,6 +679,7 @@ module read_scheduler #(
                 if (read[p]) begin
                     offset_q[p] <= offset_advance[p];
                     row_q[p]    <= row_advance[p];
+                    wrap_q[p]   <= wrap_next[p];
                 end
 
                 complete_q[p] <= complete_next[p];
