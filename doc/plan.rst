@@ -410,8 +410,12 @@ scheduler tags its later reads of the port up to the frame's last row, and
 the packer discards a tagged row at R3, where the scheduler releases its
 slot. Once every row kept for the frame is in a slot the scheduler raises
 ``frame_dry``, and the packer sends every word it holds and then the error
-and terminate columns. The port's next frame is read only after that
-underrun, so its rows never enter the queue behind the frame's last words.
+and terminate columns. The error column follows the last held word in the
+same window, so no lane misses a cycle before it. A terminate that would be
+the lone first word at the end of a window is placed in the next window
+instead, where the gap rules of section 3.4 complete its lane pair. The
+port's next frame is read only after that underrun, so its rows never enter
+the queue behind the frame's last words.
 
 U is the longest time from the write of a row to the first window that can
 use it. A row written in cycle t is counted in t+1 and its port is eligible
@@ -446,9 +450,9 @@ port's eligibility follow a cycle later from the registered state, and
 ``rows_waiting`` is reported low while ``frame_dry`` is high, so that the
 packer starts such a frame without waiting for the rows behind it and its
 start rule gains no term. The packer ends a frame only when ``frame_dry`` is
-high and no row of the frame is held, and it ignores the descriptor's
-``drop`` bit, so neither the descriptor nor a count reaches its underrun
-test.
+high and no row of the frame is held after the window, and it ignores the
+descriptor's ``drop`` bit, so neither the descriptor nor a count reaches its
+underrun test.
 
 4. Memories
 ===========

@@ -96,6 +96,7 @@ module packer_port #(
     logic [POS_BITS-1:0] ptr_q;
     logic                zombie_q;
     logic                started_q;
+    logic                term_due_q;
 
     logic                in_frame_d;
     logic [4:0]          cur_d;
@@ -105,6 +106,7 @@ module packer_port #(
     logic [POS_BITS-1:0] ptr_d;
     logic                zombie_d;
     logic                started_d;
+    logic                term_due_d;
 
     // The plan register holds the window that the data stage assembles in
     // the next advance. Its release of Q0 is reported only then, because the
@@ -117,7 +119,9 @@ module packer_port #(
     logic                         plan_cur_end_q;
     logic [2:0]                   plan_end_tail_q;
     logic                         plan_end_extra_q;
-    logic                         plan_underrun_q;
+    logic                         plan_error_q;
+    logic                         plan_term_q;
+    logic [POS_BITS-1:0]          plan_term_pos_q;
     logic                         plan_start_q;
     logic                         plan_start_col_q;
     logic [4:0]                   plan_start_pos_q;
@@ -189,8 +193,8 @@ module packer_port #(
     // A row that is not the last of its frame always holds 16 words, so the
     // words a window takes from Q1 follow from cur alone.
     logic [5:0] cur_end, over;
-    logic [4:0] rem0, room_q0, room_q1;
-    logic       fin0, ends0, into1, ends1, short, stall_underrun, stall;
+    logic [4:0] rem0, room_q0, room_q1, error_pos, term_pos;
+    logic       fin0, ends0, into1, ends1, short, out_of_rows, term_late, stall_underrun, stall;
 
     always_comb begin
         cur_end = {1'b0, cur_q} + {1'b0, win_size};
@@ -203,9 +207,19 @@ module packer_port #(
         ends0          = fin0 && last0;
         into1          = fin0 && !last0 && over != 6'd0;
         ends1          = into1 && v1 && last1 && {1'b0, len1} <= over;
-        short          = into1 && !v1;
-        stall_underrun = in_frame_q && !v0 && frame_dry;
-        stall          = in_frame_q && !v0 && !stall_underrun;
+        short          = into1 && !v1 && !frame_dry;
+        stall          = in_frame_q && !v0 && !frame_dry;
+
+        // A frame out of rows places its error column right after its last
+        // held words, in the same window, and the terminate after it. A
+        // terminate that would be the lone first word at the end of the
+        // window waits for the next window, so that its pair can be
+        // completed there.
+        out_of_rows    = in_frame_q && frame_dry && (!v0 || into1 && !v1);
+        error_pos      = v0 ? rem0 : 5'd0;
+        term_late      = out_of_rows && !term_due_q && error_pos + {4'd0, ptr_q[0]} >= win_size - 5'd1;
+        term_pos       = term_due_q ? 5'd0 : error_pos + 5'd1;
+        stall_underrun = out_of_rows && !term_late;
     end
 
     // ------------------------------------------------------------------------------
@@ -399,8 +413,8 @@ module packer_port #(
         base_a    = in_frame_q ? 2'd0 : gap_idles_q;
         deficit_a = in_frame_q ? sum_q0[2:0] : deficit_q;
 
-        room_b    = stall_underrun ? win_size - 5'd2 : room_q1;
-        pos_b     = stall_underrun ? 5'd2 : 5'd16 + len1 - cur_q;
+        room_b    = stall_underrun ? win_size - term_pos - 5'd1 : room_q1;
+        pos_b     = stall_underrun ? term_pos + 5'd1 : 5'd16 + len1 - cur_q;
         owed_b    = stall_underrun ? sum_cut[4:3] : sum_q1[4:3];
         deficit_b = stall_underrun ? sum_cut[2:0] : sum_q1[2:0];
 
@@ -459,14 +473,15 @@ module packer_port #(
         next_words = case_a ? plan_a.next_words : 5'd0;
         data_pos   = plan_a.start_pos + {4'd0, !started_q};
 
-        if (case_a)      total_base = plan_a.total;
-        else if (case_b) total_base = plan_b.total;
-        else if (stall)  total_base = 5'd0;
+        if (case_a)         total_base = plan_a.total;
+        else if (case_b)    total_base = plan_b.total;
+        else if (term_late) total_base = error_pos + 5'd1;
+        else if (stall)     total_base = 5'd0;
         else if (short)  total_base = rem0;
         else             total_base = win_size;
 
         if (case_a)              cur_words = in_frame_q ? rem0 : 5'd0;
-        else if (stall_underrun) cur_words = 5'd0;
+        else if (out_of_rows)    cur_words = error_pos;
         else if (ends1)          cur_words = win_size - room_q1;
         else if (stall)          cur_words = 5'd0;
         else if (short)          cur_words = rem0;
@@ -483,7 +498,7 @@ module packer_port #(
         else if (case_a)          lone_term = ends0 && !plan_a.start && plan_a.quiet && rem0 != win_size &&
                                               (ptr_q[0] ^ rem0[0]);
         else if (ends1)           lone_term = plan_b.quiet && room_q1 != 5'd0 && (ptr_q[0] ^ cur_q[0] ^ len1[0]);
-        else                      lone_term = stall_underrun && plan_b.quiet && win_size != 5'd2 && ptr_q[0];
+        else                      lone_term = stall_underrun && plan_b.quiet && !(ptr_q[0] ^ term_pos[0]);
 
         if (next_ends)  follow_row = (from_q1 ? v2 : v1) || row_following;
         else if (ends1) follow_row = v2 || row_following;
@@ -527,7 +542,8 @@ module packer_port #(
             deficit_d   = deficit_q;
             owed_d      = owed_q;
             gap_idles_d = 2'd0;
-            if (stall)            cur_d = cur_q;
+            if (term_late)        cur_d = 5'd0;
+            else if (stall)       cur_d = cur_q;
             else if (!fin0)       cur_d = cur_q + win_size;
             else if (into1 && v1) cur_d = over[4:0];
             else                  cur_d = 5'd0;
@@ -535,7 +551,8 @@ module packer_port #(
 
         // The appended waiting idle is the gap's first column
         if (append_wait) gap_idles_d = 2'd1;
-        started_d = append_start || (started_q && !start);
+        started_d  = append_start || (started_q && !start);
+        term_due_d = term_late;
 
         release_plan = zombie_q || fin0 || (next_ends && !from_q1);
     end
@@ -562,6 +579,7 @@ module packer_port #(
             ptr_q       <= '0;
             zombie_q    <= 1'b0;
             started_q   <= 1'b0;
+            term_due_q  <= 1'b0;
         end else if (advance) begin
             in_frame_q  <= in_frame_d;
             cur_q       <= cur_d;
@@ -571,6 +589,7 @@ module packer_port #(
             ptr_q       <= ptr_d;
             zombie_q    <= zombie_d;
             started_q   <= started_d;
+            term_due_q  <= term_due_d;
         end
     end
 
@@ -593,7 +612,9 @@ module packer_port #(
             plan_cur_end_q    <= ends0 || ends1;
             plan_end_tail_q   <= end_tail;
             plan_end_extra_q  <= ends0 && extra0;
-            plan_underrun_q   <= stall_underrun;
+            plan_error_q      <= out_of_rows && !term_due_q;
+            plan_term_q       <= stall_underrun;
+            plan_term_pos_q   <= term_pos[POS_BITS-1:0];
             plan_start_q      <= start;
             plan_start_col_q  <= start && !started_q;
             plan_start_pos_q  <= plan_a.start_pos;
@@ -717,8 +738,8 @@ module packer_port #(
             m_cur      = index < plan_cur_words_q;
             m_cur_end  = plan_cur_end_q && index == cur_last;
             m_extra    = m_cur_end && plan_end_extra_q;
-            m_err      = plan_underrun_q && index == 5'd0;
-            m_term     = plan_underrun_q && index == 5'd1;
+            m_err      = plan_error_q && index == plan_cur_words_q;
+            m_term     = plan_term_q && index == 5'(plan_term_pos_q);
             m_start    = (plan_start_col_q && index == plan_start_pos_q) ||
                          (plan_append_q && index == plan_append_pos_q);
             m_next     = plan_start_q && index >= plan_data_pos_q && index < next_stop;
