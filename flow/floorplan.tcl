@@ -28,27 +28,20 @@ foreach inst [$block getInsts] {
 set row_height 0.270
 set site_width 0.054
 set margin     [expr {8 * $row_height}]
-set core_area  [expr {($cell_area + $macro_area) / 0.48}]
 
-# The die is 3:2 and the core sits one margin inside it, so the height solves
-# (1.5 h - 2 m)(h - 2 m) = core area.
-set height [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_area))) / 3}]
+# The outline was fixed at RTL freeze from the synthesis of commit 0fa2a99
+# (25,611.3 um2 of cells and 12,624.4 um2 of macros at 48% of the core), by
+# solving (1.5 h - 2 m)(h - 2 m) = core area for the 3:2 die with the core
+# one margin inside it, rounded up to whole rows and sites. Later RTL keeps it.
+set width  351.162
+set height 234.090
 
-# The macro field holds two banks of 46.8 um macros in half the core height,
-# so a smaller design is raised to that.
 set macro_width   33.250
 set macro_height  46.800
 set desc_width    14.630
 set desc_height    6.000
 set channel       22.0
 set field_height  [expr {2 * $macro_height}]
-set least_height  [expr {max($field_height / 0.50, (4 * $macro_width + 2 * $channel) / 0.64 / 1.5) + 2 * $margin}]
-if {$height < $least_height} {
-    puts "floorplan: outline raised from [format %.1f $height] to [format %.1f $least_height] um high to hold the macro field"
-    set height $least_height
-}
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width  [expr {ceil(1.5 * $height / $site_width) * $site_width}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $width $height] \
