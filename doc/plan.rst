@@ -750,6 +750,5 @@ on every port. A lane that has carried a word of a frame must not drop
 ``pcs_valid`` before its last word of that frame in a cycle in which
 ``pcs_ready`` is high on all the port's lanes and was high on all of them in
 the three cycles before, so a stall and the three cycles after it are not
-counted. A dry stretch is excused only when the pair that ends it carries the
-frame's error column or a later word, because the words placed before an
-underrun were stored.
+counted. A frame that ends in an underrun is held to the same rule, around
+its error column and up to its terminate column.

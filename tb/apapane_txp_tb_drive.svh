@@ -500,10 +500,10 @@
              beats_total, transfers_total, fab_words_in, fab_words_out, reg_requests);
     for (int port = 0; port < 8; port++)
       if (frames_done[port] != 0 || checked_gaps[port] != 0)
-        $display("STATS port %0d frames %0d gaps %0d exact %0d latency %0d shared %0d deletions %0d lost %0d underruns %0d dry %0d excused %0d",
+        $display("STATS port %0d frames %0d gaps %0d exact %0d latency %0d shared %0d deletions %0d lost %0d underruns %0d dry %0d",
                  port, frames_done[port], checked_gaps[port], exact_gaps[port], latency_checks[port],
                  shared_cycles[port], req_total[port], req_lost[port], underruns_seen[port],
-                 dry_stretches[port], dry_excused[port]);
+                 dry_stretches[port]);
     if (dry_total > DRY_REPORTS)
       note($sformatf("%0d dry stretches inside frames, the first %0d reported", dry_total, DRY_REPORTS));
     if (errors != 0) begin

@@ -68,7 +68,6 @@
       lane_last_seq[port]   = 0;
       lane_ready_run[port]  = 0;
       ps_frame_id[port]     = 0;
-      ps_error_frame[port]  = -1;
       frames_done[port]     = 0;
       exact_gaps[port]      = 0;
       checked_gaps[port]    = 0;
@@ -76,7 +75,6 @@
       underruns_seen[port]  = 0;
       latency_checks[port]  = 0;
       dry_stretches[port]   = 0;
-      dry_excused[port]     = 0;
       window_bytes[port]    = 0;
       ps_gap_floor_low[port]  = 2'd1;
       ps_gap_floor_high[port] = 2'd1;
@@ -423,7 +421,6 @@
                              port, ps_seq[port], ps_word[port], ps_len[port]));
           end
           underruns_seen[port]++;
-          ps_error_frame[port] = ps_frame_id[port];
           ps_state[port] = ST_ERROR;
         end else begin
           fail($sformatf("port %0d seq %0d: column code %0h inside a frame at data column %0d",
@@ -446,21 +443,14 @@
   // Lane merge
   // ===========================================================================
 
-  // An underrun excuses a dry stretch only when the pair that ends it
-  // carries the frame's error column or a later word, because the words
-  // before the error column were stored.
-  function automatic void dry_stretch(int port, int lane, int frame, longint unsigned dry_cycles);
-    if (ps_error_frame[port] == frame) begin
-      dry_excused[port]++;
-      return;
-    end
+  function automatic void dry_stretch(int port, int lane, longint unsigned dry_cycles, longint unsigned end_cycle);
     dry_stretches[port]++;
     dry_total++;
     // Later stretches are only counted, so that the run goes on to its
     // other checks and figures before the error limit stops it.
     if (dry_total <= DRY_REPORTS)
-      fail($sformatf("port %0d: lane %0d dropped pcs_valid for %0d ready cycles inside frame seq %0d",
-                     port, lane, dry_cycles, lane_last_seq[lane]));
+      fail($sformatf("port %0d: lane %0d dropped pcs_valid for %0d ready cycles inside frame seq %0d, up to its transfer at cycle %0d",
+                     port, lane, dry_cycles, lane_last_seq[lane], end_cycle));
   endfunction
 
   function automatic void merge_port(int port);
@@ -484,7 +474,7 @@
                                 lane_cycle[lane][slot], lane_counted[lane][slot]);
       if (lane_last_frame[lane] >= 0 && lane_bad_at[lane][slot] != lane_last_bad[lane] &&
           (first_frame == lane_last_frame[lane] || (first_frame < 0 && second_frame == lane_last_frame[lane])))
-        dry_stretch(port, lane, lane_last_frame[lane], lane_bad_at[lane][slot] - lane_last_bad[lane]);
+        dry_stretch(port, lane, lane_bad_at[lane][slot] - lane_last_bad[lane], lane_cycle[lane][slot]);
       lane_last_frame[lane] = second_frame >= 0 ? second_frame : first_frame;
       lane_last_seq[lane]   = ps_seq[port];
       lane_last_bad[lane]   = lane_bad_at[lane][slot];
