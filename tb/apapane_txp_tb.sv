@@ -602,6 +602,9 @@ module apapane_txp_tb;
       "longframe":  bench.test_longframe();
       "fullrate":   bench.test_fullrate();
       "reenable":   bench.test_reenable();
+      "oddrows":    bench.test_oddrows();
+      "storedgap":  bench.test_storedgap();
+      "frameends":  bench.test_frameends();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

@@ -561,8 +561,8 @@
     end
 
     if (trace_lanes)
-      $display("TRACE lanes %.3f ns cycle %0d: valid %02h ready %02h ctrl %016h in_ready %02h", $realtime, cycle,
-               pcs_valid, pcs_ready, pcs_ctrl, in_ready);
+      $display("TRACE lanes %.3f ns cycle %0d: valid %02h ready %02h ctrl %016h in_ready %02h delete %02h", $realtime, cycle,
+               pcs_valid, pcs_ready, pcs_ctrl, in_ready, pcs_delete);
 
     // Counted cycles
     for (port = 0; port < 8; port++) begin

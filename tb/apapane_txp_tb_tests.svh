@@ -1308,3 +1308,130 @@
     end
     quiet_and_check(8'hFF);
   endtask
+
+  // ===========================================================================
+  // oddrows: 800G from regions with an odd number of rows
+  // ===========================================================================
+
+  task automatic test_oddrows();
+    int dry_before;
+    layout_clear();
+    len_min[0] = 1000;
+    len_max[0] = 9600;
+    for (int round = 0; round < 2; round++) begin
+      dry_before = dry_total;
+      layout[0]  = round == 0 ? cfg_word(3, 0, 83, 0) : cfg_word(3, 1, 127, 0);
+      mac_frames_left[0] = 16;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      note($sformatf("BASE %0d, ROWS %0d: %0d dry stretches", layout[0][10:4], layout[0][19:12],
+                     dry_total - dry_before));
+    end
+    expect_min("port 0 frames", frames_done[0], 32);
+  endtask
+
+  // ===========================================================================
+  // storedgap: exact gaps of 100G ports with frames stored early
+  // ===========================================================================
+
+  // Requests at random on the ports' first lanes while no more than cap of
+  // them can be pending
+  task automatic capped_requests(input int cycles, input int per_mille, input int cap, input logic [7:0] ports);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      for (int port = 0; port < 8; port++)
+        if (ports[port] && request_ok[port] && req_total[port] - served_low[port] < cap &&
+            chance(RNG_TEST, per_mille))
+          delete_burst[port] = 1;
+    end
+  endtask
+
+  task automatic layout_small_regions();
+    int rows [8];
+    int base;
+    rows = '{6, 16, 9, 12, 7, 14, 11, 8};
+    base = 0;
+    layout_clear();
+    for (int port = 0; port < 8; port++) begin
+      layout[port] = cfg_word(0, base, rows[port], 0);
+      base += rows[port];
+    end
+  endtask
+
+  task automatic test_storedgap();
+    layout_small_regions();
+    for (int port = 0; port < 8; port++) begin
+      len_min[port] = 64;
+      len_max[port] = 250;
+    end
+    bring_up(2'd0, 8'hFF);
+    capped_requests(3000, 30, 5, 8'hFF);
+    quiet_and_check(8'hFF);
+    for (int port = 0; port < 8; port++)
+      expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 100);
+  endtask
+
+  // ===========================================================================
+  // frameends: underrun ends and short frames with every lane ready
+  // ===========================================================================
+
+  task automatic test_frameends();
+    int          dry_before;
+    int          frame_count;
+    int unsigned short_lengths [8];
+
+    // A quarter of the frames are 1 to 7 bytes, and port 0 stores a 3-byte
+    // and a 7-byte frame behind each long one, with deletions pending
+    short_lengths = '{1, 2, 4, 5, 6, 3, 7, 1};
+    for (int i = 0; i < 32; i++)
+      len_list[i] = 64 + (i * 389) % 1455;
+    for (int i = 0; i < 4; i++) begin
+      len_list[8 * i]     = 1200 + 61 * i;
+      len_list[8 * i + 1] = 3;
+      len_list[8 * i + 2] = 7;
+      len_list[8 * i + 5] = short_lengths[2 * i];
+      len_list[8 * i + 6] = short_lengths[2 * i + 1];
+    end
+    len_list_size  = 32;
+    len_list_ports = 8'hFF;
+    layout_ports100(8'hFF);
+    dry_before = dry_total;
+    bring_up(2'd0, 8'hFF);
+    repeat (24) begin
+      wait_frame_start(0, 2000);
+      if (ps_len[0] >= 1200)
+        delete_burst[0] = 3;
+    end
+    quiet_and_check(8'hFF);
+    note($sformatf("eight 100G ports: %0d dry stretches with short frames", dry_total - dry_before));
+    switch_off(8'hFF);
+    len_list_size = 0;
+
+    // Every frame of 2 to 13 beats underruns in a region of one row
+    for (int beats = 2; beats <= 13; beats++)
+      len_list[beats - 2] = 128 * beats;
+    len_list_size  = 12;
+    len_list_ports = 8'h01;
+    underrun_allowed[0] = 1'b1;
+    layout_clear();
+    for (int lanes_log2 = 0; lanes_log2 < 4; lanes_log2++) begin
+      dry_before  = dry_total;
+      frame_count = 12;
+      layout[0]   = cfg_word(lanes_log2, 127, 1, 0);
+      mac_frames_left[0] = frame_count;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      if (underruns_seen[0] != frame_count)
+        fail($sformatf("port 0 with %0d lanes: %0d underruns in %0d frames of 2 to 13 beats from one row",
+                       1 << lanes_log2, underruns_seen[0], frame_count));
+      note($sformatf("port 0 with %0d lanes: %0d dry stretches in underrun frames", 1 << lanes_log2,
+                     dry_total - dry_before));
+      quiet_and_check(8'h01);
+      switch_off(8'h01);
+    end
+    underrun_allowed[0] = 1'b0;
+    len_list_size = 0;
+  endtask
