@@ -160,6 +160,12 @@ module apapane_txp_tb;
   localparam int          DRY_REPORTS           = 10;
   localparam int          READY_RECOVERY        = 3;
 
+  // Reset inputs dropped within a load cycle of the other clock
+  localparam int          DROP_NONE             = 0;
+  localparam int          DROP_REG_AT_CORE_LOAD = 1;
+  localparam int          DROP_CORE_AT_REG_ACK  = 2;
+  localparam int          DROP_CORE_AT_REG_STATUS = 3;
+
   // Random streams
   localparam int          RNG_MAC               = 0;
   localparam int          RNG_PCS               = 1;
@@ -246,6 +252,9 @@ module apapane_txp_tb;
   // Through bus
   int unsigned      fab_valid_pm  = 300;
   int               fab_force     = -1;
+
+  // Resets
+  int               reset_drop    = DROP_NONE;
 
   // ===========================================================================
   // Checker state
@@ -533,6 +542,62 @@ module apapane_txp_tb;
       bench.fail("reg_ack high just after rst_reg_n fell");
   end
 
+  // ===========================================================================
+  // Load enables of the configuration crossing
+  // ===========================================================================
+
+  // Each enable is sampled just after an edge of its own clock and again at
+  // the next edge, where the registers load. A zero-delay simulation loads
+  // every register of a set or none, so only this check can show that an
+  // asynchronous input reaches an enable within its cycle, where real flops
+  // could load part of the set. An edge at which the domain's own reset is
+  // asserted is not checked, because it clears those registers.
+  logic             core_load_after   = 1'b0;
+  bit               core_load_sampled = 1'b0;
+  logic [1:0]       reg_load_after    = '0;
+  bit               reg_load_sampled  = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (monitor_on && core_load_sampled && rst_core_n && `TB_CORE_LOAD != core_load_after)
+      bench.fail($sformatf("configuration load enable in clk_core went from %0b to %0b within a cycle",
+                           core_load_after, `TB_CORE_LOAD));
+    core_load_sampled = 1'b0;
+    #0.01;
+    core_load_after   = `TB_CORE_LOAD;
+    core_load_sampled = 1'b1;
+  end
+
+  always @(posedge clk_reg) begin
+    if (monitor_on && reg_load_sampled && rst_reg_n && {`TB_REG_STATUS, `TB_REG_ACK} != reg_load_after)
+      bench.fail($sformatf("status snapshot load enables in clk_reg (status, acknowledge) went from %02b to %02b within a cycle",
+                           reg_load_after, {`TB_REG_STATUS, `TB_REG_ACK}));
+    reg_load_sampled = 1'b0;
+    #0.01;
+    reg_load_after   = {`TB_REG_STATUS, `TB_REG_ACK};
+    reg_load_sampled = 1'b1;
+  end
+
+  // The reset input falls a third of a cycle after the edge that raised the
+  // watched enable
+  always @(posedge clk_core) begin
+    #0.3;
+    if (reset_drop == DROP_REG_AT_CORE_LOAD && `TB_CORE_LOAD) begin
+      rst_reg_n_drive = 1'b0;
+      rst_reg_n       = 1'b0;
+      reset_drop      = DROP_NONE;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    #1.7;
+    if ((reset_drop == DROP_CORE_AT_REG_ACK && `TB_REG_ACK) ||
+        (reset_drop == DROP_CORE_AT_REG_STATUS && `TB_REG_STATUS)) begin
+      rst_core_n_drive = 1'b0;
+      rst_core_n       = 1'b0;
+      reset_drop       = DROP_NONE;
+    end
+  end
+
   initial
     bench.background_reads();
 
@@ -605,6 +670,7 @@ module apapane_txp_tb;
       "oddrows":    bench.test_oddrows();
       "storedgap":  bench.test_storedgap();
       "frameends":  bench.test_frameends();
+      "resetload":  bench.test_resetload();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

@@ -235,6 +235,26 @@
   // Configuration steps
   // ===========================================================================
 
+  // Takes a set as the one in force. Changed ports restart.
+  function automatic void adopt_config(input logic [31:0] cfg [8]);
+    logic [7:0] changed;
+    for (int port = 0; port < 8; port++) begin
+      changed[port]   = cfg[port] != cfg_force[port];
+      cfg_force[port] = cfg[port];
+    end
+    update_lane_map();
+    for (int port = 0; port < 8; port++) begin
+      if (changed[port]) begin
+        flush_lanes_of(port);
+        parser_restart(port);
+        port_epoch[port]++;
+        // A restart clears the port's counters and sticky flags
+        deletion_restart(port);
+        underruns_seen[port] = 0;
+      end
+    end
+  endfunction
+
   // Writes the shadow set, commits it and expects it accepted. Changed ports
   // must be disabled and drained, so their streams restart here.
   task automatic commit_config(input logic [31:0] cfg [8], input logic [1:0] floor);
@@ -261,19 +281,7 @@
             fail($sformatf("port %0d: lane %0d holds pairs that were never merged", port, lane));
       end
     end
-    for (int port = 0; port < 8; port++)
-      cfg_force[port] = cfg[port];
-    update_lane_map();
-    for (int port = 0; port < 8; port++) begin
-      if (changed[port]) begin
-        flush_lanes_of(port);
-        parser_restart(port);
-        port_epoch[port]++;
-        // A restart clears the port's counters and sticky flags
-        deletion_restart(port);
-        underruns_seen[port] = 0;
-      end
-    end
+    adopt_config(cfg);
     reg_write_word(ADDR_COMMIT, 32'h1);
     xfer_wait(status);
     // An accepted set shows no bit of an earlier transfer

@@ -1435,3 +1435,144 @@
     underrun_allowed[0] = 1'b0;
     len_list_size = 0;
   endtask
+
+  // ===========================================================================
+  // resetload: a reset of the other domain within a load cycle
+  // ===========================================================================
+
+  // Load enables of the configuration crossing
+  `define TB_CORE_LOAD   dut.u_reg.u_core.apply
+  `define TB_REG_ACK     dut.u_reg.u_file.ack_arrived
+  `define TB_REG_STATUS  dut.u_reg.u_file.status_taken
+
+  // Writes COMMIT without waiting for reg_ack, since a reset may fall
+  // before it is seen
+  task automatic commit_unchecked(input logic [31:0] cfg [8]);
+    for (int port = 0; port < 8; port++)
+      reg_write_word(ADDR_PORT_CFG + 8'(port), cfg[port]);
+    while (reg_lock)
+      @(negedge clk_reg);
+    reg_lock = 1'b1;
+    @(negedge clk_reg);
+    reg_req_drive   = 1'b1;
+    reg_write_drive = 1'b1;
+    reg_addr_drive  = ADDR_COMMIT;
+    reg_wdata_drive = 32'h1;
+    @(negedge clk_reg);
+    reg_req_drive   = 1'b0;
+    reg_write_drive = 1'b0;
+    reg_lock        = 1'b0;
+  endtask
+
+  task automatic wait_reset_drop(input string what);
+    int waited;
+    waited = 0;
+    while (reset_drop != DROP_NONE && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    if (reset_drop != DROP_NONE) begin
+      fail($sformatf("%s: the load enable never rose", what));
+      reset_drop = DROP_NONE;
+    end
+  endtask
+
+  // The set in force must be one of the two whole sets
+  task automatic expect_whole_set(input logic [31:0] old_set [8], input logic [31:0] new_set [8],
+                                  input string what);
+    logic [31:0] seen [8];
+    bit          is_old;
+    bit          is_new;
+    wait_reg(STATUS_WAIT);
+    is_old = 1'b1;
+    is_new = 1'b1;
+    for (int port = 0; port < 8; port++) begin
+      reg_read(ADDR_ACTIVE_CFG + 8'(port), seen[port]);
+      seen[port] = seen[port] & CFG_FIELDS;
+      if (seen[port] != old_set[port])
+        is_old = 1'b0;
+      if (seen[port] != new_set[port])
+        is_new = 1'b0;
+    end
+    if (!is_old && !is_new) begin
+      fail($sformatf("%s: ACTIVE_CFG[0] %08h and [1] %08h, a mixture of %08h %08h and %08h %08h",
+                     what, seen[0], seen[1], old_set[0], old_set[1], new_set[0], new_set[1]));
+      return;
+    end
+    if (is_new && is_old) begin
+      note($sformatf("%s: the set in force is kept", what));
+      adopt_config(new_set);
+    end else if (is_new) begin
+      note($sformatf("%s: the new set is in force", what));
+      adopt_config(new_set);
+    end else begin
+      note($sformatf("%s: the old set is in force", what));
+      adopt_config(old_set);
+    end
+    read_expect(ADDR_ACTIVE_GAP_FLOOR, {30'b0, floor_force}, 32'h3, $sformatf("%s: ACTIVE_GAP_FLOOR", what));
+  endtask
+
+  // Commits a set and runs traffic on each of its present ports
+  task automatic run_set(input logic [31:0] cfg [8]);
+    logic [7:0] present;
+    for (int port = 0; port < 8; port++) begin
+      layout[port]  = cfg[port];
+      present[port] = cfg[port][2];
+    end
+    bring_up(floor_force, present);
+    wait_core(300);
+    switch_off(present);
+  endtask
+
+  task automatic test_resetload();
+    logic [31:0] wide [8];
+    logic [31:0] split [8];
+    logic [31:0] target [8];
+    logic [31:0] status;
+
+    for (int port = 0; port < 8; port++) begin
+      wide[port]  = '0;
+      split[port] = '0;
+    end
+    wide[0]  = cfg_word(3, 0, 64, 0);
+    split[0] = cfg_word(0, 0, 16, 0);
+    split[1] = cfg_word(0, 16, 16, 0);
+    run_set(wide);
+
+    // rst_reg_n within the clk_core cycle in which the commit arrives
+    reset_drop = DROP_REG_AT_CORE_LOAD;
+    commit_unchecked(split);
+    wait_reset_drop("rst_reg_n at the commit");
+    wait_reg(4);
+    @(negedge clk_reg);
+    rst_reg_n_drive = 1'b1;
+    wait_reg(4);
+    expect_whole_set(wide, split, "rst_reg_n at the commit");
+    run_set(cfg_force);
+
+    // rst_core_n within the clk_reg cycle in which the acknowledge arrives
+    layout = cfg_force;
+    target = cfg_force[1][2] ? wide : split;
+    reset_drop = DROP_CORE_AT_REG_ACK;
+    commit_unchecked(target);
+    wait_reset_drop("rst_core_n at the acknowledge");
+    wait_core(8);
+    @(negedge clk_core);
+    rst_core_n_drive = 1'b1;
+    wait_restored("rst_core_n at the acknowledge");
+    xfer_wait(status);
+    expect_whole_set(layout, target, "rst_core_n at the acknowledge");
+    run_set(cfg_force);
+
+    // rst_core_n within the clk_reg cycle in which a status snapshot arrives
+    layout = cfg_force;
+    reset_drop = DROP_CORE_AT_REG_STATUS;
+    wait_reset_drop("rst_core_n at a status snapshot");
+    wait_core(8);
+    @(negedge clk_core);
+    rst_core_n_drive = 1'b1;
+    wait_restored("rst_core_n at a status snapshot");
+    xfer_wait(status);
+    expect_whole_set(layout, layout, "rst_core_n at a status snapshot");
+    run_set(cfg_force);
+  endtask
