@@ -86,7 +86,11 @@
       "+test=registers",
       "+test=fabric",
       "+test=longframe",
-      "+test=fullrate"
+      "+test=fullrate",
+      "+test=oddrows",
+      "+test=storedgap",
+      "+test=frameends",
+      "+test=resetload"
     ]
   },
   "spec": "doc/plan.rst",

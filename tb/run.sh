@@ -19,7 +19,8 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed resets delete backtoback gaps banks registers fabric longframe fullrate)
+    tests=(workload ports8 mixed resets delete backtoback gaps banks registers fabric longframe fullrate
+           oddrows storedgap frameends resetload)
 fi
 
 build=build/tb/$name
