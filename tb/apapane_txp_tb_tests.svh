@@ -1308,3 +1308,271 @@
     end
     quiet_and_check(8'hFF);
   endtask
+
+  // ===========================================================================
+  // oddrows: 800G from regions with an odd number of rows
+  // ===========================================================================
+
+  task automatic test_oddrows();
+    int dry_before;
+    layout_clear();
+    len_min[0] = 1000;
+    len_max[0] = 9600;
+    for (int round = 0; round < 2; round++) begin
+      dry_before = dry_total;
+      layout[0]  = round == 0 ? cfg_word(3, 0, 83, 0) : cfg_word(3, 1, 127, 0);
+      mac_frames_left[0] = 16;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      note($sformatf("BASE %0d, ROWS %0d: %0d dry stretches", layout[0][10:4], layout[0][19:12],
+                     dry_total - dry_before));
+    end
+    expect_min("port 0 frames", frames_done[0], 32);
+  endtask
+
+  // ===========================================================================
+  // storedgap: exact gaps of 100G ports with frames stored early
+  // ===========================================================================
+
+  // Requests at random on the ports' first lanes while no more than cap of
+  // them can be pending
+  task automatic capped_requests(input int cycles, input int per_mille, input int cap, input logic [7:0] ports);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      for (int port = 0; port < 8; port++)
+        if (ports[port] && request_ok[port] && req_total[port] - served_low[port] < cap &&
+            chance(RNG_TEST, per_mille))
+          delete_burst[port] = 1;
+    end
+  endtask
+
+  task automatic layout_small_regions();
+    int rows [8];
+    int base;
+    rows = '{6, 16, 9, 12, 7, 14, 11, 8};
+    base = 0;
+    layout_clear();
+    for (int port = 0; port < 8; port++) begin
+      layout[port] = cfg_word(0, base, rows[port], 0);
+      base += rows[port];
+    end
+  endtask
+
+  task automatic test_storedgap();
+    layout_small_regions();
+    for (int port = 0; port < 8; port++) begin
+      len_min[port] = 64;
+      len_max[port] = 250;
+    end
+    bring_up(2'd0, 8'hFF);
+    capped_requests(3000, 30, 5, 8'hFF);
+    quiet_and_check(8'hFF);
+    for (int port = 0; port < 8; port++)
+      expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 100);
+  endtask
+
+  // ===========================================================================
+  // frameends: underrun ends and short frames with every lane ready
+  // ===========================================================================
+
+  task automatic test_frameends();
+    int          dry_before;
+    int          frame_count;
+    int unsigned short_lengths [8];
+
+    // A quarter of the frames are 1 to 7 bytes, and port 0 stores a 3-byte
+    // and a 7-byte frame behind each long one, with deletions pending
+    short_lengths = '{1, 2, 4, 5, 6, 3, 7, 1};
+    for (int i = 0; i < 32; i++)
+      len_list[i] = 64 + (i * 389) % 1455;
+    for (int i = 0; i < 4; i++) begin
+      len_list[8 * i]     = 1200 + 61 * i;
+      len_list[8 * i + 1] = 3;
+      len_list[8 * i + 2] = 7;
+      len_list[8 * i + 5] = short_lengths[2 * i];
+      len_list[8 * i + 6] = short_lengths[2 * i + 1];
+    end
+    len_list_size  = 32;
+    len_list_ports = 8'hFF;
+    layout_ports100(8'hFF);
+    dry_before = dry_total;
+    bring_up(2'd0, 8'hFF);
+    repeat (24) begin
+      wait_frame_start(0, 2000);
+      if (ps_len[0] >= 1200)
+        delete_burst[0] = 3;
+    end
+    quiet_and_check(8'hFF);
+    note($sformatf("eight 100G ports: %0d dry stretches with short frames", dry_total - dry_before));
+    switch_off(8'hFF);
+    len_list_size = 0;
+
+    // Every frame of 2 to 13 beats underruns in a region of one row
+    for (int beats = 2; beats <= 13; beats++)
+      len_list[beats - 2] = 128 * beats;
+    len_list_size  = 12;
+    len_list_ports = 8'h01;
+    underrun_allowed[0] = 1'b1;
+    layout_clear();
+    for (int lanes_log2 = 0; lanes_log2 < 4; lanes_log2++) begin
+      dry_before  = dry_total;
+      frame_count = 12;
+      layout[0]   = cfg_word(lanes_log2, 127, 1, 0);
+      mac_frames_left[0] = frame_count;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      if (underruns_seen[0] != frame_count)
+        fail($sformatf("port 0 with %0d lanes: %0d underruns in %0d frames of 2 to 13 beats from one row",
+                       1 << lanes_log2, underruns_seen[0], frame_count));
+      note($sformatf("port 0 with %0d lanes: %0d dry stretches in underrun frames", 1 << lanes_log2,
+                     dry_total - dry_before));
+      quiet_and_check(8'h01);
+      switch_off(8'h01);
+    end
+    underrun_allowed[0] = 1'b0;
+    len_list_size = 0;
+  endtask
+
+  // ===========================================================================
+  // resetload: a reset of the other domain within a load cycle
+  // ===========================================================================
+
+  // Load enables of the configuration crossing
+  `define TB_CORE_LOAD   dut.u_reg.u_core.apply
+  `define TB_REG_ACK     dut.u_reg.u_file.ack_arrived
+  `define TB_REG_STATUS  dut.u_reg.u_file.status_taken
+
+  // Writes COMMIT without waiting for reg_ack, since a reset may fall
+  // before it is seen
+  task automatic commit_unchecked(input logic [31:0] cfg [8]);
+    for (int port = 0; port < 8; port++)
+      reg_write_word(ADDR_PORT_CFG + 8'(port), cfg[port]);
+    while (reg_lock)
+      @(negedge clk_reg);
+    reg_lock = 1'b1;
+    @(negedge clk_reg);
+    reg_req_drive   = 1'b1;
+    reg_write_drive = 1'b1;
+    reg_addr_drive  = ADDR_COMMIT;
+    reg_wdata_drive = 32'h1;
+    @(negedge clk_reg);
+    reg_req_drive   = 1'b0;
+    reg_write_drive = 1'b0;
+    reg_lock        = 1'b0;
+  endtask
+
+  task automatic wait_reset_drop(input string what);
+    int waited;
+    waited = 0;
+    while (reset_drop != DROP_NONE && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    if (reset_drop != DROP_NONE) begin
+      fail($sformatf("%s: the load enable never rose", what));
+      reset_drop = DROP_NONE;
+    end
+  endtask
+
+  // The set in force must be one of the two whole sets
+  task automatic expect_whole_set(input logic [31:0] old_set [8], input logic [31:0] new_set [8],
+                                  input string what);
+    logic [31:0] seen [8];
+    bit          is_old;
+    bit          is_new;
+    wait_reg(STATUS_WAIT);
+    is_old = 1'b1;
+    is_new = 1'b1;
+    for (int port = 0; port < 8; port++) begin
+      reg_read(ADDR_ACTIVE_CFG + 8'(port), seen[port]);
+      seen[port] = seen[port] & CFG_FIELDS;
+      if (seen[port] != old_set[port])
+        is_old = 1'b0;
+      if (seen[port] != new_set[port])
+        is_new = 1'b0;
+    end
+    if (!is_old && !is_new) begin
+      fail($sformatf("%s: ACTIVE_CFG[0] %08h and [1] %08h, a mixture of %08h %08h and %08h %08h",
+                     what, seen[0], seen[1], old_set[0], old_set[1], new_set[0], new_set[1]));
+      return;
+    end
+    if (is_new && is_old) begin
+      note($sformatf("%s: the set in force is kept", what));
+      adopt_config(new_set);
+    end else if (is_new) begin
+      note($sformatf("%s: the new set is in force", what));
+      adopt_config(new_set);
+    end else begin
+      note($sformatf("%s: the old set is in force", what));
+      adopt_config(old_set);
+    end
+    read_expect(ADDR_ACTIVE_GAP_FLOOR, {30'b0, floor_force}, 32'h3, $sformatf("%s: ACTIVE_GAP_FLOOR", what));
+  endtask
+
+  // Commits a set and runs traffic on each of its present ports
+  task automatic run_set(input logic [31:0] cfg [8]);
+    logic [7:0] present;
+    for (int port = 0; port < 8; port++) begin
+      layout[port]  = cfg[port];
+      present[port] = cfg[port][2];
+    end
+    bring_up(floor_force, present);
+    wait_core(300);
+    switch_off(present);
+  endtask
+
+  task automatic test_resetload();
+    logic [31:0] wide [8];
+    logic [31:0] split [8];
+    logic [31:0] target [8];
+    logic [31:0] status;
+
+    for (int port = 0; port < 8; port++) begin
+      wide[port]  = '0;
+      split[port] = '0;
+    end
+    wide[0]  = cfg_word(3, 0, 64, 0);
+    split[0] = cfg_word(0, 0, 16, 0);
+    split[1] = cfg_word(0, 16, 16, 0);
+    run_set(wide);
+
+    // rst_reg_n within the clk_core cycle in which the commit arrives
+    reset_drop = DROP_REG_AT_CORE_LOAD;
+    commit_unchecked(split);
+    wait_reset_drop("rst_reg_n at the commit");
+    wait_reg(4);
+    @(negedge clk_reg);
+    rst_reg_n_drive = 1'b1;
+    wait_reg(4);
+    expect_whole_set(wide, split, "rst_reg_n at the commit");
+    run_set(cfg_force);
+
+    // rst_core_n within the clk_reg cycle in which the acknowledge arrives
+    layout = cfg_force;
+    target = cfg_force[1][2] ? wide : split;
+    reset_drop = DROP_CORE_AT_REG_ACK;
+    commit_unchecked(target);
+    wait_reset_drop("rst_core_n at the acknowledge");
+    wait_core(8);
+    @(negedge clk_core);
+    rst_core_n_drive = 1'b1;
+    wait_restored("rst_core_n at the acknowledge");
+    xfer_wait(status);
+    expect_whole_set(layout, target, "rst_core_n at the acknowledge");
+    run_set(cfg_force);
+
+    // rst_core_n within the clk_reg cycle in which a status snapshot arrives
+    layout = cfg_force;
+    reset_drop = DROP_CORE_AT_REG_STATUS;
+    wait_reset_drop("rst_core_n at a status snapshot");
+    wait_core(8);
+    @(negedge clk_core);
+    rst_core_n_drive = 1'b1;
+    wait_restored("rst_core_n at a status snapshot");
+    xfer_wait(status);
+    expect_whole_set(layout, layout, "rst_core_n at a status snapshot");
+    run_set(cfg_force);
+  endtask
