@@ -88,8 +88,17 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/scan.odb
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) flow/place.tcl |& tee $(BUILD)/place.log | grep "^scan:\|^tns\|^worst"
 
+# Buffer trees by location for nets over 128 loads (flow/fanout_trees.tcl)
+# took the lane owner chains out of the worst paths, but their wire left
+# 3,268 overflow at global route against 1,114 and 166,884 violations after
+# the first iteration of detailed routing against 117,336 (runs 033 and 034),
+# so they are off unless asked for.
+FANOUT_TREES ?= 0
+export FANOUT_TREES
+
 $(BUILD)/detail_place.stamp: FORCE $(BUILD)/place.odb
-	@$(STAMP) $@ flow/detail_place.tcl flow/fanout_trees.tcl flow/platform.tcl $(SDC) $(BUILD)/place.odb
+	@echo "FANOUT_TREES=$(FANOUT_TREES)" > $(BUILD)/detail_place.settings
+	@$(STAMP) $@ $(BUILD)/detail_place.settings flow/detail_place.tcl flow/fanout_trees.tcl flow/platform.tcl $(SDC) $(BUILD)/place.odb
 
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.stamp
 	$(OPENROAD) flow/detail_place.tcl |& tee $(BUILD)/detail_place.log > /dev/null

@@ -778,6 +778,10 @@ Run                 Purpose                                              Review 
 ``fabric``          through bus                                          
 ``longframe``       long frames in a small region, underrun              R4, case 4
 ``fullrate``        8 x 100G at full rate, underrun in service           R4, D1
+``oddrows``         800G in odd regions of 83 and 127 rows               R5
+``storedgap``       exact gaps of frames stored long before their turn   R1, R2
+``frameends``       short frames and underruns at 1 to 8 lanes           R2, R4
+``resetload``       reset edges while a commit and a snapshot cross      R7, R9
 ==================  ===================================================  ==============
 
 The ``fullrate`` run offers a beat in every cycle in which a port is ready,
@@ -792,4 +796,6 @@ on every port. A lane that has carried a word of a frame must not drop
 ``pcs_ready`` is high on all the port's lanes and was high on all of them in
 the three cycles before, so a stall and the three cycles after it are not
 counted. A frame that ends in an underrun is held to the same rule, around
-its error column and up to its terminate column.
+its error column and up to its terminate column. Every run also checks that
+the load enables of the set in force (``clk_core``) and of the status
+snapshot (``clk_reg``) never change between two edges of their own clock.

@@ -122,7 +122,7 @@ foreach {stage pins x0 x1} [list \
         $members $stage [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 }
 
-source $flow_dir/fanout_trees.tcl
+if {$::env(FANOUT_TREES)} { source $flow_dir/fanout_trees.tcl }
 
 estimate_parasitics -placement
 repair_design
