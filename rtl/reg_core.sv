@@ -187,4 +187,16 @@ module reg_core (
 
     assign up_request = request_q;
 
+    // ------------------------------------------------------------------------------
+    // Load enable checks
+    // ------------------------------------------------------------------------------
+
+    // The enables that load the set in force and the snapshot may change only
+    // at a rising edge of clk. Between edges real flops could load part of a
+    // set, which a zero-delay simulation never shows. The domain's own reset
+    // clears those registers, so it is exempt.
+    always @(request_arrived) assert (clk || !rst_n) else $error("request_arrived changed between clk edges");
+    always @(apply)           assert (clk || !rst_n) else $error("apply changed between clk edges");
+    always @(snapshot)        assert (clk || !rst_n) else $error("snapshot changed between clk edges");
+
 endmodule

@@ -375,4 +375,15 @@ module reg_file (
         end
     end
 
+    // ------------------------------------------------------------------------------
+    // Load enable checks
+    // ------------------------------------------------------------------------------
+
+    // The enables that load the snapshot may change only at a rising edge of
+    // clk. Between edges real flops could load part of a set, which a
+    // zero-delay simulation never shows. The domain's own reset clears those
+    // registers, so it is exempt.
+    always @(ack_arrived)  assert (clk || !rst_n) else $error("ack_arrived changed between clk edges");
+    always @(status_taken) assert (clk || !rst_n) else $error("status_taken changed between clk edges");
+
 endmodule
