@@ -78,19 +78,15 @@
       "+test=workload",
       "+test=ports8",
       "+test=mixed",
-      "+test=resets",
+      "+test=resets,resetload",
       "+test=delete",
       "+test=backtoback",
       "+test=gaps",
       "+test=banks",
-      "+test=registers",
-      "+test=fabric",
-      "+test=longframe",
+      "+test=registers,fabric",
+      "+test=longframe,oddrows",
       "+test=fullrate",
-      "+test=oddrows",
-      "+test=storedgap",
-      "+test=frameends",
-      "+test=resetload"
+      "+test=storedgap,frameends"
     ]
   },
   "spec": "doc/plan.rst",

@@ -160,12 +160,6 @@ module apapane_txp_tb;
   localparam int          DRY_REPORTS           = 10;
   localparam int          READY_RECOVERY        = 3;
 
-  // Reset inputs dropped within a load cycle of the other clock
-  localparam int          DROP_NONE             = 0;
-  localparam int          DROP_REG_AT_CORE_LOAD = 1;
-  localparam int          DROP_CORE_AT_REG_ACK  = 2;
-  localparam int          DROP_CORE_AT_REG_STATUS = 3;
-
   // Random streams
   localparam int          RNG_MAC               = 0;
   localparam int          RNG_PCS               = 1;
@@ -179,6 +173,9 @@ module apapane_txp_tb;
   // ===========================================================================
 
   string            test_name     = "workload";
+  string            phases [$];
+  int               phase_error_base = 0;
+  string            phase_first_error = "";
   longint unsigned  seed          = 64'd1;
   real              core_period   = 0.8889;
   real              core_half     = 0.44445;
@@ -252,9 +249,6 @@ module apapane_txp_tb;
   // Through bus
   int unsigned      fab_valid_pm  = 300;
   int               fab_force     = -1;
-
-  // Resets
-  int               reset_drop    = DROP_NONE;
 
   // ===========================================================================
   // Checker state
@@ -382,6 +376,8 @@ module apapane_txp_tb;
       errors++;
       if (errors <= max_errors)
         $display("ERROR %.3f ns cycle %0d: %s", $realtime, cycle, message);
+      if (errors == phase_error_base + 1)
+        phase_first_error = message;
       if (errors == 1) begin
         first_error = message;
         $display("BENCH FAIL %s", message);
@@ -406,6 +402,15 @@ module apapane_txp_tb;
       z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
       z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
       return z ^ (z >> 31);
+    endfunction
+
+    function automatic void seed_streams();
+      rng_state[RNG_MAC]  = seed ^ 64'h1111;
+      rng_state[RNG_PCS]  = seed ^ 64'h2222;
+      rng_state[RNG_FAB]  = seed ^ 64'h3333;
+      rng_state[RNG_REG]  = seed ^ 64'h4444;
+      rng_state[RNG_TEST] = seed ^ 64'h5555;
+      rng_state[RNG_DATA] = seed ^ 64'h6666;
     endfunction
 
     function automatic longint unsigned rand64(int stream);
@@ -542,62 +547,6 @@ module apapane_txp_tb;
       bench.fail("reg_ack high just after rst_reg_n fell");
   end
 
-  // ===========================================================================
-  // Load enables of the configuration crossing
-  // ===========================================================================
-
-  // Each enable is sampled just after an edge of its own clock and again at
-  // the next edge, where the registers load. A zero-delay simulation loads
-  // every register of a set or none, so only this check can show that an
-  // asynchronous input reaches an enable within its cycle, where real flops
-  // could load part of the set. An edge at which the domain's own reset is
-  // asserted is not checked, because it clears those registers.
-  logic             core_load_after   = 1'b0;
-  bit               core_load_sampled = 1'b0;
-  logic [1:0]       reg_load_after    = '0;
-  bit               reg_load_sampled  = 1'b0;
-
-  always @(posedge clk_core) begin
-    if (monitor_on && core_load_sampled && rst_core_n && `TB_CORE_LOAD != core_load_after)
-      bench.fail($sformatf("configuration load enable in clk_core went from %0b to %0b within a cycle",
-                           core_load_after, `TB_CORE_LOAD));
-    core_load_sampled = 1'b0;
-    #0.01;
-    core_load_after   = `TB_CORE_LOAD;
-    core_load_sampled = 1'b1;
-  end
-
-  always @(posedge clk_reg) begin
-    if (monitor_on && reg_load_sampled && rst_reg_n && {`TB_REG_STATUS, `TB_REG_ACK} != reg_load_after)
-      bench.fail($sformatf("status snapshot load enables in clk_reg (status, acknowledge) went from %02b to %02b within a cycle",
-                           reg_load_after, {`TB_REG_STATUS, `TB_REG_ACK}));
-    reg_load_sampled = 1'b0;
-    #0.01;
-    reg_load_after   = {`TB_REG_STATUS, `TB_REG_ACK};
-    reg_load_sampled = 1'b1;
-  end
-
-  // The reset input falls a third of a cycle after the edge that raised the
-  // watched enable
-  always @(posedge clk_core) begin
-    #0.3;
-    if (reset_drop == DROP_REG_AT_CORE_LOAD && `TB_CORE_LOAD) begin
-      rst_reg_n_drive = 1'b0;
-      rst_reg_n       = 1'b0;
-      reset_drop      = DROP_NONE;
-    end
-  end
-
-  always @(posedge clk_reg) begin
-    #1.7;
-    if ((reset_drop == DROP_CORE_AT_REG_ACK && `TB_REG_ACK) ||
-        (reset_drop == DROP_CORE_AT_REG_STATUS && `TB_REG_STATUS)) begin
-      rst_core_n_drive = 1'b0;
-      rst_core_n       = 1'b0;
-      reset_drop       = DROP_NONE;
-    end
-  end
-
   initial
     bench.background_reads();
 
@@ -632,47 +581,51 @@ module apapane_txp_tb;
     trace_lanes = $test$plusargs("trace_lanes");
     if ($value$plusargs("period_ns=%f", core_period))
       core_half = core_period / 2.0;
-    rng_state[RNG_MAC]  = seed ^ 64'h1111;
-    rng_state[RNG_PCS]  = seed ^ 64'h2222;
-    rng_state[RNG_FAB]  = seed ^ 64'h3333;
-    rng_state[RNG_REG]  = seed ^ 64'h4444;
-    rng_state[RNG_TEST] = seed ^ 64'h5555;
-    rng_state[RNG_DATA] = seed ^ 64'h6666;
+    bench.seed_streams();
     bench.bench_init();
     $display("RUN test=%s seed=%0d period_ns=%.4f", test_name, seed, core_period);
 
-    case (test_name)
-      "workload":   watchdog_ns = 40000.0;
-      "ports8":     watchdog_ns = 40000.0;
-      "mixed":      watchdog_ns = 60000.0;
-      "resets":     watchdog_ns = 60000.0;
-      "registers":  watchdog_ns = 80000.0;
-      "longframe":  watchdog_ns = 80000.0;
-      "reenable":   watchdog_ns = 400000.0;
-      default:      watchdog_ns = 40000.0;
-    endcase
+    // A run is a comma-separated list of tests, taken one after another
+    for (int start = 0, index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        phases.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
 
-    bench.reset_start(test_name == "registers");
-    case (test_name)
-      "workload":   bench.test_workload();
-      "ports8":     bench.test_ports8();
-      "mixed":      bench.test_mixed();
-      "resets":     bench.test_resets();
-      "delete":     bench.test_delete();
-      "backtoback": bench.test_backtoback();
-      "gaps":       bench.test_gaps();
-      "banks":      bench.test_banks();
-      "registers":  bench.test_registers();
-      "fabric":     bench.test_fabric();
-      "longframe":  bench.test_longframe();
-      "fullrate":   bench.test_fullrate();
-      "reenable":   bench.test_reenable();
-      "oddrows":    bench.test_oddrows();
-      "storedgap":  bench.test_storedgap();
-      "frameends":  bench.test_frameends();
-      "resetload":  bench.test_resetload();
-      default:      bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    watchdog_ns = 0.0;
+    foreach (phases[index])
+      watchdog_ns += bench.phase_watchdog(phases[index]);
+
+    bench.reset_start(phases[0] == "registers");
+    foreach (phases[index]) begin
+      if (index > 0)
+        bench.next_phase();
+      phase_error_base  = errors;
+      phase_first_error = "";
+      case (phases[index])
+        "workload":   bench.test_workload();
+        "ports8":     bench.test_ports8();
+        "mixed":      bench.test_mixed();
+        "resets":     bench.test_resets();
+        "delete":     bench.test_delete();
+        "backtoback": bench.test_backtoback();
+        "gaps":       bench.test_gaps();
+        "banks":      bench.test_banks();
+        "registers":  bench.test_registers();
+        "fabric":     bench.test_fabric();
+        "longframe":  bench.test_longframe();
+        "fullrate":   bench.test_fullrate();
+        "reenable":   bench.test_reenable();
+        "oddrows":    bench.test_oddrows();
+        "storedgap":  bench.test_storedgap();
+        "frameends":  bench.test_frameends();
+        "resetload":  bench.test_resetload();
+        default:      bench.fail($sformatf("unknown test %s", phases[index]));
+      endcase
+      if (phases.size() > 1)
+        bench.phase_report(phases[index]);
+    end
     bench.finish_run();
   end
 

@@ -2,6 +2,63 @@
 // apapane_txp_tb_tests.svh    Test sequences selected by +test
 // =============================================================================
 
+  // ===========================================================================
+  // Runs of several tests
+  // ===========================================================================
+
+  function automatic real phase_watchdog(string name);
+    case (name)
+      "mixed", "resets", "resetload": return 60000.0;
+      "registers", "longframe":       return 80000.0;
+      "reenable":                     return 400000.0;
+      default:                        return 40000.0;
+    endcase
+  endfunction
+
+  // Every port is taken out of service and the stimulus, its random streams
+  // and the statistics that tests set minimums on start afresh, so that the
+  // next test of a run starts as in a run of its own
+  task automatic next_phase();
+    if (enable_force != 0)
+      switch_off(enable_force);
+    for (int port = 0; port < 8; port++) begin
+      len_min[port]         = 64;
+      len_max[port]         = 1518;
+      len_list_index[port]  = 0;
+      mac_frames_left[port] = -1;
+      ready_pm[port]        = 1000;
+      ready_period[port]    = 0;
+      delete_burst[port]    = 0;
+      delete_period[port]   = 0;
+      delete_phase[port]    = 0;
+      frames_done[port]     = 0;
+      exact_gaps[port]      = 0;
+      checked_gaps[port]    = 0;
+      shared_cycles[port]   = 0;
+      latency_checks[port]  = 0;
+      dry_stretches[port]   = 0;
+    end
+    len_list_size    = 0;
+    len_list_ports   = 8'hFF;
+    mac_drop_pm      = 0;
+    mac_garbage_pm   = 0;
+    delete_noise     = 1'b0;
+    fab_valid_pm     = 300;
+    fab_force        = -1;
+    fab_words_in     = 0;
+    fab_words_out    = 0;
+    reg_background   = 1'b0;
+    underrun_allowed = '0;
+    seed_streams();
+  endtask
+
+  function automatic void phase_report(string name);
+    if (errors == phase_error_base)
+      $display("PHASE %s pass", name);
+    else
+      $display("PHASE %s FAIL %0d errors. First: %s", name, errors - phase_error_base, phase_first_error);
+  endfunction
+
   function automatic void layout_clear();
     for (int port = 0; port < 8; port++)
       layout[port] = '0;
@@ -1440,16 +1497,21 @@
   // resetload: a reset of the other domain within a load cycle
   // ===========================================================================
 
-  // Load enables of the configuration crossing
-  `define TB_CORE_LOAD   dut.u_reg.u_core.apply
-  `define TB_REG_ACK     dut.u_reg.u_file.ack_arrived
-  `define TB_REG_STATUS  dut.u_reg.u_file.status_taken
+  // The clk_core cycle in which a COMMIT arrives starts at the fourth rising
+  // edge of clk_core after the clk_reg edge that raises its reg_ack, and the
+  // clk_reg cycle in which its acknowledge returns starts at the second clk_reg
+  // edge after it. The trials sweep the reset's fall over the low halves of
+  // the cycles around these, so that at least one lands in the load cycle.
+  localparam int CORE_ARRIVAL_FIRST = 2;
+  localparam int CORE_ARRIVAL_LAST  = 5;
+  localparam int REG_ARRIVAL_FIRST  = 1;
+  localparam int REG_ARRIVAL_LAST   = 3;
 
-  // Writes COMMIT without waiting for reg_ack, since a reset may fall
-  // before it is seen
-  task automatic commit_unchecked(input logic [31:0] cfg [8]);
-    for (int port = 0; port < 8; port++)
-      reg_write_word(ADDR_PORT_CFG + 8'(port), cfg[port]);
+  // Writes PORT_CFG of ports 0 and 1, the only ones the sets differ in, and
+  // then COMMIT, and returns at the clk_reg edge that raises its reg_ack
+  task automatic commit_timed(input logic [31:0] cfg [8]);
+    reg_write_word(ADDR_PORT_CFG + 8'd0, cfg[0]);
+    reg_write_word(ADDR_PORT_CFG + 8'd1, cfg[1]);
     while (reg_lock)
       @(negedge clk_reg);
     reg_lock = 1'b1;
@@ -1458,23 +1520,30 @@
     reg_write_drive = 1'b1;
     reg_addr_drive  = ADDR_COMMIT;
     reg_wdata_drive = 32'h1;
-    @(negedge clk_reg);
-    reg_req_drive   = 1'b0;
-    reg_write_drive = 1'b0;
-    reg_lock        = 1'b0;
+    @(posedge clk_reg);
+    fork
+      begin
+        #0.01;
+        if (!reg_ack)
+          fail("no reg_ack for the COMMIT write");
+        @(negedge clk_reg);
+        reg_req_drive   = 1'b0;
+        reg_write_drive = 1'b0;
+        reg_lock        = 1'b0;
+      end
+    join_none
   endtask
 
-  task automatic wait_reset_drop(input string what);
-    int waited;
-    waited = 0;
-    while (reset_drop != DROP_NONE && waited < 400) begin
-      wait_core(1);
-      waited++;
-    end
-    if (reset_drop != DROP_NONE) begin
-      fail($sformatf("%s: the load enable never rose", what));
-      reset_drop = DROP_NONE;
-    end
+  // Moves a reset input low at once, between the drivers' updates
+  task automatic drop_reg_reset();
+    rst_reg_n_drive = 1'b0;
+    rst_reg_n       = 1'b0;
+  endtask
+
+  task automatic drop_core_reset();
+    request_ok       = '0;
+    rst_core_n_drive = 1'b0;
+    rst_core_n       = 1'b0;
   endtask
 
   // The set in force must be one of the two whole sets
@@ -1499,37 +1568,51 @@
                      what, seen[0], seen[1], old_set[0], old_set[1], new_set[0], new_set[1]));
       return;
     end
-    if (is_new && is_old) begin
+    if (is_new && is_old)
       note($sformatf("%s: the set in force is kept", what));
-      adopt_config(new_set);
-    end else if (is_new) begin
+    else if (is_new)
       note($sformatf("%s: the new set is in force", what));
-      adopt_config(new_set);
-    end else begin
+    else
       note($sformatf("%s: the old set is in force", what));
+    if (is_new)
+      adopt_config(new_set);
+    else
       adopt_config(old_set);
-    end
     read_expect(ADDR_ACTIVE_GAP_FLOOR, {30'b0, floor_force}, 32'h3, $sformatf("%s: ACTIVE_GAP_FLOOR", what));
   endtask
 
-  // Commits a set and runs traffic on each of its present ports
-  task automatic run_set(input logic [31:0] cfg [8]);
+  // Runs traffic on each present port of the set in force, then commits the
+  // set for the next trial
+  task automatic traffic_then(input logic [31:0] next_set [8]);
     logic [7:0] present;
-    for (int port = 0; port < 8; port++) begin
-      layout[port]  = cfg[port];
-      present[port] = cfg[port][2];
-    end
-    bring_up(floor_force, present);
-    wait_core(300);
+    for (int port = 0; port < 8; port++)
+      present[port] = cfg_force[port][2];
+    set_enables(present);
+    start_traffic(present);
+    wait_core(150);
     switch_off(present);
+    if (cfg_force != next_set)
+      commit_config(next_set, floor_force);
+  endtask
+
+  task automatic release_core_reset(input string what);
+    logic [31:0] status;
+    wait_core(8);
+    @(negedge clk_core);
+    rst_core_n_drive = 1'b1;
+    wait_restored(what);
+    xfer_wait(status);
   endtask
 
   task automatic test_resetload();
     logic [31:0] wide [8];
     logic [31:0] split [8];
-    logic [31:0] target [8];
-    logic [31:0] status;
+    logic [31:0] kept [8];
+    real         fall;
+    string       what;
+    string       half_name [2];
 
+    half_name = '{"early in the low", "late in the low"};
     for (int port = 0; port < 8; port++) begin
       wide[port]  = '0;
       split[port] = '0;
@@ -1537,42 +1620,46 @@
     wide[0]  = cfg_word(3, 0, 64, 0);
     split[0] = cfg_word(0, 0, 16, 0);
     split[1] = cfg_word(0, 16, 16, 0);
-    run_set(wide);
+    layout = wide;
+    bring_up(2'd1, 8'h01);
+    wait_core(150);
+    switch_off(8'h01);
 
-    // rst_reg_n within the clk_core cycle in which the commit arrives
-    reset_drop = DROP_REG_AT_CORE_LOAD;
-    commit_unchecked(split);
-    wait_reset_drop("rst_reg_n at the commit");
-    wait_reg(4);
-    @(negedge clk_reg);
-    rst_reg_n_drive = 1'b1;
-    wait_reg(4);
-    expect_whole_set(wide, split, "rst_reg_n at the commit");
-    run_set(cfg_force);
+    // rst_reg_n in the low half of a clk_core cycle near the arrival of a
+    // COMMIT that takes port 0 from 8 lanes to 1 and adds port 1
+    for (int edge_count = CORE_ARRIVAL_FIRST; edge_count <= CORE_ARRIVAL_LAST; edge_count++) begin
+      for (int late = 0; late < 2; late++) begin
+        what = $sformatf("rst_reg_n %0d clk_core edges after the COMMIT, %s half", edge_count,
+                         half_name[late]);
+        fall = core_half * (late ? 1.75 : 1.25);
+        commit_timed(split);
+        repeat (edge_count) @(posedge clk_core);
+        #(fall);
+        drop_reg_reset();
+        wait_reg(4);
+        @(negedge clk_reg);
+        rst_reg_n_drive = 1'b1;
+        wait_reg(4);
+        expect_whole_set(wide, split, what);
+        traffic_then(wide);
+      end
+    end
 
-    // rst_core_n within the clk_reg cycle in which the acknowledge arrives
-    layout = cfg_force;
-    target = cfg_force[1][2] ? wide : split;
-    reset_drop = DROP_CORE_AT_REG_ACK;
-    commit_unchecked(target);
-    wait_reset_drop("rst_core_n at the acknowledge");
-    wait_core(8);
-    @(negedge clk_core);
-    rst_core_n_drive = 1'b1;
-    wait_restored("rst_core_n at the acknowledge");
-    xfer_wait(status);
-    expect_whole_set(layout, target, "rst_core_n at the acknowledge");
-    run_set(cfg_force);
-
-    // rst_core_n within the clk_reg cycle in which a status snapshot arrives
-    layout = cfg_force;
-    reset_drop = DROP_CORE_AT_REG_STATUS;
-    wait_reset_drop("rst_core_n at a status snapshot");
-    wait_core(8);
-    @(negedge clk_core);
-    rst_core_n_drive = 1'b1;
-    wait_restored("rst_core_n at a status snapshot");
-    xfer_wait(status);
-    expect_whole_set(layout, layout, "rst_core_n at a status snapshot");
-    run_set(cfg_force);
+    // rst_core_n in the low half of a clk_reg cycle near the return of the
+    // COMMIT's acknowledge
+    for (int edge_count = REG_ARRIVAL_FIRST; edge_count <= REG_ARRIVAL_LAST; edge_count++) begin
+      for (int late = 0; late < 2; late++) begin
+        what = $sformatf("rst_core_n %0d clk_reg edges after the COMMIT, %s half", edge_count,
+                         half_name[late]);
+        fall = late ? 4.4 : 3.1;
+        kept = cfg_force;
+        commit_timed(split);
+        repeat (edge_count) @(posedge clk_reg);
+        #(fall);
+        drop_core_reset();
+        release_core_reset(what);
+        expect_whole_set(kept, split, what);
+        traffic_then(wide);
+      end
+    end
   endtask

@@ -19,8 +19,8 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed resets delete backtoback gaps banks registers fabric longframe fullrate
-           oddrows storedgap frameends resetload)
+    tests=(workload ports8 mixed resets,resetload delete backtoback gaps banks registers,fabric
+           longframe,oddrows fullrate storedgap,frameends)
 fi
 
 build=build/tb/$name
@@ -62,9 +62,10 @@ for test in "${tests[@]}"; do
         verdict=FAIL
         failed=$((failed + 1))
     fi
-    printf "%-12s %-5s %6.2f s  %s\n" "$test" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+    printf "%-20s %-5s %6.2f s  %s\n" "$test" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
     if [ "$verdict" = FAIL ]; then
         grep -m 3 -E "^ERROR|BENCH FAIL" "$log" | sed 's/^/    /'
+        grep "^PHASE .* FAIL" "$log" | sed 's/^/    /'
     fi
 done
 printf "total %.2f s, %d of %d failed\n" "$total" "$failed" "${#tests[@]}"
