@@ -763,26 +763,39 @@ Interface Specification at the column level, with its own tests. The
 self-checking testbench in ``tb/`` is written from the Interface
 Specification, apart from the RTL. Its runs are listed below.
 
-==================  ===================================================  ==============
-Run                 Purpose                                              Review items
-==================  ===================================================  ==============
-``workload``        1 x 800G, throughput and power workload              R6
-``ports8``          8 x 100G, slowest port's throughput                  R6
-``mixed``           50G at half fill, speed change in service            R8, case 3
-``resets``          each reset alone in traffic, first cycle after       R7, R9, case 2
-``delete``          deletion latency, gap floor, saturation              R2, case 5
-``backtoback``      frames of 64 to 1518 bytes, running total            R1, R3
-``gaps``            ``in_valid`` gaps inside packets                     R4
-``banks``           forced bank conflicts with scoreboard                R5
-``registers``       register port and refused commits                    R8
-``fabric``          through bus                                          
-``longframe``       long frames in a small region, underrun              R4, case 4
-``fullrate``        8 x 100G at full rate, underrun in service           R4, D1
-``oddrows``         800G in odd regions of 83 and 127 rows               R5
-``storedgap``       exact gaps of frames stored long before their turn   R1, R2
-``frameends``       short frames and underruns at 1 to 8 lanes           R2, R4
-``resetload``       reset edges while a commit and a snapshot cross      R7, R9
-==================  ===================================================  ==============
+=======================  =========================================================  ==============
+Run                      Purpose                                                    Review items
+=======================  =========================================================  ==============
+``workload``             1 x 800G, throughput and power workload                    R6
+``ports8``               8 x 100G, slowest port's throughput                        R6
+``mixed``                50G at half fill, speed change in service                  R8, case 3
+``resets,resetload``     each reset alone in traffic, first cycle after, then       R7, R9, case 2
+                         reset edges while a commit and its acknowledge cross
+``delete``               deletion latency, gap floor, saturation                    R2, case 5
+``backtoback``           frames of 64 to 1518 bytes, running total                  R1, R3
+``gaps``                 ``in_valid`` gaps inside packets                           R4
+``banks``                forced bank conflicts with scoreboard                      R5
+``registers,fabric``     register port and refused commits, then the through bus    R8
+``longframe,oddrows``    long frames in a small region, underrun, then 800G in      R4, R5, case 4
+                         odd regions of 83 and 127 rows
+``fullrate``             8 x 100G at full rate, underrun in service                 R4, D1
+``storedgap,frameends``  exact gaps of frames stored long before their turn, then   R1, R2, R4
+                         short frames and underruns at 1 to 8 lanes
+=======================  =========================================================  ==============
+
+A run names its tests separated by commas. They run one after another, and
+each starts with every port drained, the stimulus at its starting values and
+its random streams seeded afresh. Every test can also be run alone.
+
+The ``resetload`` phase takes ``rst_reg_n`` low in the low half of a
+``clk_core`` cycle, 2 to 5 ``clk_core`` edges after the ``clk_reg`` edge that
+raises ``reg_ack`` for a COMMIT, and ``rst_core_n`` low in the low half of a
+``clk_reg`` cycle, 1 to 3 ``clk_reg`` edges after it, each early and late in
+that half. The COMMIT takes port 0 from 8 lanes to 1 and adds port 1 with 1
+lane. The request arrives 4 ``clk_core`` edges and the acknowledge 2
+``clk_reg`` edges after that ``reg_ack`` edge, so both load cycles are
+covered. After each reset, ``ACTIVE_CFG`` must read back one whole set, old
+or new, and traffic must pass on its ports.
 
 The ``fullrate`` run offers a beat in every cycle in which a port is ready,
 with store and forward, frame lengths uniform over 64 to 1518 bytes and every
@@ -796,6 +809,10 @@ on every port. A lane that has carried a word of a frame must not drop
 ``pcs_ready`` is high on all the port's lanes and was high on all of them in
 the three cycles before, so a stall and the three cycles after it are not
 counted. A frame that ends in an underrun is held to the same rule, around
-its error column and up to its terminate column. Every run also checks that
-the load enables of the set in force (``clk_core``) and of the status
-snapshot (``clk_reg``) never change between two edges of their own clock.
+its error column and up to its terminate column.
+
+The register port's RTL holds immediate assertions, active in every run, that
+the load enables of the set in force and of the snapshot (``clk_core``) and of
+the status snapshot (``clk_reg``) change only at a rising edge of their own
+clock, except while that domain's own reset is asserted. Synthesis reads the
+RTL without assertions.
