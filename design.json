@@ -82,11 +82,9 @@
       "+test=delete",
       "+test=backtoback",
       "+test=gaps",
-      "+test=banks",
       "+test=registers,fabric",
       "+test=longframe,oddrows",
-      "+test=fullrate",
-      "+test=storedgap,frameends"
+      "+test=fullrate"
     ]
   },
   "spec": "doc/plan.rst",

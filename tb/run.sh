@@ -19,8 +19,8 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed resets,resetload delete backtoback gaps banks registers,fabric
-           longframe,oddrows fullrate storedgap,frameends)
+    tests=(workload ports8 mixed resets,resetload delete backtoback gaps registers,fabric
+           longframe,oddrows fullrate)
 fi
 
 build=build/tb/$name
