@@ -42,6 +42,8 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 031  0fa2a99     sign-off            -1491.7   -13,400   -85.5      1,114     962        168,538  25,611
 032  0fa2a99     global route        -922.3    -8,225    -113.2     10,074    -          168,538  25,611
 033  0fa2a99     global route        -916.7    -9,173    -133.4     3,268     -          168,538  25,611
+034  0fa2a99     detailed route      -916.7    -9,173    -133.4     3,268     83,518     168,538  25,611
+035  23c7d6f     global route        -1019.1   -10,879   -128.6     1,359     -          170,548  25,841
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -102,7 +104,12 @@ its figures in ``runs/signoff.csv`` (run 031, ``runs/031_full_signoff.rst``).
 Runs 032 and 033 rebuild from synthesis with the fanout trees and the
 descriptor macro grid of commits 93faabc and 0765b9c, and give their
 figures at global route with global-route parasitics and their overflow
-after 5 rounds.
+after 5 rounds. Run 034 repeats run 033 from synthesis to the digit, and
+gives as DRC the router's count after its iteration 1; it was stopped in
+iteration 2. Run 035 takes the RTL of commit 23c7d6f, with the stream and
+crossing mends, through the flow of commit ae86a61 (the die of the RTL
+freeze, no fanout trees), and gives its figures at global route
+(``runs/034_stream_mends.rst``).
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the
