@@ -53,20 +53,19 @@ After detailed placement, without timing repair, run 035 reads -782.7 ps
 and -6,574 ns at SS in ``func`` against -944.8 ps and -5,409 ns in run 030.
 Its figures through global routing are compared with run 030 below.
 
-==================================  ============  ============
-Figure                              Run 030       Run 035
-==================================  ============  ============
-Cells synthesized                   168,538       170,548
-Clock stage, SS WNS and hold        -718.4, -56.2 -745.6, -58.8
-Clock stage, FF WNS and hold        -204.8, -46.0 -195.3, -58.3
-Cells after the clock stage         197,185       198,990
-Hold buffers after the clock stage  3.83%         3.8%
-Overflow after 5 rounds             1,114         1,359
-Wire length at global route         3,459,686 um  3,552,920 um
-Global route, SS WNS and hold       -1116.6,      -1019.1,
-                                    -80.2         -128.6
-Global route, FF WNS and hold       -561.3, -95.7 -502.3, -129.0
-==================================  ============  ============
+==================================  ===============  ===============
+Figure                              Run 030          Run 035
+==================================  ===============  ===============
+Cells synthesized                   168,538          170,548
+Clock stage, SS WNS and hold        -718.4, -56.2    -745.6, -58.8
+Clock stage, FF WNS and hold        -204.8, -46.0    -195.3, -58.3
+Cells after the clock stage         197,185          198,990
+Hold buffers after the clock stage  3.83%            3.8%
+Overflow after 5 rounds             1,114            1,359
+Wire length at global route         3,459,686 um     3,552,920 um
+Global route, SS WNS and hold       -1116.6, -80.2   -1019.1, -128.6
+Global route, FF WNS and hold       -561.3, -95.7    -502.3, -129.0
+==================================  ===============  ===============
 
 The overflow of run 035 lies mostly on M6 (866), as in run 030:
 
