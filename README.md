@@ -30,7 +30,7 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  ten sign-off runs in about 30 s that all pass with their default seed
+  ten sign-off runs in about 36 s that all pass with their default seed
   (commit 17bf553). Every run checks the lane rule of section 5.1 on every
   port, under lane stalls and around underruns, and the register port's
   assertions check in every run that the crossing's load enables change
