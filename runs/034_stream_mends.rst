@@ -76,11 +76,34 @@ The overflow of run 035 lies mostly on M6 (866), as in run 030:
    M6             1732253        865965           49.99%             3 /  0 / 866
    Total         10911860       5299634           48.57%            13 /  7 / 1359
 
-Detailed routing of run 035 was started on thirteen threads with
-``DR_END_ITERATION`` at 10. Its outcome is not part of this record.
+Detailed routing of run 035 on thirteen threads took 10 minutes for pin
+access and then followed run 030 closely, iteration by iteration:
+
+=========  ==========  ==========
+Iteration  Run 030     Run 035
+=========  ==========  ==========
+0          117,336     120,825
+1          37,409      39,410
+2          36,773      38,268
+3          5,668       5,592
+4          2,423       2,392
+5          1,444       1,611
+6          1,104       1,419
+7          955         1,213
+8          -           1,079
+9          -           966
+=========  ==========  ==========
+
+Iterations 8 and 9, which ``DR_END_ITERATION`` of 10 now allows, removed
+about a tenth of what was left each, at about three minutes each. The
+routed database, its extraction and the GDS were not finished within the
+session, so no routed timing, DRC or sign-off figure of run 035 exists.
 
 Not Run
 =======
 
 No sign-off run has read run 035. Its descriptor macros carry the wider
-straps of commit 93faabc, so its static drop is not known yet.
+straps of commit 93faabc, so its static drop is not known yet. The signoff
+``--early`` run on its placed database passes ``lock``, ``placement``,
+``exceptions``, ``constrained`` and ``sdc`` with the constraints of commit
+fd9f8f0, and the floorplan and scan checks of CI pass on it (48.3%).
