@@ -84,7 +84,8 @@ Open (each listed in `signoff/pending` with its figure and cause):
   after the clock stage and 164.0 ps routed in run 030; sign-off's port skew
   and clock pin slew also fail).
 - Routing: global routing leaves 1,359 overflow after five rounds, 866 of it
-  on M6 (run 035), and detailed routing of run 030 left 955 violations,
+  on M6, and detailed routing 966 violations after iteration 9 (run 035);
+  detailed routing of run 030 left 955 violations,
   which sign-off reads as 141 shorts and 7 of 10 judged DRC rules broken
   (run 031).
 - Static drop: 3.37% on VDD at descriptor macro 0 and 2.88% on VSS
