@@ -92,10 +92,12 @@ Iteration  Run 030     Run 035
 7          955         1,213
 8          -           1,079
 9          -           966
+10         -           589
 =========  ==========  ==========
 
-Iterations 8 and 9, which ``DR_END_ITERATION`` of 10 now allows, removed
-about a tenth of what was left each, at about three minutes each. The
+Iterations 8 to 10, which ``DR_END_ITERATION`` of 10 now allows, took
+about three minutes each and removed a tenth to two fifths of what was left,
+ending at 589 violations with every net routed. The
 routed database, its extraction and the GDS were not finished within the
 session, so no routed timing, DRC or sign-off figure of run 035 exists.
 

@@ -15,7 +15,7 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 The design is **not signed off**. The RTL is that of commit 17bf553. Its
 latest layout is run 035, on the netlist that this RTL synthesizes to,
-whose detailed routing left 966 violations after iteration 9; its routed
+whose detailed routing left 589 violations after iteration 10; its routed
 database was not finished, so no routed timing or sign-off figure of it
 exists (runs/034_stream_mends.rst). The latest full sign-off run is run
 031, on the routed database of run 030 (RTL 0fa2a99, flow 8b495a7), which
@@ -84,7 +84,7 @@ Open (each listed in `signoff/pending` with its figure and cause):
   after the clock stage and 164.0 ps routed in run 030; sign-off's port skew
   and clock pin slew also fail).
 - Routing: global routing leaves 1,359 overflow after five rounds, 866 of it
-  on M6, and detailed routing 966 violations after iteration 9 (run 035);
+  on M6, and detailed routing 589 violations after iteration 10 (run 035);
   detailed routing of run 030 left 955 violations,
   which sign-off reads as 141 shorts and 7 of 10 judged DRC rules broken
   (run 031).
@@ -127,7 +127,7 @@ Known weaknesses:
 | SLVT share | at most 28% of cells | 14.2% after the clock stage (run 035), 13.49% routed (run 030) | runs 035, 030 |
 | Static IR drop | at most 2.5% per rail | 3.37% VDD at descriptor macro 0, 2.88% VSS (sign-off `ir`) | run 031 |
 | Global routing | no overflow before detailed routing | 1,359 overflow after 5 rounds, 866 on M6 | run 035 |
-| Detailed routing | no violation | 966 violations after iteration 9 (run 035); 955 after iteration 7 in run 030, read by sign-off as 141 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 035, 030, 031 |
+| Detailed routing | no violation | 589 violations after iteration 10 (run 035); 955 after iteration 7 in run 030, read by sign-off as 141 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 035, 030, 031 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (815.5 at staging depth 2, 967.3 at 6 on commit 8eb77d8) | bench `workload`, 17bf553 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on commit 8eb77d8) | bench `ports8`, 17bf553 |
 | Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 17bf553 |
