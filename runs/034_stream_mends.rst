@@ -97,9 +97,21 @@ Iteration  Run 030     Run 035
 
 Iterations 8 to 10, which ``DR_END_ITERATION`` of 10 now allows, took
 about three minutes each and removed a tenth to two fifths of what was left,
-ending at 589 violations with every net routed. The
-routed database, its extraction and the GDS were not finished within the
-session, so no routed timing, DRC or sign-off figure of run 035 exists.
+ending at 589 violations with every net routed.
+
+The final stage extracts the routed design and times it:
+
+::
+
+   final: 198990 cells, 35873.3 um2, SLVT 14.2%
+   final: SS wns -1301.9 tns -14085426.3 hold -137.3, FF wns -787.0 tns -1761078.7 hold -140.6
+
+Against run 030 (-1491.7 ps and -911.3 ps of setup, -85.5 and -89.9 ps of
+hold) setup is better by 190 ps at SS and 124 ps at FF, and hold worse by
+about 50 ps, since no hold repair runs after global routing. The GDS was
+written; sign-off has not read it.
+
+
 
 Not Run
 =======

@@ -43,7 +43,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 032  0fa2a99     global route        -922.3    -8,225    -113.2     10,074    -          168,538  25,611
 033  0fa2a99     global route        -916.7    -9,173    -133.4     3,268     -          168,538  25,611
 034  0fa2a99     detailed route      -916.7    -9,173    -133.4     3,268     83,518     168,538  25,611
-035  23c7d6f     detailed route      -1019.1   -10,879   -128.6     1,359     589        170,548  25,841
+035  23c7d6f     GDS                 -1301.9   -14,085   -137.3     1,359     589        170,548  25,841
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -108,7 +108,7 @@ after 5 rounds. Run 034 repeats run 033 from synthesis to the digit, and
 gives as DRC the router's count after its iteration 1; it was stopped in
 iteration 2. Run 035 takes the RTL of commit 23c7d6f, with the stream and
 crossing mends, through the flow of commit ae86a61 (the die of the RTL
-freeze, no fanout trees), and gives its figures at global route and, as
+freeze, no fanout trees), and gives its extracted slack and hold and, as
 DRC, the router's count after its iteration 10 (``runs/034_stream_mends.rst``).
 
 Runs 021 to 024 placed in scratch folders that held the synthesized

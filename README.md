@@ -15,12 +15,13 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 The design is **not signed off**. The RTL is that of commit 17bf553. Its
 latest layout is run 035, on the netlist that this RTL synthesizes to,
-whose detailed routing left 589 violations after iteration 10; its routed
-database was not finished, so no routed timing or sign-off figure of it
-exists (runs/034_stream_mends.rst). The latest full sign-off run is run
-031, on the routed database of run 030 (RTL 0fa2a99, flow 8b495a7), which
-ended SIGNOFF FAIL (runs/031_full_signoff.rst). Each figure below names its
-run; the run table and records are in `runs/`.
+taken to the GDS: detailed routing left 589 violations after iteration 10
+with every net routed, and the extracted design reads -1301.9 ps of setup
+and -137.3 ps of hold at SS (runs/034_stream_mends.rst). No sign-off run
+has read it. The latest full sign-off run is run 031, on the routed
+database of run 030 (RTL 0fa2a99, flow 8b495a7), which ended SIGNOFF FAIL
+(runs/031_full_signoff.rst). Each figure below names its run; the run
+table and records are in `runs/`.
 
 Closed:
 
@@ -71,7 +72,8 @@ Open (each listed in `signoff/pending` with its figure and cause):
   each moved the fault elsewhere, so none was taken. Other seeds of
   `banks`, `fullrate`, `reenable` and `oddrows` fail as listed.
 - Setup: -782.7 ps after detailed placement, -745.6 ps after the clock stage
-  and -1019.1 ps at global route at SS (run 035); -1.4917 ns routed and
+  and -1019.1 ps at global route and -1301.9 ps routed and extracted at SS
+  (run 035); -1.4917 ns routed and
   extracted in sign-off (run 031). The worst paths are the read scheduler's
   `ahead_q` (logic depth and distance) and the fan-out of the packer's lane
   owner registers through chains of repair buffers. Buffer trees by location
@@ -117,10 +119,10 @@ Known weaknesses:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -782.7 ps placed (TNS -6,574 ns), -745.6 ps after the clock stage, -1019.1 ps at global route | run 035 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -782.7 ps placed (TNS -6,574 ns), -745.6 ps after the clock stage, -1019.1 ps at global route, -1301.9 ps routed (TNS -14,085 ns) | run 035 |
 | | met routed | -1.4917 ns in sign-off on the routed database of RTL 0fa2a99 | run 031 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +231.8 ps | run 030 |
-| Hold at SS and FF | met | -58.8 ps at SS and -58.3 ps at FF after the clock stage, -128.6 and -129.0 ps at global route (run 035); -85.5 ps in `func`, -151.3 ps in `shift` in sign-off (run 031) | runs 035, 031 |
+| Hold at SS and FF | met | -58.8 ps at SS and -58.3 ps at FF after the clock stage, -128.6 and -129.0 ps at global route, -137.3 and -140.6 ps routed (run 035); -85.5 ps in `func`, -151.3 ps in `shift` in sign-off (run 031) | runs 035, 031 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 320.6 to 422.6 ps, skew 102.0 ps at SS after the clock stage; 334.1 to 498.0 ps, skew 164.0 ps routed | run 030, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; both descriptor macros over 40 ps off their listed offsets at SS | run 030, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 3.8% after the clock stage (run 035), 3.83% routed (run 030) | runs 035, 030 |
