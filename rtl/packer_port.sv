@@ -437,8 +437,9 @@ module packer_port #(
         // is left to read, which keeps cut-through frames and underruns
         // going. Slots count as full only once a pending release has freed
         // its slot, and a terminate waiting as the first word of a lane pair
-        // starts the next frame as soon as its first row is held, because
-        // only the start column can complete that pair.
+        // starts the next frame as soon as its first row is held (its first
+        // two rows at eight lanes), because only the start column can
+        // complete that pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
                                    !rows_waiting || started_q || ptr_q[0] || (win_size[4] && (ends_held || rows_ahead)));
         sum_next   = deficit_sum(deficit_a, next_tail);
@@ -463,6 +464,21 @@ module packer_port #(
     logic       start, next_ends, release_plan;
     logic [POS_BITS-1:0] ptr_step;
     logic       append, lone_term, follow_row, owed_after, append_idle, append_start, append_wait;
+    logic       follow_ready, follow_start;
+
+    // Next frame's last row or first two rows held, from slot release + 1 or + 2
+    logic [1:0]       follow_rows;
+    logic [SLOTS+3:1] held_wide;
+
+    assign held_wide = {4'd0, queue_held};
+
+    always_comb begin
+        for (int k = 1; k <= 2; k++) begin
+            follow_rows[k - 1] = held_wide[32'(plan_release_q) + 32'(k) + 1] || (queue_full && !plan_release_q) || !rows_waiting;
+            for (int i = 0; i < SLOTS; i++)
+                if (i >= int'(plan_release_q) + k) follow_rows[k - 1] = follow_rows[k - 1] | queue_ends[i];
+        end
+    end
 
     always_comb begin
         case_a = !in_frame_q || ends0;
@@ -506,10 +522,19 @@ module packer_port #(
 
         owed_after   = next_ends && sum_next[4:3] != 2'd0;
         append_idle  = lone_term && owed_after && (gap_floor != 2'd0 || !delete_some);
-        append_start = lone_term && !owed_after && follow_row;
+        if (next_ends)  follow_ready = from_q1 ? follow_rows[1] : follow_rows[0];
+        else if (ends1) follow_ready = follow_rows[1];
+        else            follow_ready = follow_rows[0];
+
+        // A frame whose start column completes the pair skips the start rule.
+        // At eight lanes it therefore waits until its last row or first two
+        // rows are held, so that the reads lost at the two wraps of an odd
+        // region inside it do not run its lanes dry.
+        follow_start = follow_row && (!win_size[4] || follow_ready || !enable);
+        append_start = lone_term && !owed_after && follow_start;
         // A ready frame whose first row is not held also gets the waiting
         // idle, because the lane would otherwise miss a cycle inside the frame.
-        append_wait  = lone_term && !owed_after && !follow_row && enable;
+        append_wait  = lone_term && !owed_after && !follow_start && enable;
         // The appended column only selects between sums formed in parallel
         append       = append_idle || append_start || append_wait;
         total        = append ? total_base + 5'd1 : total_base;
