@@ -1386,7 +1386,33 @@
       note($sformatf("BASE %0d, ROWS %0d: %0d dry stretches", layout[0][10:4], layout[0][19:12],
                      dry_total - dry_before));
     end
-    expect_min("port 0 frames", frames_done[0], 32);
+
+    // Frames A, B and C from a restarted port. A of 60 or 61 rows ends at
+    // n = 1, so with D = 0 no idle column is owed, and its terminate is word 0
+    // of a lane pair, because the first start column follows whole windows
+    // of waiting idle columns. B has two to four rows more than A, so its
+    // last beat is stored a few cycles after A's last row is read. The reads
+    // of B then pass the region's last row, and so do the writes of C. BASE
+    // alternates, so that every commit restarts the port.
+    dry_before     = dry_total;
+    len_list_ports = 8'h01;
+    len_list_size  = 3;
+    for (int first_rows = 60; first_rows <= 61; first_rows++) begin
+      for (int extra_rows = 2; extra_rows <= 4; extra_rows++) begin
+        len_list[0]        = 128 * first_rows - 55;
+        len_list[1]        = 128 * (first_rows + extra_rows) - 28;
+        len_list[2]        = len_list[1];
+        len_list_index[0]  = 0;
+        layout[0]          = cfg_word(3, (first_rows + extra_rows) % 2, 83, 0);
+        mac_frames_left[0] = 3;
+        bring_up(2'd1, 8'h01);
+        wait_mac_done(0);
+        wait_sent(8'h01);
+        switch_off(8'h01);
+      end
+    end
+    note($sformatf("frames after a terminate at word 0 of a lane pair: %0d dry stretches", dry_total - dry_before));
+    expect_min("port 0 frames", frames_done[0], 50);
   endtask
 
   // ===========================================================================
