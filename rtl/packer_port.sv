@@ -464,7 +464,7 @@ module packer_port #(
     logic       start, next_ends, release_plan;
     logic [POS_BITS-1:0] ptr_step;
     logic       append, lone_term, follow_row, owed_after, append_idle, append_start, append_wait;
-    logic       follow_ready, follow_start;
+    logic       follow_ready, follow_start, owed_dropped;
 
     // Next frame's last row or first two rows held, from slot release + 1 or + 2
     logic [1:0]       follow_rows;
@@ -521,7 +521,15 @@ module packer_port #(
         else            follow_row = ends0 && (v1 || row_following);
 
         owed_after   = next_ends && sum_next[4:3] != 2'd0;
-        append_idle  = lone_term && owed_after && (gap_floor != 2'd0 || !delete_some);
+        // A frame started in the previous window has its start column on the
+        // lane of its lone terminate, so that lane is inside the frame. Its
+        // owed columns are therefore removed here when pending deletions
+        // cover them all, and the pair is completed as after a gap with none
+        // owed. Otherwise the first kept owed column completes it.
+        owed_dropped = lone_term && owed_after && started_q && gap_floor == 2'd0 &&
+                       (sum_next[4] ? delete_more : delete_some);
+        append_idle  = lone_term && owed_after && !owed_dropped &&
+                       (gap_floor != 2'd0 || !delete_some || started_q);
         if (next_ends)  follow_ready = from_q1 ? follow_rows[1] : follow_rows[0];
         else if (ends1) follow_ready = follow_rows[1];
         else            follow_ready = follow_rows[0];
@@ -531,10 +539,10 @@ module packer_port #(
         // rows are held, so that the reads lost at the two wraps of an odd
         // region inside it do not run its lanes dry.
         follow_start = follow_row && (!win_size[4] || follow_ready || !enable);
-        append_start = lone_term && !owed_after && follow_start;
+        append_start = lone_term && (!owed_after || owed_dropped) && follow_start;
         // A ready frame whose first row is not held also gets the waiting
         // idle, because the lane would otherwise miss a cycle inside the frame.
-        append_wait  = lone_term && !owed_after && !follow_start && enable;
+        append_wait  = lone_term && (!owed_after || owed_dropped) && !follow_start && enable;
         // The appended column only selects between sums formed in parallel
         append       = append_idle || append_start || append_wait;
         total        = append ? total_base + 5'd1 : total_base;
@@ -550,7 +558,7 @@ module packer_port #(
             in_frame_d  = plan_a.start && !plan_a.next_ends;
             zombie_d    = plan_a.next_ends && from_q1;
             deficit_d   = plan_a.next_ends ? sum_next[2:0] : deficit_a;
-            owed_d      = plan_a.next_ends ? sum_next[4:3] - {1'b0, append_idle} : plan_a.start ? 2'd0 :
+            owed_d      = owed_dropped ? 2'd0 : plan_a.next_ends ? sum_next[4:3] - {1'b0, append_idle} : plan_a.start ? 2'd0 :
                           plan_a.owed_later + {1'b0, plan_a.withhold};
             gap_idles_d = plan_a.start && !append_idle ? 2'd0 : plan_a.start ? 2'd1 : plan_a.gap_idles;
             cur_d  = (plan_a.start && !plan_a.next_ends) ? plan_a.next_words : 5'd0;
@@ -665,7 +673,7 @@ module packer_port #(
         delete_owed = 2'd0;
         delete_all  = 1'b0;
         if (present && advance && case_a) begin
-            delete_owed = plan_a.deleted;
+            delete_owed = owed_dropped ? sum_next[4:3] : plan_a.deleted;
             delete_all  = plan_a.fill_all;
         end else if (present && advance && case_b) begin
             delete_owed = plan_b.deleted;
