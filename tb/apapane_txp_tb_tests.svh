@@ -823,6 +823,8 @@
   task automatic test_backtoback();
     int waited;
     int full;
+    int frames_before;
+    int dry_before;
 
     // 800G with the region filled before the lanes open
     layout_clear();
@@ -855,6 +857,32 @@
     quiet_and_check(8'hFF);
     for (int port = 0; port < 8; port++)
       expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 15);
+    switch_off(8'hFF);
+
+    // 800G at floor 0 with a deletion request every 29 cycles. Frames of
+    // 203, 115, 250 and 112 bytes arrive at about the lanes' rate, so rows
+    // are read just as they are needed. The 203-byte frame is owed no idle
+    // column, and when its terminate is the first word of a lane pair, the
+    // 115-byte frame's start column completes that pair. That frame ends in
+    // the next window with its terminate again the first word of a pair and
+    // an idle column owed, which a pending request removes.
+    layout_clear();
+    layout[0]         = cfg_word(3, 0, 128, 0);
+    len_list[0]       = 203;
+    len_list[1]       = 115;
+    len_list[2]       = 250;
+    len_list[3]       = 112;
+    len_list_size     = 4;
+    len_list_index[0] = 0;
+    delete_period[0]  = 29;
+    frames_before     = frames_done[0];
+    dry_before        = dry_total;
+    bring_up(2'd0, 8'h01);
+    wait_core(600);
+    quiet_and_check(8'h01);
+    delete_period[0]  = 0;
+    note($sformatf("800G at floor 0: %0d dry stretches", dry_total - dry_before));
+    expect_min("800G frames at floor 0", frames_done[0] - frames_before, 300);
   endtask
 
   // ===========================================================================
