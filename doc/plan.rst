@@ -230,7 +230,12 @@ most one read (section 3.2). Four rows of slack covered every testbench run
 with odd regions of 33 to 127 rows and frames that fit them, and three rows
 did not. The slack is refilled only by these stalls and by lane stalls, so
 with the lanes ready the wait costs one cycle for each read lost in the
-frame before.
+frame before. A frame whose start column completes the previous frame's
+lone terminate skips this rule, so at eight lanes it is placed that way
+only once its last row or its first two rows are held, and a waiting idle
+column completes the pair otherwise. Two held rows cleared seeds 1 to 300
+of the ``oddrows`` run, where such a frame loses up to two reads, one at
+each wrap.
 
 Before a row enters a slot, R3 converts its terminate word. For a last row
 with ``m`` full words and ``n`` bytes over, word ``m`` becomes the terminate
@@ -248,8 +253,12 @@ beat. A window holds, in order, the current frame's words from the head row
 less any deletions, and the next frame's start column and first words. It
 holds at most one start column, and it never ends on a terminate column that
 is the first word of a lane pair: the pair is completed with the first owed
-idle column, the next frame's start column, or one waiting idle column when no
-frame is ready. A window that would need a third row ends before the next
+idle column that is kept, the next frame's start column, or one waiting idle
+column when no frame is ready. When pending deletions remove every owed idle
+column of that gap, the pair is completed as if none were owed. A frame that
+began as the completer of such a pair has its start column on the lane of
+its own terminate, so for that frame the owed columns are deleted in the
+terminate's own window, or else the first kept one completes the pair. A window that would need a third row ends before the next
 start column, and the rest follows in the next cycle, so no idle column is
 added inside a frame.
 
