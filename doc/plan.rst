@@ -782,8 +782,9 @@ Run                      Purpose                                                
                          reset edges while a commit and its acknowledge cross
 ``delete``               deletion latency, gap floor, saturation                    R2, case 5
 ``backtoback``           frames of 64 to 1518 bytes, running total, then 800G at    R1, R2, R3
-                         floor 0 with deletions pending and short frames that
-                         start as the second word of a terminate's lane pair
+                         floor 0 with deletions pending and short frames, owed
+                         one or two idle columns, that start as the second word
+                         of a terminate's lane pair
 ``gaps``                 ``in_valid`` gaps inside packets                           R4
 ``banks``                forced bank conflicts with scoreboard                      R5
 ``registers,fabric``     register port and refused commits, then the through bus    R8

@@ -883,6 +883,28 @@
     delete_period[0]  = 0;
     note($sformatf("800G at floor 0: %0d dry stretches", dry_total - dry_before));
     expect_min("800G frames at floor 0", frames_done[0] - frames_before, 300);
+    switch_off(8'h01);
+
+    // Two idle columns owed after the completer, one request pending
+    // Frames of 203 and 117 bytes alternate from D = 0, so the 203-byte
+    // frame is owed no idle column and the 117-byte frame is owed two. With
+    // a request every 7 cycles, a single request is often pending when a
+    // 117-byte frame that completed a lone terminate's pair ends on the first
+    // word of a pair. One owed column is then deleted, and the kept one must
+    // complete that pair.
+    len_list[0]       = 203;
+    len_list[1]       = 117;
+    len_list_size     = 2;
+    len_list_index[0] = 0;
+    delete_period[0]  = 7;
+    frames_before     = frames_done[0];
+    dry_before        = dry_total;
+    bring_up(2'd0, 8'h01);
+    wait_core(200);
+    quiet_and_check(8'h01);
+    delete_period[0]  = 0;
+    note($sformatf("800G at floor 0, two owed: %0d dry stretches", dry_total - dry_before));
+    expect_min("800G frames at floor 0, two owed", frames_done[0] - frames_before, 100);
   endtask
 
   // ===========================================================================
