@@ -256,11 +256,11 @@ is the first word of a lane pair: the pair is completed with the first owed
 idle column that is kept, the next frame's start column, or one waiting idle
 column when no frame is ready. When pending deletions remove every owed idle
 column of that gap, the pair is completed as if none were owed. A frame that
-began as the completer of such a pair has its start column on the lane of
-its own terminate, so for that frame the owed columns are deleted in the
-terminate's own window, or else the first kept one completes the pair. A window that would need a third row ends before the next
-start column, and the rest follows in the next cycle, so no idle column is
-added inside a frame.
+began as the completer of such a pair has its start column on the lane of its
+own terminate, so for that frame the owed columns are deleted in the
+terminate's own window, or else the first kept one completes the pair. A
+window that would need a third row ends before the next start column, and the
+rest follows in the next cycle, so no idle column is added inside a frame.
 
 The engine plans each window one cycle ahead. With the plan it registers,
 for every entry of the window, which word of the two head rows the entry
