@@ -437,8 +437,9 @@ module packer_port #(
         // is left to read, which keeps cut-through frames and underruns
         // going. Slots count as full only once a pending release has freed
         // its slot, and a terminate waiting as the first word of a lane pair
-        // starts the next frame as soon as its first row is held, because
-        // only the start column can complete that pair.
+        // starts the next frame as soon as its first row is held (its first
+        // two rows at eight lanes), because only the start column can
+        // complete that pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
                                    !rows_waiting || started_q || ptr_q[0] || (win_size[4] && (ends_held || rows_ahead)));
         sum_next   = deficit_sum(deficit_a, next_tail);
@@ -463,6 +464,21 @@ module packer_port #(
     logic       start, next_ends, release_plan;
     logic [POS_BITS-1:0] ptr_step;
     logic       append, lone_term, follow_row, owed_after, append_idle, append_start, append_wait;
+    logic       follow_ready, follow_start, owed_dropped;
+
+    // Next frame's last row or first two rows held, from slot release + 1 or + 2
+    logic [1:0]       follow_rows;
+    logic [SLOTS+3:1] held_wide;
+
+    assign held_wide = {4'd0, queue_held};
+
+    always_comb begin
+        for (int k = 1; k <= 2; k++) begin
+            follow_rows[k - 1] = held_wide[32'(plan_release_q) + 32'(k) + 1] || (queue_full && !plan_release_q) || !rows_waiting;
+            for (int i = 0; i < SLOTS; i++)
+                if (i >= int'(plan_release_q) + k) follow_rows[k - 1] = follow_rows[k - 1] | queue_ends[i];
+        end
+    end
 
     always_comb begin
         case_a = !in_frame_q || ends0;
@@ -505,11 +521,28 @@ module packer_port #(
         else            follow_row = ends0 && (v1 || row_following);
 
         owed_after   = next_ends && sum_next[4:3] != 2'd0;
-        append_idle  = lone_term && owed_after && (gap_floor != 2'd0 || !delete_some);
-        append_start = lone_term && !owed_after && follow_row;
+        // A frame started in the previous window has its start column on the
+        // lane of its lone terminate, so that lane is inside the frame. Its
+        // owed columns are therefore removed here when pending deletions
+        // cover them all, and the pair is completed as after a gap with none
+        // owed. Otherwise the first kept owed column completes it.
+        owed_dropped = lone_term && owed_after && started_q && gap_floor == 2'd0 &&
+                       (sum_next[4] ? delete_more : delete_some);
+        append_idle  = lone_term && owed_after && !owed_dropped &&
+                       (gap_floor != 2'd0 || !delete_some || started_q);
+        if (next_ends)  follow_ready = from_q1 ? follow_rows[1] : follow_rows[0];
+        else if (ends1) follow_ready = follow_rows[1];
+        else            follow_ready = follow_rows[0];
+
+        // A frame whose start column completes the pair skips the start rule.
+        // At eight lanes it therefore waits until its last row or first two
+        // rows are held, so that the reads lost at the two wraps of an odd
+        // region inside it do not run its lanes dry.
+        follow_start = follow_row && (!win_size[4] || follow_ready || !enable);
+        append_start = lone_term && (!owed_after || owed_dropped) && follow_start;
         // A ready frame whose first row is not held also gets the waiting
         // idle, because the lane would otherwise miss a cycle inside the frame.
-        append_wait  = lone_term && !owed_after && !follow_row && enable;
+        append_wait  = lone_term && (!owed_after || owed_dropped) && !follow_start && enable;
         // The appended column only selects between sums formed in parallel
         append       = append_idle || append_start || append_wait;
         total        = append ? total_base + 5'd1 : total_base;
@@ -525,7 +558,7 @@ module packer_port #(
             in_frame_d  = plan_a.start && !plan_a.next_ends;
             zombie_d    = plan_a.next_ends && from_q1;
             deficit_d   = plan_a.next_ends ? sum_next[2:0] : deficit_a;
-            owed_d      = plan_a.next_ends ? sum_next[4:3] - {1'b0, append_idle} : plan_a.start ? 2'd0 :
+            owed_d      = owed_dropped ? 2'd0 : plan_a.next_ends ? sum_next[4:3] - {1'b0, append_idle} : plan_a.start ? 2'd0 :
                           plan_a.owed_later + {1'b0, plan_a.withhold};
             gap_idles_d = plan_a.start && !append_idle ? 2'd0 : plan_a.start ? 2'd1 : plan_a.gap_idles;
             cur_d  = (plan_a.start && !plan_a.next_ends) ? plan_a.next_words : 5'd0;
@@ -640,7 +673,7 @@ module packer_port #(
         delete_owed = 2'd0;
         delete_all  = 1'b0;
         if (present && advance && case_a) begin
-            delete_owed = plan_a.deleted;
+            delete_owed = owed_dropped ? sum_next[4:3] : plan_a.deleted;
             delete_all  = plan_a.fill_all;
         end else if (present && advance && case_b) begin
             delete_owed = plan_b.deleted;

@@ -823,6 +823,8 @@
   task automatic test_backtoback();
     int waited;
     int full;
+    int frames_before;
+    int dry_before;
 
     // 800G with the region filled before the lanes open
     layout_clear();
@@ -855,6 +857,54 @@
     quiet_and_check(8'hFF);
     for (int port = 0; port < 8; port++)
       expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 15);
+    switch_off(8'hFF);
+
+    // 800G at floor 0 with a deletion request every 29 cycles. Frames of
+    // 203, 115, 250 and 112 bytes arrive at about the lanes' rate, so rows
+    // are read just as they are needed. The 203-byte frame is owed no idle
+    // column, and when its terminate is the first word of a lane pair, the
+    // 115-byte frame's start column completes that pair. That frame ends in
+    // the next window with its terminate again the first word of a pair and
+    // an idle column owed, which a pending request removes.
+    layout_clear();
+    layout[0]         = cfg_word(3, 0, 128, 0);
+    len_list[0]       = 203;
+    len_list[1]       = 115;
+    len_list[2]       = 250;
+    len_list[3]       = 112;
+    len_list_size     = 4;
+    len_list_index[0] = 0;
+    delete_period[0]  = 29;
+    frames_before     = frames_done[0];
+    dry_before        = dry_total;
+    bring_up(2'd0, 8'h01);
+    wait_core(600);
+    quiet_and_check(8'h01);
+    delete_period[0]  = 0;
+    note($sformatf("800G at floor 0: %0d dry stretches", dry_total - dry_before));
+    expect_min("800G frames at floor 0", frames_done[0] - frames_before, 300);
+    switch_off(8'h01);
+
+    // Two idle columns owed after the completer, one request pending
+    // Frames of 203 and 117 bytes alternate from D = 0, so the 203-byte
+    // frame is owed no idle column and the 117-byte frame is owed two. With
+    // a request every 7 cycles, a single request is often pending when a
+    // 117-byte frame that completed a lone terminate's pair ends on the first
+    // word of a pair. One owed column is then deleted, and the kept one must
+    // complete that pair.
+    len_list[0]       = 203;
+    len_list[1]       = 117;
+    len_list_size     = 2;
+    len_list_index[0] = 0;
+    delete_period[0]  = 7;
+    frames_before     = frames_done[0];
+    dry_before        = dry_total;
+    bring_up(2'd0, 8'h01);
+    wait_core(200);
+    quiet_and_check(8'h01);
+    delete_period[0]  = 0;
+    note($sformatf("800G at floor 0, two owed: %0d dry stretches", dry_total - dry_before));
+    expect_min("800G frames at floor 0, two owed", frames_done[0] - frames_before, 100);
   endtask
 
   // ===========================================================================
@@ -1386,7 +1436,33 @@
       note($sformatf("BASE %0d, ROWS %0d: %0d dry stretches", layout[0][10:4], layout[0][19:12],
                      dry_total - dry_before));
     end
-    expect_min("port 0 frames", frames_done[0], 32);
+
+    // Frames A, B and C from a restarted port. A of 60 or 61 rows ends at
+    // n = 1, so with D = 0 no idle column is owed, and its terminate is word 0
+    // of a lane pair, because the first start column follows whole windows
+    // of waiting idle columns. B has two to four rows more than A, so its
+    // last beat is stored a few cycles after A's last row is read. The reads
+    // of B then pass the region's last row, and so do the writes of C. BASE
+    // alternates, so that every commit restarts the port.
+    dry_before     = dry_total;
+    len_list_ports = 8'h01;
+    len_list_size  = 3;
+    for (int first_rows = 60; first_rows <= 61; first_rows++) begin
+      for (int extra_rows = 2; extra_rows <= 4; extra_rows++) begin
+        len_list[0]        = 128 * first_rows - 55;
+        len_list[1]        = 128 * (first_rows + extra_rows) - 28;
+        len_list[2]        = len_list[1];
+        len_list_index[0]  = 0;
+        layout[0]          = cfg_word(3, (first_rows + extra_rows) % 2, 83, 0);
+        mac_frames_left[0] = 3;
+        bring_up(2'd1, 8'h01);
+        wait_mac_done(0);
+        wait_sent(8'h01);
+        switch_off(8'h01);
+      end
+    end
+    note($sformatf("frames after a terminate at word 0 of a lane pair: %0d dry stretches", dry_total - dry_before));
+    expect_min("port 0 frames", frames_done[0], 50);
   endtask
 
   // ===========================================================================
