@@ -9,18 +9,16 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Routed layout of run 030](runs/030_scan_order_route.png)
+![Routed layout of run 035](runs/035_mended_route.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 17bf553. Its
-latest layout is run 035, on the netlist that this RTL synthesizes to,
-taken to the GDS: detailed routing left 589 violations after iteration 10
-with every net routed, and the extracted design reads -1301.9 ps of setup
-and -137.3 ps of hold at SS (runs/034_stream_mends.rst). No sign-off run
-has read it. The latest full sign-off run is run 031, on the routed
-database of run 030 (RTL 0fa2a99, flow 8b495a7), which ended SIGNOFF FAIL
-(runs/031_full_signoff.rst). Each figure below names its run; the run
+The design is **not signed off**. The RTL is that of commit 46cd5dc. Its
+layout, run 037, has reached global routing. The latest
+full sign-off run is run 036, on the routed database of run 035 (RTL of
+commit 23c7d6f, the netlist of the RTL before the two start mends of
+commits 4be99b3 and 46cd5dc), which ended SIGNOFF FAIL
+(runs/036_mended_signoff.rst). Each figure below names its run; the run
 table and records are in `runs/`.
 
 Closed:
@@ -32,8 +30,8 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  ten sign-off runs in about 36 s that all pass with their default seed
-  (commit 17bf553). Every run checks the lane rule of section 5.1 on every
+  ten sign-off runs in about 33 s that all pass with their default seed
+  (commit 46cd5dc). Every run checks the lane rule of section 5.1 on every
   port, under lane stalls and around underruns, and the register port's
   assertions check in every run that the crossing's load enables change
   only at a rising edge of their own clock.
@@ -41,23 +39,29 @@ Closed:
   reset edge: each half takes the crossing reset through a `sync_bit`
   (commit b0268d8), and every reset path is bounded by the clock that it
   reaches (commit fd9f8f0). The `resets,resetload` run sweeps reset edges
-  over the arrival of a commit and of its acknowledge.
+  over the arrival of a commit and of its acknowledge. Sign-off
+  `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
+  `exceptions` pass on its layout (run 036).
 - An 8-lane port in a region with an odd number of rows keeps its lanes
-  valid (commit 6079b1f, run `longframe,oddrows`), and an underrun's error
-  column and terminate column follow the last held words with no dry lane
-  at 1 to 8 lanes (commit 8eb77d8, run `storedgap,frameends`, underrun
-  phase).
-- Sign-off `lock`, `design`, `bench` and `coverage` (99.5% of lines and
-  97.9% of branches) pass on commit 17bf553. `mutants` catches 25 of 30
-  over all modules, where 26 are needed, and 16 of 20 in control logic.
+  valid (commits 6079b1f and 4be99b3, run `longframe,oddrows`, which also
+  passes seeds 1 to 100), and an underrun's error column and terminate
+  column follow the last held words with no dry lane at 1 to 8 lanes
+  (commit 8eb77d8, run `storedgap,frameends`, underrun phase).
+- A short frame that starts as the completer of a lone terminate's lane
+  pair has its owed idle columns deleted or placed so that no lane runs
+  dry before its terminate (commit 46cd5dc, run `backtoback`, and the
+  short-frame phase of `frameends`, whose remaining error is listed below).
+- Sign-off `lock`, `design`, `bench` and `coverage` (99.6% of lines and
+  98.1% of branches) pass on commit 46cd5dc. `mutants` catches 25 of 30
+  over all modules, where 26 are needed, and 18 of 20 in control logic.
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
 - Own checks that sign-off does not make (`make checks`): scan shift
   through every chain, four-state reset simulation, hold-buffer area and
   SLVT share, clock insertion delay and skew with the offset schedule.
-  On the final netlist of run 030 the scan shift passes all 32 chains
-  (39,176 flops), hold buffers (3.83% of the cell area) and SLVT (13.49%
+  On the final netlist of run 035 the scan shift passes all 32 chains
+  (39,221 flops), hold buffers (3.84% of the cell area) and SLVT (14.16%
   of the cells) pass.
 
 Open (each listed in `signoff/pending` with its figure and cause):
@@ -65,39 +69,39 @@ Open (each listed in `signoff/pending` with its figure and cause):
 - Stream faults of the RTL, each a bench run that fails and is run by
   `make bench-misses`: a frame stored long before its turn can follow an
   idle column that it does not owe, because its first row is read late
-  (`storedgap`, `reenable`), short frames at gap floor 0 run a lane dry
-  before their terminate (`frameends`, short-frame phase), and a 4-lane
+  (`storedgap`, `reenable`, and one gap in `frameends`), and a 4-lane
   port can run a lane dry when a frame's last row is read a cycle late
   (`banks` with its default seed). Three different mends of the late read
   each moved the fault elsewhere, so none was taken. Other seeds of
-  `banks`, `fullrate`, `reenable` and `oddrows` fail as listed.
-- Setup: -782.7 ps after detailed placement, -745.6 ps after the clock stage
-  and -1019.1 ps at global route and -1301.9 ps routed and extracted at SS
-  (run 035); -1.4917 ns routed and
-  extracted in sign-off (run 031). The worst paths are the read scheduler's
-  `ahead_q` (logic depth and distance) and the fan-out of the packer's lane
-  owner registers through chains of repair buffers. Buffer trees by location
-  took those chains out (runs 032 and 033) but did not route (run 034), so
+  `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6 of 1 to 40) and
+  `reenable` (seeds 17 and 40) fail as listed.
+- Size: the synthesized netlist holds 151,100 cells with buffers and ties
+  aside (commit 46cd5dc), over the 150,000 of the limits, and 171,274 in
+  all, over three times the planned 50,000 cells; the planned size is
+  corrected from the count. The mends since the RTL freeze added about
+  2,500 of them.
+- Setup at SS: -1301.9 ps routed and extracted (run 035), -1.3019 ns in
+  sign-off (run 036), with the configuration transfer 236 ps over its
+  bound. Run 037 reads -921.4 ps after detailed placement, -749.8 ps after
+  the clock stage and -1037.3 ps at global route. The worst paths are the
+  fan-out of the packer's lane owner registers through chains of repair
+  buffers and the read scheduler's `ahead_q`. Buffer trees by location
+  took the chains out (runs 032 and 033) but did not route (run 034), so
   they are off.
-- Hold: -58.8 ps at SS after the clock stage, where repair stops at its
-  buffer limit (RSZ-0060), and -128.6 ps with global-route parasitics (run
-  035); -85.5 ps in `func` and -151.3 ps in `shift` in sign-off (run 031).
-- Clock tree: insertion and skew over 350 and 80 ps (skew 102.0 ps at SS
-  after the clock stage and 164.0 ps routed in run 030; sign-off's port skew
-  and clock pin slew also fail).
-- Routing: global routing leaves 1,359 overflow after five rounds, 866 of it
-  on M6, and detailed routing 589 violations after iteration 10 (run 035);
-  detailed routing of run 030 left 955 violations,
-  which sign-off reads as 141 shorts and 7 of 10 judged DRC rules broken
-  (run 031).
-- Static drop: 3.37% on VDD at descriptor macro 0 and 2.88% on VSS
-  against 2.5% (run 031). The descriptor macros' straps and their place
-  under the M6 straps were changed for it (commit 93faabc), which sign-off
-  has not read yet.
-- Sign-off `slack`, `clocks`, `electrical`, `drc`, `lvs`, `routing`, `ir`
-  and `mutants` failed in run 031.
-- The synthesized size (170,548 cells) is over three times the planned
-  50,000 cells; the planned size is corrected from the count.
+- Hold: -136.4 ps in `func` at SS, -140.5 ps at FF and -173.9 ps in
+  `shift` in sign-off (run 036), since no hold repair runs after global
+  routing.
+- Clock tree: routed insertion up to 526.0 ps and skew 202.4 ps at SS
+  (run 035, `make check-clocks`), over 350 and 80 ps; sign-off's port skew
+  (127.0 ps) and clock pin slew fail too.
+- Routing: global routing leaves 1,165 overflow after five rounds, 707 of
+  it on M6 (run 037); detailed routing of run 035 left 589 violations,
+  which sign-off reads as 103 shorts and 7 of 10 judged DRC rules broken
+  (run 036).
+- Static drop: 2.64% on VDD at descriptor macro 0 and 2.78% on VSS
+  against 2.5% (run 036).
+- Sign-off `size`, `slack`, `clocks`, `electrical`, `drc`, `lvs`,
+  `routing`, `ir` and `mutants` fail in run 036.
 - The 0 to -3 byte window of the deficit idle count is unmet by design;
   0 to -7 bytes is held.
 
@@ -110,7 +114,12 @@ Known weaknesses:
   snapshot, which it cannot see at the ports.
 - An 8-lane port starts a frame only once its last row or its first five
   rows are held, which can add up to about four cycles at a frame start.
-  Four rows of slack is the least that cleared every odd region tried.
+  Four rows of slack, and two held rows for a frame that completes a lone
+  terminate's pair, are the least that cleared every odd region tried.
+- The directed cases of `longframe,oddrows` and `backtoback` reach their
+  conditions through frame lengths and rates only, and the bench does not
+  check that they are still reached after a change of the RTL. The
+  two-owed case of `backtoback` is covered at 8 lanes only.
 - The clock builder's long-net repair puts SLVT buffers into the tree,
   which is meant to be LVT only (run 012).
 - The figures of runs 018 and earlier come from the RTL of 96c57e4.
@@ -119,27 +128,27 @@ Known weaknesses:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -782.7 ps placed (TNS -6,574 ns), -745.6 ps after the clock stage, -1019.1 ps at global route, -1301.9 ps routed (TNS -14,085 ns) | run 035 |
-| | met routed | -1.4917 ns in sign-off on the routed database of RTL 0fa2a99 | run 031 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +231.8 ps | run 030 |
-| Hold at SS and FF | met | -58.8 ps at SS and -58.3 ps at FF after the clock stage, -128.6 and -129.0 ps at global route, -137.3 and -140.6 ps routed (run 035); -85.5 ps in `func`, -151.3 ps in `shift` in sign-off (run 031) | runs 035, 031 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 320.6 to 422.6 ps, skew 102.0 ps at SS after the clock stage; 334.1 to 498.0 ps, skew 164.0 ps routed | run 030, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; both descriptor macros over 40 ps off their listed offsets at SS | run 030, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.8% after the clock stage (run 035), 3.83% routed (run 030) | runs 035, 030 |
-| SLVT share | at most 28% of cells | 14.2% after the clock stage (run 035), 13.49% routed (run 030) | runs 035, 030 |
-| Static IR drop | at most 2.5% per rail | 3.37% VDD at descriptor macro 0, 2.88% VSS (sign-off `ir`) | run 031 |
-| Global routing | no overflow before detailed routing | 1,359 overflow after 5 rounds, 866 on M6 | run 035 |
-| Detailed routing | no violation | 589 violations after iteration 10 (run 035); 955 after iteration 7 in run 030, read by sign-off as 141 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 035, 030, 031 |
-| 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (815.5 at staging depth 2, 967.3 at 6 on commit 8eb77d8) | bench `workload`, 17bf553 |
-| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6 on commit 8eb77d8) | bench `ports8`, 17bf553 |
-| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 17bf553 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -921.4 ps placed (TNS -4,242 ns), -749.8 ps after the clock stage, -1037.3 ps at global route | run 037 |
+| | met routed | -1301.9 ps routed (TNS -14,085 ns, run 035); -1.3019 ns in sign-off (run 036) | runs 035, 036 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +248.2 ps | run 036 |
+| Hold at SS and FF | met | -59.6 ps at SS and -58.5 ps at FF after the clock stage, -131.1 and -139.1 ps at global route (run 037); -136.4 ps at SS and -140.5 ps at FF in `func`, -173.9 ps in `shift` in sign-off (run 036) | runs 037, 036 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 330.3 to 423.1 ps, skew 92.8 ps at SS after the clock stage (run 037); 323.7 to 526.0 ps, skew 202.4 ps routed (run 035) | runs 037, 035, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | all ten macros listed; descriptor macro 0 at 132.0 ps from the mean routed at SS, listed at 56.4 ps | run 035, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 3.8% after the clock stage (run 037), 3.84% routed (run 035) | runs 037, 035 |
+| SLVT share | at most 28% of cells | 13.8% after the clock stage (run 037), 14.16% routed (run 035) | runs 037, 035 |
+| Static IR drop | at most 2.5% per rail | 2.64% VDD at descriptor macro 0, 2.78% VSS (sign-off `ir`) | run 036 |
+| Global routing | no overflow before detailed routing | 1,165 overflow after 5 rounds, 707 on M6 | run 037 |
+| Detailed routing | no violation | 589 violations after iteration 10 (run 035), read by sign-off as 103 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 035, 036 |
+| 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (815.5 at staging depth 2, 967.3 at 6) | bench `workload`, 46cd5dc |
+| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, 46cd5dc |
+| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 46cd5dc |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 99.5% and 97.9% | sign-off `coverage`, 17bf553 |
-| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 16 of 20 | sign-off `mutants`, 17bf553 |
-| Placed cells | about 50,000 | 170,548 cells synthesized, 198,990 after the clock stage | run 035 |
-| Standard-cell area | | 25,841.4 um2 synthesized | run 035 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 035 floorplan |
-| Utilization at floorplan | 48% | 48.3% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 035 |
+| Line and branch coverage | 90% | 99.6% and 98.1% | sign-off `coverage`, 46cd5dc |
+| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 46cd5dc |
+| Placed cells | about 50,000 | 171,274 cells synthesized (151,100 without buffers and ties, at most 150,000 in sign-off `size`), 200,551 after the clock stage | run 037 |
+| Standard-cell area | | 25,902.0 um2 synthesized | run 037 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 037 floorplan |
+| Utilization at floorplan | 48% | 48.3% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 037 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
