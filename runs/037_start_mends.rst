@@ -71,6 +71,11 @@ out-of-memory handler in its first iteration, at 25 to 29 GB, while the
 sign-off run 036 held about 20 GB of the machine's 47 GB. Run 035 peaked
 at 37 GB in the same stage.
 
+The checks of CI pass on its placement: ``signoff run --early`` (lock,
+placement, exceptions, constrained and sdc), the flow checks (4 of 4) and
+the target checks (7 of 7, 48.3% utilization). The four-state reset
+simulation passes on its synthesized netlist.
+
 Not Run
 =======
 
