@@ -68,8 +68,38 @@ mostly on M6 (707), M2 (211) and M4 (208):
 
 Detailed routing on thirteen threads was stopped twice by the kernel's
 out-of-memory handler in its first iteration, at 25 to 29 GB, while the
-sign-off run 036 held about 20 GB of the machine's 47 GB. Run 035 peaked
-at 37 GB in the same stage.
+sign-off run 036 held about 20 GB of the machine's 47 GB. Started again
+once run 036 had ended, it took 1 hour 29 minutes after pin access, peaked
+at 37.0 GB as in run 035, and ended with every net routed:
+
+=========  ==========  ==========
+Iteration  Run 035     Run 037
+=========  ==========  ==========
+0          120,825     132,864
+1          39,410      49,958
+2          38,268      49,983
+3          5,592       8,996
+4          2,392       4,045
+5          1,611       2,513
+6          1,419       1,718
+7          1,213       1,382
+8          1,079       995
+9          966         835
+10         589         377
+=========  ==========  ==========
+
+The final stage extracts the routed design and times it, and the GDS was
+written:
+
+::
+
+   final: 200551 cells, 36142.0 um2, SLVT 13.8%
+   final: SS wns -1461.9 tns -12487768.8 hold -127.9, FF wns -955.2 tns -2347496.3 hold -150.5
+
+Against run 035 (-1301.9 ps and -14,085 ns at SS, -137.3 ps of hold)
+the worst setup path is 160 ps worse and the total 1,597 ns better. The
+worst path is again the lane owner fan-out (``u_packer.lane_owner[32]``
+into ``u_packer.g_p1[3].word_n_q[63]``).
 
 The checks of CI pass on its placement: ``signoff run --early`` (lock,
 placement, exceptions, constrained and sdc), the flow checks (4 of 4) and
@@ -79,6 +109,6 @@ simulation passes on its synthesized netlist.
 Not Run
 =======
 
-Run 037 has no routed database yet, so no figure past global routing, no
-GDS and no sign-off run exists for the RTL of commit 46cd5dc. Its global
-route is the starting point of the next detailed routing.
+No sign-off run has read run 037, and its hand-off views and own checks
+(``make checks``) were not run. Its final database, GDS and netlists are
+the input of the next sign-off run.

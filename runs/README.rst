@@ -45,7 +45,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 034  0fa2a99     detailed route      -916.7    -9,173    -133.4     3,268     83,518     168,538  25,611
 035  23c7d6f     GDS                 -1301.9   -14,085   -137.3     1,359     589        170,548  25,841
 036  23c7d6f     sign-off            -1301.9   -14,080   -136.4     1,359     566        170,548  25,841
-037  46cd5dc     global route        -1037.3   -9,036    -131.1     1,165     -          171,274  25,902
+037  46cd5dc     GDS                 -1461.9   -12,488   -127.9     1,165     377        171,274  25,902
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -116,8 +116,9 @@ Sign-off ran in full on the final database of run 035 (run 036,
 ``runs/036_mended_signoff.rst``), and gives its setup, TNS and hold in
 ``func`` at SS and, as DRC, the route check's marker count. Run 037 takes
 the RTL of commit 46cd5dc, with the two start mends, through the same flow
-and thread counts as run 035, and gives its figures at global route with
-global-route parasitics (``runs/037_start_mends.rst``).
+and thread counts as run 035, and gives its extracted slack and hold and,
+as DRC, the router's count after its iteration 10
+(``runs/037_start_mends.rst``).
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the

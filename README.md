@@ -14,8 +14,11 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 ## Status
 
 The design is **not signed off**. The RTL is that of commit 46cd5dc. Its
-layout, run 037, has reached global routing. The latest
-full sign-off run is run 036, on the routed database of run 035 (RTL of
+layout, run 037, is taken to the GDS: detailed routing left 377
+violations after iteration 10 with every net routed, and the extracted
+design reads -1461.9 ps of setup and -127.9 ps of hold at SS
+(runs/037_start_mends.rst). No sign-off run has read it. The latest full
+sign-off run is run 036, on the routed database of run 035 (RTL of
 commit 23c7d6f, the netlist of the RTL before the two start mends of
 commits 4be99b3 and 46cd5dc), which ended SIGNOFF FAIL
 (runs/036_mended_signoff.rst). Each figure below names its run; the run
@@ -83,21 +86,22 @@ Open (each listed in `signoff/pending` with its figure and cause):
 - Setup at SS: -1301.9 ps routed and extracted (run 035), -1.3019 ns in
   sign-off (run 036), with the configuration transfer 236 ps over its
   bound. Run 037 reads -921.4 ps after detailed placement, -749.8 ps after
-  the clock stage and -1037.3 ps at global route. The worst paths are the
+  the clock stage, -1037.3 ps at global route and -1461.9 ps routed and
+  extracted. The worst paths are the
   fan-out of the packer's lane owner registers through chains of repair
   buffers and the read scheduler's `ahead_q`. Buffer trees by location
   took the chains out (runs 032 and 033) but did not route (run 034), so
   they are off.
 - Hold: -136.4 ps in `func` at SS, -140.5 ps at FF and -173.9 ps in
-  `shift` in sign-off (run 036), since no hold repair runs after global
-  routing.
+  `shift` in sign-off (run 036), and -127.9 ps at SS and -150.5 ps at FF
+  routed in run 037, since no hold repair runs after global routing.
 - Clock tree: routed insertion up to 526.0 ps and skew 202.4 ps at SS
   (run 035, `make check-clocks`), over 350 and 80 ps; sign-off's port skew
   (127.0 ps) and clock pin slew fail too.
 - Routing: global routing leaves 1,165 overflow after five rounds, 707 of
-  it on M6 (run 037); detailed routing of run 035 left 589 violations,
-  which sign-off reads as 103 shorts and 7 of 10 judged DRC rules broken
-  (run 036).
+  it on M6, and detailed routing 377 violations after iteration 10 (run
+  037); those of run 035 (589) sign-off reads as 566 markers, 103 shorts
+  and 7 of 10 judged DRC rules broken (run 036).
 - Static drop: 2.64% on VDD at descriptor macro 0 and 2.78% on VSS
   against 2.5% (run 036).
 - Sign-off `size`, `slack`, `clocks`, `electrical`, `drc`, `lvs`,
@@ -129,16 +133,16 @@ Known weaknesses:
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -921.4 ps placed (TNS -4,242 ns), -749.8 ps after the clock stage, -1037.3 ps at global route | run 037 |
-| | met routed | -1301.9 ps routed (TNS -14,085 ns, run 035); -1.3019 ns in sign-off (run 036) | runs 035, 036 |
+| | met routed | -1461.9 ps routed (TNS -12,488 ns, run 037); -1.3019 ns in sign-off on the routed database of RTL 23c7d6f (run 036) | runs 037, 036 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +248.2 ps | run 036 |
-| Hold at SS and FF | met | -59.6 ps at SS and -58.5 ps at FF after the clock stage, -131.1 and -139.1 ps at global route (run 037); -136.4 ps at SS and -140.5 ps at FF in `func`, -173.9 ps in `shift` in sign-off (run 036) | runs 037, 036 |
+| Hold at SS and FF | met | -59.6 ps at SS and -58.5 ps at FF after the clock stage, -131.1 and -139.1 ps at global route, -127.9 and -150.5 ps routed (run 037); -136.4 ps at SS and -140.5 ps at FF in `func`, -173.9 ps in `shift` in sign-off (run 036) | runs 037, 036 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 330.3 to 423.1 ps, skew 92.8 ps at SS after the clock stage (run 037); 323.7 to 526.0 ps, skew 202.4 ps routed (run 035) | runs 037, 035, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | all ten macros listed; descriptor macro 0 at 132.0 ps from the mean routed at SS, listed at 56.4 ps | run 035, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 3.8% after the clock stage (run 037), 3.84% routed (run 035) | runs 037, 035 |
 | SLVT share | at most 28% of cells | 13.8% after the clock stage (run 037), 14.16% routed (run 035) | runs 037, 035 |
 | Static IR drop | at most 2.5% per rail | 2.64% VDD at descriptor macro 0, 2.78% VSS (sign-off `ir`) | run 036 |
 | Global routing | no overflow before detailed routing | 1,165 overflow after 5 rounds, 707 on M6 | run 037 |
-| Detailed routing | no violation | 589 violations after iteration 10 (run 035), read by sign-off as 103 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 035, 036 |
+| Detailed routing | no violation | 377 violations after iteration 10 (run 037); 589 in run 035, read by sign-off as 566 markers (`routing`), 103 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 037, 035, 036 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (815.5 at staging depth 2, 967.3 at 6) | bench `workload`, 46cd5dc |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, 46cd5dc |
 | Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 46cd5dc |
