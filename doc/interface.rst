@@ -259,9 +259,9 @@ A frame is also ready, before its last beat arrives, when one of these holds:
 * the port holds no complete frame and its region has no free row, so that
   ``in_ready[p]`` is low for lack of space.
 
-A frame longer than its region is sent whole only when ``ROWS`` covers the
-held words of the ``U`` table of section 7.2 (2, 4, 7 and 9 rows at 1, 2, 4
-and 8 lanes). In a smaller region such frames end in underruns.
+A frame longer than its region is sent whole only when ``ROWS`` is at least
+2, 4, 5 and 5 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
+underruns.
 
 7.2 Underrun
 ------------
@@ -381,9 +381,10 @@ Bit    Name          Meaning
 =====  ============  ======================================================
 
 Bits 1 to 9 are cleared when the next transfer starts. ``rst_reg_n`` clears
-``XFER_STATUS``. After a ``clk_core`` reset, ``PENDING`` stays set until the
-restore is applied. ``XFER_STATUS`` then shows ``ACCEPTED``, or ``RESET``
-alone when a transfer was lost.
+``XFER_STATUS``. After a ``clk_core`` reset, ``PENDING`` is set from the
+fourth ``clk_reg`` cycle after the release at the latest, until the restore is
+applied. The restore changes none of bits 1 to 9, except that ``RESET`` is set
+when a transfer was lost.
 
 8.3 Commit and enable
 ---------------------
@@ -481,9 +482,10 @@ Reset           Outcome
 
 A ``COMMIT`` or ``PORT_ENABLE`` write made while the other domain is in reset
 is dropped with ``RESET`` set. One made in the first two ``clk_reg`` cycles
-after either reset is released is also dropped, with ``BUSY`` set while a
-restore is due and ``RESET`` set otherwise. While ``clk_core`` is in reset,
-the status registers keep their last values (0 after ``rst_reg_n``).
+after either reset is released is also dropped, with ``RESET`` set. In the
+first three ``clk_reg`` cycles after ``rst_core_n`` is released,
+``XFER_STATUS`` can still read as before the reset. While ``clk_core`` is in
+reset, the status registers keep their last values (0 after ``rst_reg_n``).
 
 11. Requests That Meet
 ======================
