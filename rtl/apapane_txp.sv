@@ -168,6 +168,7 @@ module apapane_txp #(
         .in_last,
         .in_port,
         .cfg_present,
+        .eight_lanes    (cfg_lanes[0] == 2'd3),
         .cfg_base,
         .cfg_rows,
         .cfg_enable,

@@ -14,6 +14,7 @@ module ingress (
     output logic [7:0]          in_ready,
 
     input  logic [7:0]          cfg_present,
+    input  logic                eight_lanes,
     input  logic [7:0][6:0]     cfg_base,
     input  logic [7:0][7:0]     cfg_rows,
     input  logic [7:0]          cfg_enable,
@@ -126,6 +127,7 @@ module ingress (
     logic [7:0]      room_after_store;
     logic [7:0]      space_next;
     logic [7:0]      open_next;
+    logic [7:0]      hold_drain;
 
     always_comb begin
         for (int p = 0; p < 8; p++) begin
@@ -157,7 +159,7 @@ module ingress (
                 full_q[p]         <= 1'b0;
                 last_history_q[p] <= 2'b00;
             end else begin
-                ready_q[p]        <= space_next[p] & ((cfg_present[p] & cfg_enable[p]) | open_next[p]);
+                ready_q[p]        <= space_next[p] & ((cfg_present[p] & cfg_enable[p]) | open_next[p]) & ~hold_drain[p];
                 open_q[p]         <= open_next[p];
                 discarding_q[p]   <= discard_now[p] & ~(accept[p] & in_last);
                 full_q[p]         <= ~space_next[p];
@@ -316,6 +318,13 @@ module ingress (
     assign i1_behind       = held_next & (held_port_next == in_port);
 
     assign bank_busy       = held_next & i1_next;
+
+    // At eight lanes in_ready[0] falls for one cycle after a beat is stored
+    // while the hold loads, so that the held beat is written in the free
+    // cycle. Otherwise the hold stays full while beats arrive back to back,
+    // and the next wrap of an odd region costs a read that a port reading a
+    // row every cycle cannot make up.
+    assign hold_drain = {7'd0, eight_lanes & held_load & store[0]};
 
     // The choice is formed for no bank to avoid and for each bank, and the
     // late want_bank from the scheduler selects last.

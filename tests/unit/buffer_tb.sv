@@ -88,7 +88,7 @@ module buffer_tb;
     ingress u_ingress (
         .clk, .rst_n,
         .in_valid, .in_data, .in_keep, .in_last, .in_port, .in_ready,
-        .cfg_present, .cfg_base, .cfg_rows, .cfg_enable, .cfg_restart,
+        .cfg_present, .eight_lanes(cfg_lanes[0] == 2'd3), .cfg_base, .cfg_rows, .cfg_enable, .cfg_restart,
         .rd_valid, .rd_port, .want_valid, .want_bank, .discard_start,
         .wr_valid, .wr_row, .wr_data, .wr_desc, .wr_port,
         .held_valid, .held_bank, .region_full, .ingress_idle
@@ -725,12 +725,16 @@ module buffer_tb;
     // ------------------------------------------------------------------------------
 
     task automatic check_ready();
+        bit drain_cycle;
         for (int p = 0; p < 8; p++) begin
             if (ready_before[p] && !in_ready[p] && !accepted_before[p] && !(!enable_before[p] && !mac_open[p]) && !cfg_restart[p]) begin
                 fail($sformatf("port %0d in_ready fell without an accepted beat", p));
             end
             if (in_ready[p] && !enable_before[p] && !mac_open[p]) fail($sformatf("port %0d in_ready high while disabled with no frame open", p));
-            if (exact_ready && (in_ready[p] != ((enable_before[p] || mac_open[p]) && occupancy[p] < int'(cfg_rows[p])))) begin
+            // An 8-lane port may hold in_ready low for one cycle after an
+            // accepted beat, while its held write drains
+            drain_cycle = cfg_lanes[p] == 2'd3 && accepted_before[p] && !in_ready[p];
+            if (exact_ready && !drain_cycle && (in_ready[p] != ((enable_before[p] || mac_open[p]) && occupancy[p] < int'(cfg_rows[p])))) begin
                 fail($sformatf("port %0d in_ready %0b with %0d of %0d rows in use", p, in_ready[p], occupancy[p], cfg_rows[p]));
             end
             if (occupancy[p] >= int'(cfg_rows[p])) full_seen[p] = 3;

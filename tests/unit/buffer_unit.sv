@@ -63,7 +63,7 @@ module buffer_unit (
     ingress u_ingress (
         .clk, .rst_n,
         .in_valid, .in_data, .in_keep, .in_last, .in_port, .in_ready,
-        .cfg_present, .cfg_base, .cfg_rows, .cfg_enable, .cfg_restart,
+        .cfg_present, .eight_lanes(cfg_lanes[0] == 2'd3), .cfg_base, .cfg_rows, .cfg_enable, .cfg_restart,
         .rd_valid, .rd_port, .want_valid, .want_bank, .discard_start,
         .wr_valid, .wr_row, .wr_data, .wr_desc, .wr_port,
         .held_valid, .held_bank, .region_full, .ingress_idle
