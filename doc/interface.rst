@@ -261,7 +261,10 @@ A frame is also ready, before its last beat arrives, when one of these holds:
 
 A frame longer than its region is sent whole only when ``ROWS`` covers the
 held words of the ``U`` table of section 7.2 (2, 4, 7 and 9 rows at 1, 2, 4
-and 8 lanes). In a smaller region such frames end in underruns.
+and 8 lanes). In a smaller region such frames end in underruns. At eight
+lanes with an odd ``ROWS``, each cycle that ``in_ready[0]`` is low at a wrap
+(section 7.3) leaves such a frame one row fewer held words, so ``THRESHOLD``
+must cover these rows as well.
 
 7.2 Underrun
 ------------
@@ -306,6 +309,14 @@ always ends in an underrun.
 another beat, counting beats accepted but not yet written. It is also kept
 high while a frame of a disabled port is open, until its last beat is
 accepted (section 8.3).
+
+At eight lanes, ``in_ready[0]`` can also be low for one cycle with room in
+the region, in the cycle after a beat was accepted. In the next cycle it
+follows the rules above again. The block takes that cycle after a beat's
+write has waited for a read on the same buffer bank, so that the waiting
+write is done without a new beat. With a beat offered in every cycle and an
+odd ``ROWS``, this happens at the wraps of the region by the port's writes
+and reads.
 
 8. Register Port
 ================

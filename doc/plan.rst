@@ -132,11 +132,20 @@ is waiting at any time, and each port writes its rows in order (design
 review R5). No term of the R1 grant reaches the macros' write data, address
 or enables.
 
-The held beat can take up one change in the order of the banks, and it is
-freed again only by a cycle without a new beat. While the MAC offers a beat
-in every cycle and a port reads a row in every cycle, each wrap of an odd
-region, of the read or of the write, can therefore cost the port one read. An
-8-lane port covers these reads from slack in its slots (section 3.4).
+The held beat takes up one change in the order of the banks, such as a wrap
+of an odd region by the read or by the write, and it is freed only by a cycle
+without a new beat. While the MAC offers a beat in every cycle the hold would
+stay full, and at the next change the held beat would be written on the bank
+that the read needs. A port of up to four lanes needs a read at most every
+second cycle and can take a lost read in the next one. The 8-lane port needs
+a read in every cycle, so the ingress lowers ``in_ready[0]`` for one cycle
+after a beat of it is stored while the hold loads, and the held beat is
+written in that cycle (Interface Specification, section 7.3). The term is
+formed from the I1 registers and the stored beat, so neither ``want_bank``
+nor the R1 grant reaches ``in_ready``. Each change then costs the MAC one
+beat cycle instead of costing the lanes a read. A frame read before it is
+stored loses one row of its lead at each wrap, and with the MAC offering a
+beat in every cycle a small odd region loses input rate (section 3.4).
 
 The descriptor is 28 bits wide and is assigned as given below.
 
@@ -225,17 +234,28 @@ A 4-lane port takes the twelve slots of its group.
 
 The 800G port builds that slack before each frame. It starts a frame once
 the frame's last row or its first five rows are held, and stalls in the gap
-until then. Each wrap of the read or of the write inside the frame costs at
-most one read (section 3.2). Four rows of slack covered every testbench run
-with odd regions of 33 to 127 rows and frames that fit them, and three rows
-did not. The slack is refilled only by these stalls and by lane stalls, so
-with the lanes ready the wait costs one cycle for each read lost in the
-frame before. A frame whose start column completes the previous frame's
-lone terminate skips this rule, so at eight lanes it is placed that way
-only once its last row or its first two rows are held, and a waiting idle
-column completes the pair otherwise. Two held rows cleared seeds 1 to 300
-of the ``oddrows`` run, where such a frame loses up to two reads, one at
-each wrap.
+until then. The slack covers reads lost to the bank of the write, which the
+port cannot make up inside the frame. A wrap of an odd region costs no read
+(section 3.2), and with every lane ready no read of the port inside a frame
+was lost in seeds 1 to 100 of the ``oddrows`` run or in runs with odd regions
+of 33 to 81 rows, frames of 1,000 to 16,000 bytes and ``THRESHOLD`` 10 to
+40. Two rows of slack also cleared these runs, and a start on the first row
+alone left an idle column where none was owed in 5 of 40 seeds of the
+``oddrows`` run, so four rows are kept as margin. The slack is refilled only
+by these stalls and by lane stalls. A frame whose start column completes the
+previous frame's lone terminate skips this rule, so at eight lanes it is
+placed that way only once its last row or its first two rows are held, and a
+waiting idle column completes the pair otherwise.
+
+The one-cycle gaps in ``in_ready[0]`` come out of the lead of a frame read
+before it is stored. With the MAC offering a beat in every cycle and frames
+of 14,000 to 16,000 bytes in regions of 33 to 41 rows, ``THRESHOLD`` 10 and
+12 sent every frame whole, while at 6 and 8 frames ended in underruns in 11
+of 16 runs. With 17 rows and ``THRESHOLD`` 17, 9 of 60 frames of 1,000 to
+16,000 bytes ended in underruns. The gaps also cost input rate. With every
+lane ready, 300 frames of 64 to 1,518 bytes sent from store took 11% more
+cycles in a region of 17 rows than with a read lost at each wrap, 4% more in
+33 rows and 2% more in 45 rows, and no more in 83 or 127 rows.
 
 Before a row enters a slot, R3 converts its terminate word. For a last row
 with ``m`` full words and ``n`` bytes over, word ``m`` becomes the terminate

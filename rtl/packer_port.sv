@@ -431,15 +431,15 @@ module packer_port #(
         // row read late leaves the lanes dry inside the frame. The port then
         // stalls in the gap instead. At eight lanes, which need a read every
         // cycle, a frame starts once its last row or its first five rows are
-        // held. The four rows of slack cover the reads lost inside the frame
-        // at the wraps of an odd region, where two consecutive rows lie in
-        // one bank. The wait ends when the slots are full or no stored row
-        // is left to read, which keeps cut-through frames and underruns
-        // going. Slots count as full only once a pending release has freed
-        // its slot, and a terminate waiting as the first word of a lane pair
-        // starts the next frame as soon as its first row is held (its first
-        // two rows at eight lanes), because only the start column can
-        // complete that pair.
+        // held. The four rows of slack cover reads lost to the bank of the
+        // write, which the port cannot make up inside the frame. The wait
+        // ends when the slots are full or no stored row is left to read,
+        // which keeps cut-through frames and underruns going. Slots count
+        // as full only once a pending release has freed its slot, and a
+        // terminate waiting as the first word of a lane pair starts the next
+        // frame as soon as its first row is held (its first two rows at
+        // eight lanes), because only the start column can complete that
+        // pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
                                    !rows_waiting || started_q || ptr_q[0] || (win_size[4] && (ends_held || rows_ahead)));
         sum_next   = deficit_sum(deficit_a, next_tail);
@@ -536,8 +536,8 @@ module packer_port #(
 
         // A frame whose start column completes the pair skips the start rule.
         // At eight lanes it therefore waits until its last row or first two
-        // rows are held, so that the reads lost at the two wraps of an odd
-        // region inside it do not run its lanes dry.
+        // rows are held, so that one read lost to the bank of the write does
+        // not run its lanes dry.
         follow_start = follow_row && (!win_size[4] || follow_ready || !enable);
         append_start = lone_term && (!owed_after || owed_dropped) && follow_start;
         // A ready frame whose first row is not held also gets the waiting

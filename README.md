@@ -13,10 +13,11 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 46cd5dc. Its
-layout, run 037, is taken to the GDS: detailed routing left 377
-violations after iteration 10 with every net routed, and the extracted
-design reads -1461.9 ps of setup and -127.9 ps of hold at SS
+The design is **not signed off**. The RTL is that of commit 46cd5dc with
+the ingress change of commit c8bbcd3, which no flow or sign-off run has
+read yet. The layout of 46cd5dc, run 037, is taken to the GDS: detailed
+routing left 377 violations after iteration 10 with every net routed, and
+the extracted design reads -1461.9 ps of setup and -127.9 ps of hold at SS
 (runs/037_start_mends.rst). No sign-off run has read it. The latest full
 sign-off run is run 036, on the routed database of run 035 (RTL of
 commit 23c7d6f, the netlist of the RTL before the two start mends of
@@ -46,9 +47,9 @@ Closed:
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` pass on its layout (run 036).
 - An 8-lane port in a region with an odd number of rows keeps its lanes
-  valid (commits 6079b1f and 4be99b3, run `longframe,oddrows`, which also
-  passes seeds 1 to 100), and an underrun's error column and terminate
-  column follow the last held words with no dry lane at 1 to 8 lanes
+  valid (commits 6079b1f, 4be99b3 and c8bbcd3, run `longframe,oddrows`,
+  which also passes seeds 1 to 100), and an underrun's error column and
+  terminate column follow the last held words with no dry lane at 1 to 8 lanes
   (commit 8eb77d8, run `storedgap,frameends`, underrun phase).
 - A short frame that starts as the completer of a lone terminate's lane
   pair has its owed idle columns deleted or placed so that no lane runs
@@ -118,8 +119,16 @@ Known weaknesses:
   snapshot, which it cannot see at the ports.
 - An 8-lane port starts a frame only once its last row or its first five
   rows are held, which can add up to about four cycles at a frame start.
-  Four rows of slack, and two held rows for a frame that completes a lone
-  terminate's pair, are the least that cleared every odd region tried.
+  This rule and the two held rows for a frame that completes a lone
+  terminate's pair are kept as margin, although two rows and one row
+  cleared the odd-region runs tried.
+- At eight lanes `in_ready[0]` falls for one cycle at each wrap of an odd
+  region while the MAC offers a beat in every cycle. A cut-through frame
+  loses one row of lead at each wrap, so a frame much longer than a small
+  region ends in an underrun unless `THRESHOLD` covers the wraps, and small
+  odd regions lose input rate (11% more cycles at 17 rows and 4% at 33 rows
+  for frames of 64 to 1,518 bytes). The bench has no run of cut-through
+  frames longer than an odd region.
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
