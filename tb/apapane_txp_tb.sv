@@ -316,6 +316,7 @@ module apapane_txp_tb;
 
   // Statistics
   int               frames_done [8];
+  int               long_frames [8];
   int               exact_gaps [8];
   int               checked_gaps [8];
   int               shared_cycles [8];

@@ -69,6 +69,7 @@
       lane_ready_run[port]  = 0;
       ps_frame_id[port]     = 0;
       frames_done[port]     = 0;
+      long_frames[port]     = 0;
       exact_gaps[port]      = 0;
       checked_gaps[port]    = 0;
       shared_cycles[port]   = 0;
@@ -305,6 +306,8 @@
     int offset;
     if (!underrun) begin
       frames_done[port]++;
+      if (ps_len[port] > 128 * cfg_force[port][19:12])
+        long_frames[port]++;
       if (window_on && at_cycle >= window_start && at_cycle < window_end)
         window_bytes[port] += longint'(ps_len[port]) + 20;
     end

@@ -32,6 +32,7 @@
       delete_period[port]   = 0;
       delete_phase[port]    = 0;
       frames_done[port]     = 0;
+      long_frames[port]     = 0;
       exact_gaps[port]      = 0;
       checked_gaps[port]    = 0;
       shared_cycles[port]   = 0;
@@ -1422,6 +1423,7 @@
 
   task automatic test_oddrows();
     int dry_before;
+    int long_before;
     layout_clear();
     len_min[0] = 1000;
     len_max[0] = 9600;
@@ -1463,6 +1465,35 @@
     end
     note($sformatf("frames after a terminate at word 0 of a lane pair: %0d dry stretches", dry_total - dry_before));
     expect_min("port 0 frames", frames_done[0], 50);
+
+    // Cut-through frames longer than the region. Frames of up to 125 rows
+    // wrap these regions several times, with their writes and their reads,
+    // while the 8-lane port needs a read in every cycle.
+    len_list_size = 0;
+    len_min[0]    = 1000;
+    len_max[0]    = 16000;
+    for (int round = 0; round < 6; round++) begin
+      case (round)
+        0:       layout[0] = cfg_word(3, 0, 45, 17);
+        1:       layout[0] = cfg_word(3, 0, 33, 10);
+        2:       layout[0] = cfg_word(3, 0, 37, 12);
+        3:       layout[0] = cfg_word(3, 0, 39, 24);
+        4:       layout[0] = cfg_word(3, 0, 43, 11);
+        default: layout[0] = cfg_word(3, 0, 47, 35);
+      endcase
+      dry_before         = dry_total;
+      long_before        = long_frames[0];
+      mac_frames_left[0] = 30;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      note($sformatf("BASE %0d, ROWS %0d, THRESHOLD %0d: %0d dry stretches, %0d frames longer than the region",
+                     layout[0][10:4], layout[0][19:12], layout[0][27:20], dry_total - dry_before,
+                     long_frames[0] - long_before));
+      expect_min($sformatf("port 0 frames longer than a region of %0d rows", layout[0][19:12]),
+                 long_frames[0] - long_before, 10);
+    end
   endtask
 
   // ===========================================================================
