@@ -791,7 +791,8 @@ Run                      Purpose                                                
 ``longframe,oddrows``    long frames in a small region, underrun, then 800G in      R4, R5, case 4
                          odd regions of 83 and 127 rows, also with frames stored
                          just in time to follow a terminate that is word 0 of a
-                         lane pair
+                         lane pair, and cut-through frames of up to 125 rows in
+                         odd regions of 33 to 47 rows
 ``fullrate``             8 x 100G at full rate, underrun in service                 R4, D1
 ``storedgap,frameends``  exact gaps of frames stored long before their turn, then   R1, R2, R4
                          short frames and underruns at 1 to 8 lanes
