@@ -765,17 +765,15 @@ utilization, 351.162 x 234.090 um.
 -------------------------------
 
 The throughput of the two workloads at each staging depth is given below, from
-the reference model's estimate and from the testbench runs on the RTL of
-commit 304afb4, which the shared word datapath of section 3.4 repeats
-exactly. The 1 x 800G figures are those of commits f5d66dd and 96c57e4. Their 8 x 100G figures were 114.0, 116.3 and 117.2 Gb/s, before
-1-lane ports inside a frame were read first whatever their key (section 3.7).
+the reference model's estimate and from the testbench runs of commit 3e45553
+(``make bench`` and ``make throughput``).
 
 =============  ==============  ==============  ==============  ==============
 Staging words  Model 1 x 800G  Bench 1 x 800G  Model 8 x 100G  Bench 8 x 100G
 =============  ==============  ==============  ==============  ==============
-2              816.1           809.0           129.4           114.1
-4              925.7           919.3           129.4           116.9
-6              969.1           968.5           129.4           118.7
+2              816.1           804.7           129.4           114.1
+4              925.7           922.8           129.4           116.9
+6              969.1           967.3           129.4           118.7
 =============  ==============  ==============  ==============  ==============
 
 Figures are in Gb/s, the 8 x 100G ones for the slowest port. A stalled lane
