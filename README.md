@@ -9,19 +9,18 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Routed layout of run 035](runs/035_mended_route.png)
+![Routed layout of run 038](runs/038_wrap_drain.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 46cd5dc with
-the ingress change of commit c8bbcd3, which no flow or sign-off run has
-read yet. The layout of 46cd5dc, run 037, is taken to the GDS: detailed
-routing left 377 violations after iteration 10 with every net routed, and
-the extracted design reads -1461.9 ps of setup and -127.9 ps of hold at SS
-(runs/037_start_mends.rst). No sign-off run has read it. The latest full
-sign-off run is run 036, on the routed database of run 035 (RTL of
-commit 23c7d6f, the netlist of the RTL before the two start mends of
-commits 4be99b3 and 46cd5dc), which ended SIGNOFF FAIL
+The design is **not signed off**. The RTL is that of commit 54290b8. Its
+layout, run 038, is taken to the GDS and the hand-off views: detailed
+routing left 1,084 violations after iteration 10 with every net routed, and
+the extracted design reads -1521.1 ps of setup and -130.8 ps of hold at SS
+(runs/038_wrap_drain.rst). No sign-off run has read it. The latest full
+sign-off run is run 036, on the routed database of run 035 (RTL of commit
+23c7d6f, before the start mends of commits 4be99b3 and 46cd5dc and the
+ingress mend of commit c8bbcd3), which ended SIGNOFF FAIL
 (runs/036_mended_signoff.rst). Each figure below names its run; the run
 table and records are in `runs/`.
 
@@ -34,8 +33,8 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  ten sign-off runs in about 33 s that all pass with their default seed
-  (commit 46cd5dc). Every run checks the lane rule of section 5.1 on every
+  ten sign-off runs in about 37 s that all pass with their default seed
+  (commit 3e45553). Every run checks the lane rule of section 5.1 on every
   port, under lane stalls and around underruns, and the register port's
   assertions check in every run that the crossing's load enables change
   only at a rising edge of their own clock.
@@ -47,8 +46,9 @@ Closed:
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` pass on its layout (run 036).
 - An 8-lane port in a region with an odd number of rows keeps its lanes
-  valid (commits 6079b1f, 4be99b3 and c8bbcd3, run `longframe,oddrows`,
-  which also passes seeds 1 to 100), and an underrun's error column and
+  valid, also with cut-through frames longer than the region (commits
+  6079b1f, 4be99b3 and c8bbcd3, run `longframe,oddrows`, which passes seeds
+  1 to 100 and fails on commit 46cd5dc), and an underrun's error column and
   terminate column follow the last held words with no dry lane at 1 to 8 lanes
   (commit 8eb77d8, run `storedgap,frameends`, underrun phase).
 - A short frame that starts as the completer of a lone terminate's lane
@@ -56,7 +56,7 @@ Closed:
   dry before its terminate (commit 46cd5dc, run `backtoback`, and the
   short-frame phase of `frameends`, whose remaining error is listed below).
 - Sign-off `lock`, `design`, `bench` and `coverage` (99.6% of lines and
-  98.1% of branches) pass on commit 46cd5dc. `mutants` catches 25 of 30
+  98.1% of branches) pass on commit 3e45553. `mutants` catches 25 of 30
   over all modules, where 26 are needed, and 18 of 20 in control logic.
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
@@ -64,9 +64,10 @@ Closed:
 - Own checks that sign-off does not make (`make checks`): scan shift
   through every chain, four-state reset simulation, hold-buffer area and
   SLVT share, clock insertion delay and skew with the offset schedule.
-  On the final netlist of run 035 the scan shift passes all 32 chains
-  (39,221 flops), hold buffers (3.84% of the cell area) and SLVT (14.16%
-  of the cells) pass.
+  On the final netlist of run 038 the scan shift passes all 32 chains
+  (39,221 flops), hold buffers (3.84% of the cell area) and SLVT (13.56%
+  of the cells) pass, and the four-state reset simulation passes on its
+  synthesized netlist.
 
 Open (each listed in `signoff/pending` with its figure and cause):
 
@@ -75,34 +76,35 @@ Open (each listed in `signoff/pending` with its figure and cause):
   idle column that it does not owe, because its first row is read late
   (`storedgap`, `reenable`, and one gap in `frameends`), and a 4-lane
   port can run a lane dry when a frame's last row is read a cycle late
-  (`banks` with its default seed). Three different mends of the late read
-  each moved the fault elsewhere, so none was taken. Other seeds of
-  `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6 of 1 to 40) and
+  (`banks` with its default seed). Four different mends of the late read
+  each moved the fault elsewhere or cost throughput, so none was taken.
+  Other seeds of `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6 of 1 to 40) and
   `reenable` (seeds 17 and 40) fail as listed.
-- Size: the synthesized netlist holds 151,100 cells with buffers and ties
-  aside (commit 46cd5dc), over the 150,000 of the limits, and 171,274 in
-  all, over three times the planned 50,000 cells; the planned size is
-  corrected from the count. The mends since the RTL freeze added about
-  2,500 of them.
-- Setup at SS: -1301.9 ps routed and extracted (run 035), -1.3019 ns in
-  sign-off (run 036), with the configuration transfer 236 ps over its
-  bound. Run 037 reads -921.4 ps after detailed placement, -749.8 ps after
-  the clock stage, -1037.3 ps at global route and -1461.9 ps routed and
-  extracted. The worst paths are the
+- Size: the synthesized netlist holds 150,635 cells with buffers and ties
+  aside (commit 54290b8, run 038), over the 150,000 of the limits, and
+  170,745 in all, over three times the planned 50,000 cells; the planned
+  size is corrected from the count. The mends since the RTL freeze added
+  about 2,100 of them.
+- Setup at SS: -1521.1 ps routed and extracted in run 038, after -997.3 ps
+  at detailed placement, -935.9 ps after the clock stage and -1233.0 ps at
+  global route; -1.3019 ns in sign-off on run 035 (run 036), with the
+  configuration transfer 236 ps over its bound. The worst paths are the
   fan-out of the packer's lane owner registers through chains of repair
   buffers and the read scheduler's `ahead_q`. Buffer trees by location
   took the chains out (runs 032 and 033) but did not route (run 034), so
   they are off.
-- Hold: -136.4 ps in `func` at SS, -140.5 ps at FF and -173.9 ps in
-  `shift` in sign-off (run 036), and -127.9 ps at SS and -150.5 ps at FF
-  routed in run 037, since no hold repair runs after global routing.
-- Clock tree: routed insertion up to 526.0 ps and skew 202.4 ps at SS
-  (run 035, `make check-clocks`), over 350 and 80 ps; sign-off's port skew
-  (127.0 ps) and clock pin slew fail too.
-- Routing: global routing leaves 1,165 overflow after five rounds, 707 of
-  it on M6, and detailed routing 377 violations after iteration 10 (run
-  037); those of run 035 (589) sign-off reads as 566 markers, 103 shorts
-  and 7 of 10 judged DRC rules broken (run 036).
+- Hold: -130.8 ps at SS and -134.0 ps at FF routed in run 038, and -136.4 ps
+  in `func` at SS, -140.5 ps at FF and -173.9 ps in `shift` in sign-off
+  (run 036), since no hold repair runs after global routing.
+- Clock tree: routed insertion up to 512.5 ps and skew 193.3 ps at SS (run
+  038, `make check-clocks`), over 350 and 80 ps, with eight of the ten
+  macros over 10 ps off their listed offsets at SS (all within 100 ps);
+  sign-off's port skew (127.0 ps) and clock pin slew fail on run 035 (run
+  036).
+- Routing: global routing leaves 1,392 overflow after five rounds, 840 of
+  it on M6, and detailed routing 1,084 violations after iteration 10 (run
+  038, 377 in run 037); those of run 035 (589) sign-off reads as 566
+  markers, 103 shorts and 7 of 10 judged DRC rules broken (run 036).
 - Static drop: 2.64% on VDD at descriptor macro 0 and 2.78% on VSS
   against 2.5% (run 036).
 - Sign-off `size`, `slack`, `clocks`, `electrical`, `drc`, `lvs`,
@@ -126,9 +128,8 @@ Known weaknesses:
   region while the MAC offers a beat in every cycle. A cut-through frame
   loses one row of lead at each wrap, so a frame much longer than a small
   region ends in an underrun unless `THRESHOLD` covers the wraps, and small
-  odd regions lose input rate (11% more cycles at 17 rows and 4% at 33 rows
-  for frames of 64 to 1,518 bytes). The bench has no run of cut-through
-  frames longer than an odd region.
+  odd regions lose input rate (300 frames of 64 to 1,518 bytes take 2,564
+  cycles at 17 rows and 2,446 at 33 rows, against 2,294 at 128 rows).
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
@@ -141,32 +142,32 @@ Known weaknesses:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -921.4 ps placed (TNS -4,242 ns), -749.8 ps after the clock stage, -1037.3 ps at global route | run 037 |
-| | met routed | -1461.9 ps routed (TNS -12,488 ns, run 037); -1.3019 ns in sign-off on the routed database of RTL 23c7d6f (run 036) | runs 037, 036 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -997.3 ps placed (TNS -5,652 ns), -935.9 ps after the clock stage, -1233.0 ps at global route | run 038 |
+| | met routed | -1521.1 ps routed (TNS -12,546 ns, run 038); -1.3019 ns in sign-off on the routed database of RTL 23c7d6f (run 036) | runs 038, 036 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +248.2 ps | run 036 |
-| Hold at SS and FF | met | -59.6 ps at SS and -58.5 ps at FF after the clock stage, -131.1 and -139.1 ps at global route, -127.9 and -150.5 ps routed (run 037); -136.4 ps at SS and -140.5 ps at FF in `func`, -173.9 ps in `shift` in sign-off (run 036) | runs 037, 036 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 330.3 to 423.1 ps, skew 92.8 ps at SS after the clock stage (run 037); 323.7 to 526.0 ps, skew 202.4 ps routed (run 035) | runs 037, 035, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | all ten macros listed; descriptor macro 0 at 132.0 ps from the mean routed at SS, listed at 56.4 ps | run 035, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.8% after the clock stage (run 037), 3.84% routed (run 035) | runs 037, 035 |
-| SLVT share | at most 28% of cells | 13.8% after the clock stage (run 037), 14.16% routed (run 035) | runs 037, 035 |
+| Hold at SS and FF | met | -71.1 ps at SS and -60.6 ps at FF after the clock stage, -117.5 and -121.5 ps at global route, -130.8 and -134.0 ps routed (run 038); -136.4 ps at SS and -140.5 ps at FF in `func`, -173.9 ps in `shift` in sign-off (run 036) | runs 038, 036 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 321.9 to 430.1 ps, skew 108.2 ps at SS after the clock stage; 319.2 to 512.5 ps, skew 193.3 ps routed (210.2 to 370.7 ps, skew 160.5 ps at FF) | run 038, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS eight are more than 10 ps off their listed offsets, the worst data macro b1_q1 at 61.2 ps against 28.9 ps listed; at FF all agree | run 038, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 3.8% after the clock stage, 3.84% routed | run 038 |
+| SLVT share | at most 28% of cells | 13.6% after the clock stage, 13.56% routed | run 038 |
 | Static IR drop | at most 2.5% per rail | 2.64% VDD at descriptor macro 0, 2.78% VSS (sign-off `ir`) | run 036 |
-| Global routing | no overflow before detailed routing | 1,165 overflow after 5 rounds, 707 on M6 | run 037 |
-| Detailed routing | no violation | 377 violations after iteration 10 (run 037); 589 in run 035, read by sign-off as 566 markers (`routing`), 103 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 037, 035, 036 |
-| 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (815.5 at staging depth 2, 967.3 at 6) | bench `workload`, 46cd5dc |
-| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, 46cd5dc |
-| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 46cd5dc |
+| Global routing | no overflow before detailed routing | 1,392 overflow after 5 rounds, 840 on M6 | run 038 |
+| Detailed routing | no violation | 1,084 violations after iteration 10 (run 038); 589 in run 035, read by sign-off as 566 markers (`routing`), 103 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 038, 035, 036 |
+| 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (804.7 at staging depth 2, 967.3 at 6) | bench `workload`, 3e45553 |
+| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, 3e45553 |
+| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 3e45553 |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 99.6% and 98.1% | sign-off `coverage`, 46cd5dc |
-| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 46cd5dc |
-| Placed cells | about 50,000 | 171,274 cells synthesized (151,100 without buffers and ties, at most 150,000 in sign-off `size`), 200,551 after the clock stage | run 037 |
-| Standard-cell area | | 25,902.0 um2 synthesized | run 037 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 037 floorplan |
-| Utilization at floorplan | 48% | 48.3% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 037 |
+| Line and branch coverage | 90% | 99.6% and 98.1% | sign-off `coverage`, 3e45553 |
+| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 3e45553 |
+| Placed cells | about 50,000 | 170,745 cells synthesized (150,635 without buffers and ties, at most 150,000 in sign-off `size`), 199,801 after the clock stage | run 038 |
+| Standard-cell area | | 25,871.6 um2 synthesized | run 038 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 038 floorplan |
+| Utilization at floorplan | 48% | 48.3% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 038 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
-4 is kept because depth 2 leaves the 1 x 800G figure within 2% of its goal
-(815.5 Gb/s). The throughput at depths 2 and 6 is in the Block
+4 is kept because depth 2 leaves the 1 x 800G figure within 1% of its goal
+(804.7 Gb/s). The throughput at depths 2 and 6 is in the Block
 Specification, section 9.1.
 
 The design is flat, so flat timing across a hierarchy does not apply.
