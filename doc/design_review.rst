@@ -102,53 +102,62 @@ The testbench and the unit syntheses found the faults below in the design as
 first built. The fixes changed the architecture, so they are recorded here with
 the same columns.
 
-==  ====================================  ========  ===================================  ==========================
-ID  Failing case                          Severity  Fix                                  Covered by
-==  ====================================  ========  ===================================  ==========================
-D1  A 1-lane port at full PCS rate        Serious   Three slots per port number; a port  ``gaps``, ``ports8`` and
-    holds the current frame's last two              of two or more lanes holds six       ``backtoback`` runs
-    rows in its two slots; a short last
-    row leaves under two cycles to fetch
-    the next frame's first row, so a
-    lane runs dry
-D2  A window that ends on a terminate     Serious   The pair is completed in the same    ``backtoback`` at 800G,
-    column in the first word of a lane              window by an owed idle, the next     ``longframe``
-    pair leaves the lane one word, so               start column or one waiting idle
-    its output cannot load a pair
-D3  Plain round robin lets first rows of  Serious   Ports ordered by the cycles of       Unit bench pass-over bound
-    new frames pass rows that continue a            words held, in a registered order    of 7 cycles; ``gaps`` run
-    frame about to run dry                          matrix
-D4  The first packer missed 888.9 ps by   Serious   Control stage and data stage per     Unit synthesis; runs 001
-    761 ps and held 210,000 cells                   port, inverted slot storage,         and 002
-                                                    circular lane staging
-D5  Under back-to-back ingress the held   Serious   Both pending beats compete for the   ``registers``, ``resets``,
-    write never empties, so the rule                bank the read leaves free, chosen    ``banks``; unit bench bound
-    "a held write wins the next cycle"              a cycle ahead from registers; a      of two cycles a held beat
-    kept one bank from reads for up to              held beat is written within two
-    seven cycles and a 4-lane port ran              cycles
-    dry
-D6  Ports at a frame boundary ranked      Serious   Three read classes, continuing       ``backtoback``, ``gaps``
-    above continuing frames took reads              frames first; ``start_due`` lifts a
-    that a frame needed; yet a boundary             boundary port whose start column
-    port whose terminate is the first               must complete a lane pair
-    word of a pair also needs its next
-    first row at once
-D7  A restart of port 5 cleared the       Serious   Slots are cleared only by the        ``mixed`` (stray fields of
-    slots that a 2-lane port 4 borrows,             restart of the port that owns them   an unmapped port 5)
-    corrupting port 4's stream                      in the lane map in force
-D8  The row crossed from the macro        Serious   R3 registers the row and descriptor  Every run at depths 2, 4
-    channels to the 24 slots across the             beside the macros; 4- and 8-lane     and 6; run 006
-    core band in the cycle of the macro             ports take twelve slots to cover
-    access; after placement 24,400 slot             the extra cycle; the read key uses
-    flops missed by up to 841 ps and the            the words already planned
-    scheduler by 1,024 ps (run 004)
-D9  Routed globally, the placed design    Serious   Macro column pairs moved to the      ``make route-estimate``,
-    overflowed by 289,402 with 65% of               ends of the field, so the slots and  runs 009 and 010
-    the resource used; the slots sat on             window logic form one area between
-    both sides of the macro field and               them; overflow 156,507 (run 010)
-    their data crossed the macros on M6,
-    the only horizontal layer free there
-==  ====================================  ========  ===================================  ==========================
+===  ====================================  ========  ===================================  ==========================
+ID   Failing case                          Severity  Fix                                  Covered by
+===  ====================================  ========  ===================================  ==========================
+D1   A 1-lane port at full PCS rate        Serious   Three slots per port number; a port  ``gaps``, ``ports8`` and
+     holds the current frame's last two              of two or more lanes holds six       ``backtoback`` runs
+     rows in its two slots; a short last
+     row leaves under two cycles to fetch
+     the next frame's first row, so a
+     lane runs dry
+D2   A window that ends on a terminate     Serious   The pair is completed in the same    ``backtoback`` at 800G,
+     column in the first word of a lane              window by an owed idle, the next     ``longframe``
+     pair leaves the lane one word, so               start column or one waiting idle
+     its output cannot load a pair
+D3   Plain round robin lets first rows of  Serious   Ports ordered by the cycles of       Unit bench pass-over bound
+     new frames pass rows that continue a            words held, in a registered order    of 7 cycles; ``gaps`` run
+     frame about to run dry                          matrix
+D4   The first packer missed 888.9 ps by   Serious   Control stage and data stage per     Unit synthesis; runs 001
+     761 ps and held 210,000 cells                   port, inverted slot storage,         and 002
+                                                     circular lane staging
+D5   Under back-to-back ingress the held   Serious   Both pending beats compete for the   ``registers``, ``resets``,
+     write never empties, so the rule                bank the read leaves free, chosen    ``banks``; unit bench bound
+     "a held write wins the next cycle"              a cycle ahead from registers; a      of two cycles a held beat
+     kept one bank from reads for up to              held beat is written within two
+     seven cycles and a 4-lane port ran              cycles
+     dry
+D6   Ports at a frame boundary ranked      Serious   Three read classes, continuing       ``backtoback``, ``gaps``
+     above continuing frames took reads              frames first; ``start_due`` lifts a
+     that a frame needed; yet a boundary             boundary port whose start column
+     port whose terminate is the first               must complete a lane pair
+     word of a pair also needs its next
+     first row at once
+D7   A restart of port 5 cleared the       Serious   Slots are cleared only by the        ``mixed`` (stray fields of
+     slots that a 2-lane port 4 borrows,             restart of the port that owns them   an unmapped port 5)
+     corrupting port 4's stream                      in the lane map in force
+D8   The row crossed from the macro        Serious   R3 registers the row and descriptor  Every run at depths 2, 4
+     channels to the 24 slots across the             beside the macros; 4- and 8-lane     and 6; run 006
+     core band in the cycle of the macro             ports take twelve slots to cover
+     access; after placement 24,400 slot             the extra cycle; the read key uses
+     flops missed by up to 841 ps and the            the words already planned
+     scheduler by 1,024 ps (run 004)
+D9   Routed globally, the placed design    Serious   Macro column pairs moved to the      ``make route-estimate``,
+     overflowed by 289,402 with 65% of               ends of the field, so the slots and  runs 009 and 010
+     the resource used; the slots sat on             window logic form one area between
+     both sides of the macro field and               them; overflow 156,507 (run 010)
+     their data crossed the macros on M6,
+     the only horizontal layer free there
+D10  An 8-lane port in an odd region       Serious   ``in_ready[0]`` falls for one        ``longframe,oddrows``:
+     with a beat offered in every cycle:             cycle after a beat is stored while   cut-through frames longer
+     a write put off for the read's bank             the hold loads, so the held write    than odd regions of 33 to
+     stays in the hold one cycle late,               is done in the free cycle; each      47 rows
+     and each later wrap of the read or              wrap costs the MAC one beat cycle
+     the write forces it onto the read's             instead of a read
+     bank, so a cut-through frame longer
+     than the region runs all eight
+     lanes dry
+===  ====================================  ========  ===================================  ==========================
 
 4. Review of the Floorplan Change
 =================================
@@ -176,8 +185,9 @@ F3    The worst path grew by 185 ps to   Minor     Open. A placement region for 
 F4    236 of the 576 second-stage        Serious   Fixed; older than the change (237   Placed timing report,
       through-bus flops sit in the west            before it). Each stage, with the    run 015
       strip, so ``fab_out_data`` runs              inverters on its pins' nets, is
-      about 385 um and misses its 450 ps           held in an exclusive region beside
-      budget by 50.3 ps after placement            its pins; ``clk_fab`` +194.9 ps
+      about 385 um and misses its 450              held in an exclusive region beside
+      ps budget by 50.3 ps after                   its pins; ``clk_fab`` +194.9 ps
+      placement
 ====  =================================  ========  ==================================  ========================
 
 5. Review of the Shared Datapath
