@@ -271,3 +271,45 @@ S11   The scheduler's copy of the release  Serious   No fault. Both are the adva
                                                      and ``slot_release`` has 181.6 ps of
                                                      slack, 92.7 ps before the change
 ====  ===================================  ========  ========================================  ==========================
+
+6. Review of the Ingress Drain
+==============================
+
+The one-cycle gap in ``in_ready[0]`` at eight lanes (commit c8bbcd3) was
+reviewed against the Block Specification (sections 3.2 and 3.4) and the
+Interface Specification (sections 3.1, 5.1 and 7.1 to 7.3, 8.3, 10 and 11) by
+working cases through the RTL and by testbench runs of its own on the RTL of
+commit 3e45553 and of commit 46cd5dc. The cases below were found.
+
+====  ===================================  ========  ========================================  ==========================
+Case  Failing case                         Severity  Outcome                                   Covered by
+====  ===================================  ========  ========================================  ==========================
+W1    8 lanes, odd ROWS 5, THRESHOLD 0     Serious   Open. Each wrap of an odd region takes    Review runs only; no
+      to 5, ten 1,518-byte frames, every             one row of lead, and at 5 or 7 rows no    bench run
+      lane ready, a beat offered in every            THRESHOLD covers it. The Interface
+      cycle: every frame ends in an                  Specification, section 7.1, gives 6
+      underrun (sent whole on commit                 rows as the least at 8 lanes and states
+      46cd5dc); with ROWS 7 and 4,000                these underruns; listed as a weakness
+      bytes all ten, with ROWS 9 six
+W2    8 lanes, ROWS 33, THRESHOLD 1,       Serious   Open. Frames shorter than the region      Review runs only; no
+      frames of 64 to 200 bytes: 4 of 300            lose the same lead; the Interface         bench run
+      end in underruns (none on 46cd5dc),            Specification, section 7.1, and the
+      23 of 300 with ROWS 5                          Block Specification, section 3.4, state
+                                                     it
+W3    The gap in in_ready[0] was given     Minor     Fixed in the Interface Specification,     Review runs
+      for odd regions only; with lanes at            section 7.3. No rule is broken
+      90% ready it comes 242 and 247
+      times in 60 frames at ROWS 128 and
+      64
+W4    The buffer unit test lets in_ready   Minor     Not changed. The RTL cannot hold it       Buffer unit test
+      be low in any 8-lane cycle after an            low two cycles for this reason, since
+      accepted beat                                  the term needs a beat stored in the
+                                                     cycle before
+W5    A read lost at a wrap with MAC       None      No fault. No lane ran dry in the runs,    longframe,oddrows and
+      gaps, both wraps within three                  and the commit, reset and disabled        review runs
+      cycles, lane stalls, a commit to or            cases were worked through the RTL only.
+      from 8 lanes, reset edges, a                   The new term is one AND gate into
+      disabled port with a frame open,               ready_q from signals that reached it
+      discarded beats                                before, so want_bank and the grant
+                                                     stay out; no timing run checked it
+====  ===================================  ========  ========================================  ==========================

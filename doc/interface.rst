@@ -260,10 +260,13 @@ A frame is also ready, before its last beat arrives, when one of these holds:
   ``in_ready[p]`` is low for lack of space.
 
 A frame longer than its region is sent whole only when ``ROWS`` is at least
-2, 4, 5 and 5 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
+2, 4, 5 and 6 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
 underruns. At eight lanes with an odd ``ROWS``, each cycle that
-``in_ready[0]`` is low at a wrap (section 7.3) leaves such a frame one row
-fewer held words, so ``THRESHOLD`` must cover these rows as well.
+``in_ready[0]`` is low at a wrap (section 7.3) takes one row from the held
+words of a frame that started before it was stored, even while the MAC
+offers a beat in every cycle. Such frames can then end in underruns, also
+when they are shorter than the region, and a frame longer than an odd region
+of 5 or 7 rows ends in an underrun at any ``THRESHOLD``.
 
 7.2 Underrun
 ------------
@@ -315,7 +318,7 @@ follows the rules above again. The block takes that cycle after a beat's
 write has waited for a read on the same buffer bank, so that the waiting
 write is done without a new beat. With a beat offered in every cycle and an
 odd ``ROWS``, this happens at the wraps of the region by the port's writes
-and reads.
+and reads. While lanes stall it also happens in regions of even ``ROWS``.
 
 8. Register Port
 ================
