@@ -287,10 +287,10 @@ Case  Failing case                         Severity  Outcome                    
 W1    8 lanes, odd ROWS 5, THRESHOLD 0     Serious   Open. Each wrap of an odd region takes    Review runs only; no
       to 5, ten 1,518-byte frames, every             one row of lead, and at 5 or 7 rows no    bench run
       lane ready, a beat offered in every            THRESHOLD covers it. The Interface
-      cycle: every frame ends in an                  Specification, section 7.1, gives 6
-      underrun (sent whole on commit                 rows as the least at 8 lanes and states
-      46cd5dc); with ROWS 7 and 4,000                these underruns; listed as a weakness
-      bytes all ten, with ROWS 9 six
+      cycle: every frame ends in an                  Specification, section 7.1, states
+      underrun (sent whole on commit                 these underruns, and the Block
+      46cd5dc); with ROWS 7 and 4,000                Specification, section 3.4, their
+      bytes all ten, with ROWS 9 six                 figures; listed as a weakness
 W2    8 lanes, ROWS 33, THRESHOLD 1,       Serious   Open. Frames shorter than the region      Review runs only; no
       frames of 64 to 200 bytes: 4 of 300            lose the same lead; the Interface         bench run
       end in underruns (none on 46cd5dc),            Specification, section 7.1, and the

@@ -260,13 +260,13 @@ A frame is also ready, before its last beat arrives, when one of these holds:
   ``in_ready[p]`` is low for lack of space.
 
 A frame longer than its region is sent whole only when ``ROWS`` is at least
-2, 4, 5 and 6 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
+2, 4, 5 and 5 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
 underruns. At eight lanes with an odd ``ROWS``, each cycle that
 ``in_ready[0]`` is low at a wrap (section 7.3) takes one row from the held
 words of a frame that started before it was stored, even while the MAC
 offers a beat in every cycle. Such frames can then end in underruns, also
-when they are shorter than the region, and a frame longer than an odd region
-of 5 or 7 rows ends in an underrun at any ``THRESHOLD``.
+when they are shorter than the region, and in odd regions of a few rows
+``THRESHOLD`` cannot prevent them.
 
 7.2 Underrun
 ------------

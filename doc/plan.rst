@@ -254,9 +254,11 @@ of 14,000 to 16,000 bytes in regions of 33 to 41 rows, ``THRESHOLD`` 10 and
 of 16 runs. With 17 rows and ``THRESHOLD`` 17, 9 of 60 frames of 1,000 to
 16,000 bytes ended in underruns. Frames shorter than the region lose the
 same lead when they start before they are stored (4 of 300 frames of 64 to
-200 bytes ended in underruns with 33 rows and ``THRESHOLD`` 1), and frames
-longer than an odd region of 5 or 7 rows ended in underruns at every
-``THRESHOLD`` tried. The gaps also cost input rate in small odd regions. With every lane ready, 300 frames of 64 to 1,518 bytes sent from
+200 bytes ended in underruns with 33 rows and ``THRESHOLD`` 1). In a region
+of 5 rows, with ``THRESHOLD`` 0 or 5, frames of 6 rows were sent whole, while
+2 of 12 frames of 7 rows, 7 of 12 frames of 8 to 10 rows and all ten frames
+of 1,518 bytes ended in underruns, and so did all ten frames of 4,000 bytes
+in 7 rows. The gaps also cost input rate in small odd regions. With every lane ready, 300 frames of 64 to 1,518 bytes sent from
 store took 2,564 cycles in a region of 17 rows, 2,446 in 33 rows and 2,361 in
 45 rows, against 2,294 to 2,322 in regions of 83, 127 and 128 rows.
 

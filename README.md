@@ -127,8 +127,9 @@ Known weaknesses:
 - At eight lanes `in_ready[0]` falls for one cycle at each wrap of an odd
   region while the MAC offers a beat in every cycle. A cut-through frame
   loses one row of lead at each wrap, so a frame much longer than a small
-  region ends in an underrun unless `THRESHOLD` covers the wraps, a frame
-  longer than an odd region of 5 or 7 rows ends in one at any `THRESHOLD`
+  region ends in an underrun unless `THRESHOLD` covers the wraps, in odd
+  regions of 5 and 7 rows frames of two or more rows over the region
+  can underrun at any `THRESHOLD` (all ten 1,518-byte frames in 5 rows),
   cut-through frames shorter than the region can underrun too, and small
   odd regions lose input rate (300 frames of 64 to 1,518 bytes take 2,564
   cycles at 17 rows and 2,446 at 33 rows, against 2,294 at 128 rows).
