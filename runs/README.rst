@@ -47,6 +47,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 036  23c7d6f     sign-off            -1301.9   -14,080   -136.4     1,359     566        170,548  25,841
 037  46cd5dc     GDS                 -1461.9   -12,488   -127.9     1,165     377        171,274  25,902
 038  54290b8     GDS                 -1521.1   -12,546   -130.8     1,392     1,084      170,745  25,872
+039  54290b8     sign-off            -1521.1   -12,550   -130.8     1,392     1,046      170,745  25,872
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -122,6 +123,9 @@ as DRC, the router's count after its iteration 10
 (``runs/037_start_mends.rst``). Run 038 does the same for the RTL of commit
 54290b8, with the ingress mend at odd-region wraps, from an empty build
 folder to the GDS and the hand-off views (``runs/038_wrap_drain.rst``).
+Sign-off ran in full on the final database of run 038 (run 039,
+``runs/039_wrap_drain_signoff.rst``) and ended SIGNOFF OPEN, and gives its
+figures as run 036 does.
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the

@@ -17,12 +17,11 @@ The design is **not signed off**. The RTL is that of commit 54290b8. Its
 layout, run 038, is taken to the GDS and the hand-off views: detailed
 routing left 1,084 violations after iteration 10 with every net routed, and
 the extracted design reads -1521.1 ps of setup and -130.8 ps of hold at SS
-(runs/038_wrap_drain.rst). No sign-off run has read it. The latest full
-sign-off run is run 036, on the routed database of run 035 (RTL of commit
-23c7d6f, before the start mends of commits 4be99b3 and 46cd5dc and the
-ingress mend of commit c8bbcd3), which ended SIGNOFF FAIL
-(runs/036_mended_signoff.rst). Each figure below names its run; the run
-table and records are in `runs/`.
+(runs/038_wrap_drain.rst). The full sign-off run on it, run 039, ended
+SIGNOFF OPEN: 19 checks pass, and `mutants`, `size`, `routing`, `ir`,
+`drc`, `lvs`, `slack`, `clocks` and `electrical` stay open, each with its
+row in `signoff/pending` (runs/039_wrap_drain_signoff.rst). Each figure
+below names its run; the run table and records are in `runs/`.
 
 Closed:
 
@@ -44,7 +43,7 @@ Closed:
   reaches (commit fd9f8f0). The `resets,resetload` run sweeps reset edges
   over the arrival of a commit and of its acknowledge. Sign-off
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
-  `exceptions` pass on its layout (run 036).
+  `exceptions` pass on its layout (runs 036 and 039).
 - An 8-lane port in a region with an odd number of rows keeps its lanes
   valid, also with cut-through frames longer than the region (commits
   6079b1f, 4be99b3 and c8bbcd3, run `longframe,oddrows`, which passes seeds
@@ -87,28 +86,29 @@ Open (each listed in `signoff/pending` with its figure and cause):
   about 2,100 of them.
 - Setup at SS: -1521.1 ps routed and extracted in run 038, after -997.3 ps
   at detailed placement, -935.9 ps after the clock stage and -1233.0 ps at
-  global route; -1.3019 ns in sign-off on run 035 (run 036), with the
-  configuration transfer 236 ps over its bound. The worst paths are the
+  global route; -1.5211 ns in sign-off (run 039), with the
+  configuration transfer 233 ps over its bound. The worst paths are the
   fan-out of the packer's lane owner registers through chains of repair
   buffers and the read scheduler's `ahead_q`. Buffer trees by location
   took the chains out (runs 032 and 033) but did not route (run 034), so
   they are off.
-- Hold: -130.8 ps at SS and -134.0 ps at FF routed in run 038, and -136.4 ps
-  in `func` at SS, -140.5 ps at FF and -173.9 ps in `shift` in sign-off
-  (run 036), since no hold repair runs after global routing.
+- Hold: -130.8 ps at SS and -134.0 ps at FF routed in run 038, and the
+  same in `func` in sign-off, with -141.2 ps in `shift` (run 039), since no
+  hold repair runs after global routing.
 - Clock tree: routed insertion up to 512.5 ps and skew 193.3 ps at SS (run
   038, `make check-clocks`), over 350 and 80 ps, with eight of the ten
   macros over 10 ps off their listed offsets at SS (all within 100 ps);
-  sign-off's port skew (127.0 ps) and clock pin slew fail on run 035 (run
-  036).
+  sign-off's port skew (113.3 ps against 44.4 ps) and clock pin slew
+  (150.7 ps at TT against 60 ps) fail (run 039).
 - Routing: global routing leaves 1,392 overflow after five rounds, 840 of
   it on M6, and detailed routing 1,084 violations after iteration 10 (run
-  038, 377 in run 037); those of run 035 (589) sign-off reads as 566
-  markers, 103 shorts and 7 of 10 judged DRC rules broken (run 036).
-- Static drop: 2.64% on VDD at descriptor macro 0 and 2.78% on VSS
-  against 2.5% (run 036).
-- Sign-off `size`, `slack`, `clocks`, `electrical`, `drc`, `lvs`,
-  `routing`, `ir` and `mutants` fail in run 036.
+  038, 377 in run 037), which sign-off reads as 1,046 markers with 246
+  shorts (`routing`), 148 shorts (`lvs`) and 4 of 10 judged DRC rules
+  broken in the 173 windows that its deck drew (`drc`, run 039).
+- Static drop: 2.67% on VDD at descriptor macro 0 and 2.79% on VSS
+  against 2.5% (run 039).
+- Electrical: 5,723 pins over the slew limit and 3 over their capacitance
+  limit at SS (run 039), since no repair runs on the routed wires.
 - The 0 to -3 byte window of the deficit idle count is unmet by design;
   0 to -7 bytes is held.
 
@@ -146,16 +146,16 @@ Known weaknesses:
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -997.3 ps placed (TNS -5,652 ns), -935.9 ps after the clock stage, -1233.0 ps at global route | run 038 |
-| | met routed | -1521.1 ps routed (TNS -12,546 ns, run 038); -1.3019 ns in sign-off on the routed database of RTL 23c7d6f (run 036) | runs 038, 036 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +248.2 ps | run 036 |
-| Hold at SS and FF | met | -71.1 ps at SS and -60.6 ps at FF after the clock stage, -117.5 and -121.5 ps at global route, -130.8 and -134.0 ps routed (run 038); -136.4 ps at SS and -140.5 ps at FF in `func`, -173.9 ps in `shift` in sign-off (run 036) | runs 038, 036 |
+| | met routed | -1521.1 ps routed (TNS -12,546 ns, run 038); -1.5211 ns in sign-off (run 039) | runs 038, 039 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps | run 039 |
+| Hold at SS and FF | met | -71.1 ps at SS and -60.6 ps at FF after the clock stage, -117.5 and -121.5 ps at global route, -130.8 and -134.0 ps routed (run 038); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off (run 039) | runs 038, 039 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 321.9 to 430.1 ps, skew 108.2 ps at SS after the clock stage; 319.2 to 512.5 ps, skew 193.3 ps routed (210.2 to 370.7 ps, skew 160.5 ps at FF) | run 038, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS eight are more than 10 ps off their listed offsets, the worst data macro b1_q1 at 61.2 ps against 28.9 ps listed; at FF all agree | run 038, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 3.8% after the clock stage, 3.84% routed | run 038 |
 | SLVT share | at most 28% of cells | 13.6% after the clock stage, 13.56% routed | run 038 |
-| Static IR drop | at most 2.5% per rail | 2.64% VDD at descriptor macro 0, 2.78% VSS (sign-off `ir`) | run 036 |
+| Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir`) | run 039 |
 | Global routing | no overflow before detailed routing | 1,392 overflow after 5 rounds, 840 on M6 | run 038 |
-| Detailed routing | no violation | 1,084 violations after iteration 10 (run 038); 589 in run 035, read by sign-off as 566 markers (`routing`), 103 shorts (`lvs`) and 7 of 10 judged rules broken (`drc`) | runs 038, 035, 036 |
+| Detailed routing | no violation | 1,084 violations after iteration 10 (run 038), read by sign-off as 1,046 markers (`routing`), 148 shorts (`lvs`) and 4 of 10 judged rules broken in 173 of 864 windows (`drc`) | runs 038, 039 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (804.7 at staging depth 2, 967.3 at 6) | bench `workload`, 3e45553 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, 3e45553 |
 | Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 3e45553 |
