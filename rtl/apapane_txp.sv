@@ -141,6 +141,7 @@ module apapane_txp #(
 
     logic [7:0][1:0]  slot_release;
     logic [7:0]       discard_start;
+    logic             lead_spare;
     logic [7:0]       underrun_done;
     logic [15:0][63:0] p1_word;
     logic [15:0][3:0] p1_code;
@@ -178,6 +179,7 @@ module apapane_txp #(
         .want_valid,
         .want_bank,
         .discard_start,
+        .lead_spare,
         .in_ready       (ready_flags),
         .wr_valid,
         .wr_row,
@@ -235,6 +237,7 @@ module apapane_txp #(
         .frame_ready,
         .frame_dry,
         .discard_start,
+        .lead_spare,
         .scheduler_idle
     );
 

@@ -25,6 +25,7 @@ module ingress (
     input  logic                want_valid,
     input  logic                want_bank,
     input  logic [7:0]          discard_start,
+    input  logic                lead_spare,
 
     output logic                wr_valid,
     output logic [6:0]          wr_row,
@@ -322,9 +323,22 @@ module ingress (
     // At eight lanes in_ready[0] falls for one cycle after a beat is stored
     // while the hold loads, so that the held beat is written in the free
     // cycle. Otherwise the hold stays full while beats arrive back to back,
-    // and the next wrap of an odd region costs a read that a port reading a
-    // row every cycle cannot make up.
-    assign hold_drain = {7'd0, eight_lanes & held_load & store[0]};
+    // and every later wrap of an odd region costs a read that a port reading
+    // a row every cycle cannot make up. With the hold empty the next wrap
+    // delays the writes by a row instead, so the cycle is taken only while
+    // the scheduler reports a spare lead, and not within five cycles of the
+    // last one, before the scheduler's counts show the row that the last
+    // load of the hold delayed.
+    logic [4:0] drain_recent_q;
+    logic       drain_now;
+
+    assign drain_now  = eight_lanes & held_load & store[0] & lead_spare & (drain_recent_q == 5'd0);
+    assign hold_drain = {7'd0, drain_now};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || cfg_restart[0]) drain_recent_q <= 5'd0;
+        else                          drain_recent_q <= {drain_recent_q[3:0], drain_now};
+    end
 
     // The choice is formed for no bank to avoid and for each bank, and the
     // late want_bank from the scheduler selects last.

@@ -542,7 +542,8 @@ module packer_port #(
         append_start = lone_term && (!owed_after || owed_dropped) && follow_start;
         // A ready frame whose first row is not held also gets the waiting
         // idle, because the lane would otherwise miss a cycle inside the frame.
-        append_wait  = lone_term && (!owed_after || owed_dropped) && !follow_start && enable;
+        // A disabled port completes the pair the same way.
+        append_wait  = lone_term && (!owed_after || owed_dropped) && !follow_start;
         // The appended column only selects between sums formed in parallel
         append       = append_idle || append_start || append_wait;
         total        = append ? total_base + 5'd1 : total_base;

@@ -45,6 +45,7 @@ module read_scheduler #(
     output logic [7:0]          frame_ready,
     output logic [7:0]          frame_dry,
     output logic [7:0]          discard_start,
+    output logic                lead_spare,
     output logic [7:0]          scheduler_idle
 );
 
@@ -635,6 +636,36 @@ module read_scheduler #(
             read_hold[p]  = (read[p] & drop_q[p]) | (dry_q[p] & ~underrun_done[p] & ~(drop_q[p] & ~tail_read[p]));
         end
     end
+
+    // ------------------------------------------------------------------------------
+    // Spare lead of port 0
+    // ------------------------------------------------------------------------------
+
+    // A wrap of an odd region that finds the write hold empty delays the
+    // writes of port 0 by a row, and one that finds it full costs a read. The
+    // ingress empties the hold, refusing one beat, only while the words held
+    // for the port and the rows of its open frame would outlast the 8-lane
+    // DRY_CYCLES after two such delays, the one that loaded the hold and the
+    // next, with one row more for a short last row counted as 16 words
+    // before its lookup. Rows of complete frames are not counted, since their
+    // last rows can be short.
+    localparam int SPARE_WORDS = 144 + 3 * 16;
+
+    logic [WORD_BITS-1:0] held_words;
+    logic [9:0]           lead_words;
+    logic                 spare_q;
+
+    always_comb begin
+        held_words = (words_q[0] > WORD_BITS'(words_taken[0])) ? words_q[0] - WORD_BITS'(words_taken[0]) : '0;
+        lead_words = {{(10 - WORD_BITS){1'b0}}, held_words} + {2'b00, open_q[0][3:0], 4'd0};
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || cfg_restart[0]) spare_q <= 1'b0;
+        else                          spare_q <= (open_q[0] >= 8'd12) | (lead_words >= 10'(SPARE_WORDS));
+    end
+
+    assign lead_spare = spare_q;
 
     // ------------------------------------------------------------------------------
     // Read pointer

@@ -53,6 +53,7 @@ module buffer_tb;
     logic [2:0]          rd_port;
     logic [6:0]          rd_row;
     logic [7:0]          discard_start;
+    logic                lead_spare;
     logic [7:0]          underrun_done;
     logic                wr_valid;
     logic [6:0]          wr_row;
@@ -89,7 +90,7 @@ module buffer_tb;
         .clk, .rst_n,
         .in_valid, .in_data, .in_keep, .in_last, .in_port, .in_ready,
         .cfg_present, .eight_lanes(cfg_lanes[0] == 2'd3), .cfg_base, .cfg_rows, .cfg_enable, .cfg_restart,
-        .rd_valid, .rd_port, .want_valid, .want_bank, .discard_start,
+        .rd_valid, .rd_port, .want_valid, .want_bank, .discard_start, .lead_spare,
         .wr_valid, .wr_row, .wr_data, .wr_desc, .wr_port,
         .held_valid, .held_bank, .region_full, .ingress_idle
     );
@@ -105,7 +106,7 @@ module buffer_tb;
         .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable, .cfg_restart,
         .wr_valid, .wr_port, .wr_last(wr_desc[8]), .wr_bytes_m1(wr_desc[6:0]), .held_valid, .held_bank, .region_full, .slot_release,
         .start_due(8'd0), .words_taken, .underrun_done, .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank,
-        .r2_valid, .r2_port, .r2_discard, .rows_waiting, .frame_ready, .frame_dry, .discard_start, .scheduler_idle
+        .r2_valid, .r2_port, .r2_discard, .rows_waiting, .frame_ready, .frame_dry, .discard_start, .lead_spare, .scheduler_idle
     );
 
     // Stage R3, as in the block: the row leaves the buffer a cycle after R2

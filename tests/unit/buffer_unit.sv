@@ -59,12 +59,13 @@ module buffer_unit (
     logic [7:0]      r2_dry;
     logic            r2_discard;
     logic [7:0]      discard_start;
+    logic            lead_spare;
 
     ingress u_ingress (
         .clk, .rst_n,
         .in_valid, .in_data, .in_keep, .in_last, .in_port, .in_ready,
         .cfg_present, .eight_lanes(cfg_lanes[0] == 2'd3), .cfg_base, .cfg_rows, .cfg_enable, .cfg_restart,
-        .rd_valid, .rd_port, .want_valid, .want_bank, .discard_start,
+        .rd_valid, .rd_port, .want_valid, .want_bank, .discard_start, .lead_spare,
         .wr_valid, .wr_row, .wr_data, .wr_desc, .wr_port,
         .held_valid, .held_bank, .region_full, .ingress_idle
     );
@@ -80,7 +81,7 @@ module buffer_unit (
         .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable, .cfg_restart,
         .wr_valid, .wr_port, .wr_last(wr_desc[8]), .wr_bytes_m1(wr_desc[6:0]), .held_valid, .held_bank, .region_full, .slot_release, .start_due,
         .words_taken, .underrun_done, .rd_valid, .rd_port, .rd_row, .want_valid, .want_bank, .r2_valid, .r2_port, .r2_discard,
-        .rows_waiting(r2_waiting), .frame_ready(r2_ready), .frame_dry(r2_dry), .discard_start, .scheduler_idle
+        .rows_waiting(r2_waiting), .frame_ready(r2_ready), .frame_dry(r2_dry), .discard_start, .lead_spare, .scheduler_idle
     );
 
     // Stage R3, as in the block
