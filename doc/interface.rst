@@ -261,12 +261,14 @@ A frame is also ready, before its last beat arrives, when one of these holds:
 
 A frame longer than its region is sent whole only when ``ROWS`` is at least
 2, 4, 5 and 5 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
-underruns. At eight lanes with an odd ``ROWS``, each cycle that
-``in_ready[0]`` is low at a wrap (section 7.3) takes one row from the held
-words of a frame that started before it was stored, even while the MAC
-offers a beat in every cycle. Such frames can then end in underruns, also
-when they are shorter than the region, and in odd regions of a few rows
-``THRESHOLD`` cannot prevent them.
+underruns. A frame is never ended by a beat that the block refused with room
+in the region (section 7.3).
+
+At eight lanes with an odd ``ROWS``, each wrap of the region by the port's
+reads or by its writes costs the frame being sent one row of its stored lead
+or one read, and a frame longer than its region gains neither back before it
+ends. Such a frame can run a lane dry, in breach of section 5.1, when it
+starts with a short lead, from a small region or a small ``THRESHOLD``.
 
 7.2 Underrun
 ------------
@@ -316,9 +318,12 @@ At eight lanes, ``in_ready[0]`` can also be low for one cycle with room in
 the region, in the cycle after a beat was accepted. In the next cycle it
 follows the rules above again. The block takes that cycle after a beat's
 write has waited for a read on the same buffer bank, so that the waiting
-write is done without a new beat. With a beat offered in every cycle and an
-odd ``ROWS``, this happens at the wraps of the region by the port's writes
-and reads. While lanes stall it also happens in regions of even ``ROWS``.
+write is done without a new beat. It does so at most once in six cycles, and
+only while the port holds enough words that the frame being stored cannot
+run out of rows for the refused beat (section 7.2). With a beat offered in
+every cycle and an odd ``ROWS``, this happens at the wraps of the region by
+the port's writes and reads. While lanes stall it also happens in regions of
+even ``ROWS``.
 
 8. Register Port
 ================

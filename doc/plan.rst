@@ -134,18 +134,35 @@ or enables.
 
 The held beat takes up one change in the order of the banks, such as a wrap
 of an odd region by the read or by the write, and it is freed only by a cycle
-without a new beat. While the MAC offers a beat in every cycle the hold would
-stay full, and at the next change the held beat would be written on the bank
-that the read needs. A port of up to four lanes needs a read at most every
-second cycle and can take a lost read in the next one. The 8-lane port needs
-a read in every cycle, so the ingress lowers ``in_ready[0]`` for one cycle
-after a beat of it is stored while the hold loads, and the held beat is
-written in that cycle (Interface Specification, section 7.3). The term is
-formed from the I1 registers and the stored beat, so neither ``want_bank``
-nor the R1 grant reaches ``in_ready``. Each change then costs the MAC one
-beat cycle instead of costing the lanes a read. A frame read before it is
-stored loses one row of its lead at each wrap, and with the MAC offering a
-beat in every cycle a small odd region loses input rate (section 3.4).
+without a new beat. While the MAC offers a beat in every cycle the hold stays
+full, and at each later change the held beat is written on the bank that the
+read needs, so the read is lost. A port of up to four lanes needs a read at
+most every second cycle and can take a lost read in the next one. The 8-lane
+port needs a read in every cycle and cannot make one up inside a frame. For
+it the ingress lowers ``in_ready[0]`` for one cycle after a beat of it is
+stored while the hold loads, so that the held beat is written in that cycle
+(Interface Specification, section 7.3). The next change then finds the hold
+empty and delays the writes by one row, which a frame read before it is
+stored takes from its lead. The ingress therefore takes the cycle only while
+the scheduler reports a spare lead (``lead_spare``), and at most once in six
+cycles. Otherwise the hold stays full and the next change costs a read, which
+the row slots cover (section 3.4).
+
+``lead_spare`` is a register. It is high while the words held for port 0
+(section 3.7), with 16 words for each row of its open frame, come to at
+least 192. That is the 144 words of U at eight lanes, one row for the change
+that loaded the hold, one for the next change, and one for a short last row
+that is counted as 16 words until its lookup. Rows of complete frames are
+left out, since their last rows can be short. The scheduler counts a write a
+cycle after it and registers the flag a cycle later, so the ingress waits
+five cycles after each refused beat, until the row delayed by that load of
+the hold is counted. The terms are formed from registers and the stored
+beat, so neither ``want_bank`` nor the R1 grant reaches ``in_ready``.
+
+Each change thus costs a frame read before it is stored a row of lead or a
+read, and a frame longer than its region gains neither back. From a small
+odd region, or with a small ``THRESHOLD``, such a frame can run out of both
+and then runs a lane dry (Interface Specification, section 7.1).
 
 The descriptor is 28 bits wide and is assigned as given below.
 
@@ -235,32 +252,14 @@ A 4-lane port takes the twelve slots of its group.
 The 800G port builds that slack before each frame. It starts a frame once
 the frame's last row or its first five rows are held, and stalls in the gap
 until then. The slack covers reads lost to the bank of the write, which the
-port cannot make up inside the frame. A wrap of an odd region costs no read
-(section 3.2), and with every lane ready no read of the port inside a frame
-was lost in seeds 1 to 100 of the ``oddrows`` run or in runs with odd regions
-of 33 to 81 rows, frames of 1,000 to 16,000 bytes and ``THRESHOLD`` 10 to
-40. Two rows of slack also cleared these runs, and a start on the first row
-alone left an idle column where none was owed in 5 of 40 seeds of the
+port cannot make up inside the frame, among them a read at each wrap of an
+odd region that finds the write hold full (section 3.2). A start on the first
+row alone left an idle column where none was owed in 5 of 40 seeds of the
 ``oddrows`` run, so four rows are kept as margin. The slack is refilled only
 by these stalls and by lane stalls. A frame whose start column completes the
 previous frame's lone terminate skips this rule, so at eight lanes it is
 placed that way only once its last row or its first two rows are held, and a
 waiting idle column completes the pair otherwise.
-
-The one-cycle gaps in ``in_ready[0]`` come out of the lead of a frame read
-before it is stored. With the MAC offering a beat in every cycle and frames
-of 14,000 to 16,000 bytes in regions of 33 to 41 rows, ``THRESHOLD`` 10 and
-12 sent every frame whole, while at 6 and 8 frames ended in underruns in 11
-of 16 runs. With 17 rows and ``THRESHOLD`` 17, 9 of 60 frames of 1,000 to
-16,000 bytes ended in underruns. Frames shorter than the region lose the
-same lead when they start before they are stored (4 of 300 frames of 64 to
-200 bytes ended in underruns with 33 rows and ``THRESHOLD`` 1). In a region
-of 5 rows, with ``THRESHOLD`` 0 or 5, frames of 6 rows were sent whole, while
-2 of 12 frames of 7 rows, 7 of 12 frames of 8 to 10 rows and all ten frames
-of 1,518 bytes ended in underruns, and so did all ten frames of 4,000 bytes
-in 7 rows. The gaps also cost input rate in small odd regions. With every lane ready, 300 frames of 64 to 1,518 bytes sent from
-store took 2,564 cycles in a region of 17 rows, 2,446 in 33 rows and 2,361 in
-45 rows, against 2,294 to 2,322 in regions of 83, 127 and 128 rows.
 
 Before a row enters a slot, R3 converts its terminate word. For a last row
 with ``m`` full words and ``n`` bytes over, word ``m`` becomes the terminate
