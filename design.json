@@ -84,6 +84,7 @@
       "+test=gaps",
       "+test=registers,fabric",
       "+test=longframe,oddrows",
+      "+test=readygap",
       "+test=fullrate"
     ]
   },

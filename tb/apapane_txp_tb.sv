@@ -619,6 +619,7 @@ module apapane_txp_tb;
         "fullrate":   bench.test_fullrate();
         "reenable":   bench.test_reenable();
         "oddrows":    bench.test_oddrows();
+        "readygap":   bench.test_readygap();
         "storedgap":  bench.test_storedgap();
         "frameends":  bench.test_frameends();
         "resetload":  bench.test_resetload();

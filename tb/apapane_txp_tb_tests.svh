@@ -9,6 +9,7 @@
   function automatic real phase_watchdog(string name);
     case (name)
       "mixed", "resets", "resetload": return 60000.0;
+      "readygap":                     return 60000.0;
       "registers", "longframe":       return 80000.0;
       "reenable":                     return 400000.0;
       default:                        return 40000.0;
@@ -1494,6 +1495,55 @@
       expect_min($sformatf("port 0 frames longer than a region of %0d rows", layout[0][19:12]),
                  long_frames[0] - long_before, 10);
     end
+  endtask
+
+  // ===========================================================================
+  // readygap: 800G from odd regions with each beat offered at once
+  // ===========================================================================
+
+  // The MAC offers a beat in every cycle in which in_ready[0] is high and
+  // every lane is ready, so every frame must leave whole
+  task automatic test_readygap();
+    int          rows [5];
+    int          thresholds [5];
+    int          frames_before;
+    int unsigned longest;
+    rows       = '{123, 39, 77, 101, 125};
+    thresholds = '{2, 1, 2, 1, 2};
+    layout_clear();
+    len_list_ports = 8'h01;
+    len_list_size  = 64;
+
+    // Odd regions at threshold 1 or 2
+    // Every frame fits its region, and every second one is 1518 bytes or shorter
+    for (int round = 0; round < 5; round++) begin
+      longest = 128 * rows[round] < 9600 ? 128 * rows[round] : 9600;
+      for (int i = 0; i < 64; i++)
+        len_list[i] = i % 2 == 0 ? rand_range(RNG_TEST, 64, 1518) : rand_range(RNG_TEST, 1519, longest);
+      len_list_index[0]  = 0;
+      layout[0]          = cfg_word(3, 0, rows[round], thresholds[round]);
+      frames_before      = frames_done[0];
+      mac_frames_left[0] = 150;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      expect_min($sformatf("port 0 frames sent whole from %0d rows at threshold %0d", rows[round], thresholds[round]),
+                 frames_done[0] - frames_before, 150);
+    end
+
+    // Five rows without threshold
+    len_list_size      = 0;
+    len_min[0]         = 1518;
+    len_max[0]         = 1518;
+    layout[0]          = cfg_word(3, 0, 5, 0);
+    frames_before      = frames_done[0];
+    mac_frames_left[0] = 20;
+    bring_up(2'd1, 8'h01);
+    wait_mac_done(0);
+    wait_sent(8'h01);
+    switch_off(8'h01);
+    expect_min("port 0 frames of 1518 bytes sent whole from 5 rows", frames_done[0] - frames_before, 20);
   endtask
 
   // ===========================================================================

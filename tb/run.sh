@@ -20,7 +20,7 @@ shift $((OPTIND - 1))
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     tests=(workload ports8 mixed resets,resetload delete backtoback gaps registers,fabric
-           longframe,oddrows fullrate)
+           longframe,oddrows readygap fullrate)
 fi
 
 build=build/tb/$name
