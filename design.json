@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ports8",
-      "+test=mixed",
+      "+test=mixed,drainpair",
       "+test=resets,resetload",
       "+test=delete",
       "+test=backtoback",

@@ -608,6 +608,7 @@ module apapane_txp_tb;
         "workload":   bench.test_workload();
         "ports8":     bench.test_ports8();
         "mixed":      bench.test_mixed();
+        "drainpair":  bench.test_drainpair();
         "resets":     bench.test_resets();
         "delete":     bench.test_delete();
         "backtoback": bench.test_backtoback();

@@ -400,6 +400,114 @@
   endtask
 
   // ===========================================================================
+  // drainpair: a disabled port completes a lone terminate's lane pair
+  // ===========================================================================
+
+  // Cycle of the clk_reg falling edge at which reg_ack answers a write of
+  // PORT_ENABLE
+  task automatic watch_enable_ack(output longint unsigned at_cycle);
+    do
+      @(negedge clk_reg);
+    while (!(reg_ack && reg_write && reg_addr == ADDR_PORT_ENABLE));
+    at_cycle = cycle;
+  endtask
+
+  // Transfer cycles of a start column as the first word of lane 0 and of the
+  // next terminate at n = 3 as the first word of lane 3. The lanes are
+  // sampled after the falling edge, so the transfer is in the next cycle.
+  task automatic watch_lone_terminate(input int timeout, output longint unsigned start_at,
+                                      output longint unsigned terminate_at);
+    start_at     = 0;
+    terminate_at = 0;
+    for (int waited = 0; waited < timeout && terminate_at == 0; waited++) begin
+      @(negedge clk_core);
+      #0.03;
+      if (start_at == 0 && pcs_valid[0] && pcs_ready[0] && pcs_ctrl[3:0] == CODE_START)
+        start_at = cycle + 1;
+      else if (start_at != 0 && pcs_valid[3] && pcs_ready[3] && pcs_ctrl[27:24] == 4'hB)
+        terminate_at = cycle + 1;
+    end
+  endtask
+
+  // Port 0 restarts, stores a 939-byte frame and the first beat of an
+  // 11-beat frame, and is disabled while port 4 is busy. The 939-byte frame
+  // starts on lane 0, so its terminate at n = 3 is the first word of lane 3,
+  // no idle column is owed and the next frame's first row is not held.
+  // The write of PORT_ENABLE is swept over the cycles after the held beat.
+  // It reaches the core four clk_core edges after the clk_reg edge that
+  // raises its reg_ack, about two cycles after the falling edge at which the
+  // bench sees the ack. A round whose ack is seen two cycles before the
+  // start column leaves therefore forms the terminate's window, 14 cycles
+  // later, with the port disabled.
+  task automatic test_drainpair();
+    logic [31:0]      port0_cfg;
+    int               waited;
+    int               reached;
+    longint unsigned  ack_cycle;
+    longint unsigned  start_cycle;
+    longint unsigned  terminate_cycle;
+    layout_clear();
+    port0_cfg      = cfg_word(2, 0, 64, 0);
+    layout[4]      = cfg_word(0, 64, 32, 0);
+    len_list[0]    = 939;
+    len_list[1]    = 1408;
+    len_list_size  = 2;
+    len_list_ports = 8'h01;
+    reached        = 0;
+    mac_frames_left[0] = 0;
+    bring_up(2'd2, 8'h10);
+    wait_core(300);
+
+    for (int delay = 0; delay < 8; delay++) begin
+      // Restart of port 0
+      layout[0] = '0;
+      commit_config(layout, 2'd2);
+      layout[0] = port0_cfg;
+      bring_up(2'd2, 8'h01);
+      len_list_index[0]  = 0;
+      mac_frames_left[0] = 2;
+
+      // Second beat of the 11-beat frame held
+      waited = 0;
+      while (!(mac_frames_left[0] == 0 && mac_open[0] && mac_beat[0] == 1) && waited < 4000) begin
+        @(posedge clk_core);
+        #0.01;
+        waited++;
+      end
+      mac_hold[0] = 1'b1;
+      if (!mac_open[0])
+        fail("bench could not hold the 11-beat frame of port 0 open");
+
+      // Disable in the sweep
+      fork
+        begin
+          wait_core(delay);
+          set_enables(enable_force & ~8'h01);
+        end
+        watch_enable_ack(ack_cycle);
+        watch_lone_terminate(400, start_cycle, terminate_cycle);
+      join
+      mac_hold[0] = 1'b0;
+      waited = 0;
+      while (mac_open[0] && waited < 2000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (mac_open[0])
+        fail("port 0: the open frame was not taken after the port was disabled");
+      wait_sent(8'h01);
+      wait_drained(8'h01);
+
+      if (terminate_cycle != 0 && ack_cycle + 2 <= start_cycle)
+        reached++;
+      note($sformatf("disable %0d cycles after the held beat: reg_ack at cycle %0d, start column at %0d, terminate on lane 3 at %0d",
+                     delay, ack_cycle, start_cycle, terminate_cycle));
+    end
+    expect_min("rounds disabled before the start column of the 939-byte frame", reached, 1);
+    quiet_and_check(8'h10);
+  endtask
+
+  // ===========================================================================
   // resets: each reset alone in mid-traffic
   // ===========================================================================
 

@@ -19,7 +19,7 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed resets,resetload delete backtoback gaps registers,fabric
+    tests=(workload ports8 mixed,drainpair resets,resetload delete backtoback gaps registers,fabric
            longframe,oddrows readygap fullrate)
 fi
 
