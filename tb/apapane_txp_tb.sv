@@ -622,6 +622,7 @@ module apapane_txp_tb;
         "oddrows":    bench.test_oddrows();
         "readygap":   bench.test_readygap();
         "storedgap":  bench.test_storedgap();
+        "ratedgap":   bench.test_ratedgap();
         "frameends":  bench.test_frameends();
         "resetload":  bench.test_resetload();
         default:      bench.fail($sformatf("unknown test %s", phases[index]));

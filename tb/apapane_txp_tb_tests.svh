@@ -9,7 +9,7 @@
   function automatic real phase_watchdog(string name);
     case (name)
       "mixed", "resets", "resetload": return 60000.0;
-      "readygap":                     return 60000.0;
+      "readygap", "ratedgap":         return 60000.0;
       "registers", "longframe":       return 80000.0;
       "reenable":                     return 400000.0;
       default:                        return 40000.0;
@@ -1693,6 +1693,27 @@
     quiet_and_check(8'hFF);
     for (int port = 0; port < 8; port++)
       expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 100);
+  endtask
+
+  // ===========================================================================
+  // ratedgap: storedgap with each lane at its rated 100G
+  // ===========================================================================
+
+  // Not among the sign-off runs. On the current RTL a frame stored long
+  // before its turn can follow an idle column that it does not owe, or a
+  // deletion is served late, and the run stands as a listed miss.
+  task automatic test_ratedgap();
+    layout_small_regions();
+    for (int port = 0; port < 8; port++) begin
+      len_min[port]  = 64;
+      len_max[port]  = 250;
+      ready_pm[port] = 694;
+    end
+    bring_up(2'd0, 8'hFF);
+    capped_requests(40000, 30, 5, 8'hFF);
+    quiet_and_check(8'hFF);
+    for (int port = 0; port < 8; port++)
+      expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 2000);
   endtask
 
   // ===========================================================================

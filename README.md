@@ -73,10 +73,11 @@ Open (each listed in `signoff/pending` with its figure and cause):
 - Stream faults of the RTL, each a bench run that fails and is run by
   `make bench-misses`: a frame stored long before its turn can follow an
   idle column that it does not owe, because its first row is read late
-  (`storedgap`, `reenable`, and one gap in `frameends`), and a 4-lane
-  port can run a lane dry when a frame's last row is read a cycle late
-  (`banks` with its default seed). Four different mends of the late read
-  each moved the fault elsewhere or cost throughput, so none was taken.
+  (`storedgap`, `ratedgap` at the rated lane rate, `reenable`, and one
+  gap in `frameends`), and a 4-lane port can run a lane dry when a
+  frame's last row is read a cycle late (`banks` with its default seed).
+  Four different mends of the late read each moved the fault elsewhere or
+  cost throughput, so none was taken.
   Other seeds of `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6 of 1 to 40) and
   `reenable` (seeds 17 and 40) fail as listed.
 - Size: the synthesized netlist holds 150,635 cells with buffers and ties
