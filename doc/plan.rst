@@ -800,7 +800,9 @@ Run                      Purpose                                                
 =======================  =========================================================  ==============
 ``workload``             1 x 800G, throughput and power workload                    R6
 ``ports8``               8 x 100G, slowest port's throughput                        R6
-``mixed``                50G at half fill, speed change in service                  R8, case 3
+``mixed,drainpair``      50G at half fill, speed change in service, then a port     R8, D2, case 3
+                         disabled with a frame open behind a terminate that is
+                         word 0 of a lane pair
 ``resets,resetload``     each reset alone in traffic, first cycle after, then       R7, R9, case 2
                          reset edges while a commit and its acknowledge cross
 ``delete``               deletion latency, gap floor, saturation                    R2, case 5
@@ -816,9 +818,14 @@ Run                      Purpose                                                
                          just in time to follow a terminate that is word 0 of a
                          lane pair, and cut-through frames of up to 125 rows in
                          odd regions of 33 to 47 rows
+``readygap``             800G from odd regions of 39 to 125 rows at threshold 1    D10
+                         or 2 and from 5 rows, with a beat offered in every cycle
+                         in which ``in_ready`` allows
 ``fullrate``             8 x 100G at full rate, underrun in service                 R4, D1
 ``storedgap,frameends``  exact gaps of frames stored long before their turn, then   R1, R2, R4
                          short frames and underruns at 1 to 8 lanes
+``ratedgap``             exact gaps of frames stored long before their turn, with   R1, R2, R4
+                         each lane at its rated 100G
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and
@@ -840,6 +847,22 @@ with store and forward, frame lengths uniform over 64 to 1518 bytes and every
 lane ready, and gives the rate of its slowest port. After the measured
 window, port 5 is given a 9000-byte frame that fills its region, and the MAC
 holds it until the frame underruns. Every port then runs on for 3000 cycles.
+
+The ``readygap`` run also offers a beat in every cycle in which
+``in_ready[0]`` is high, with every lane ready. Port 0 at 8 lanes sends 150
+frames of 64 to 9,600 bytes from each of the regions of 123, 39, 77, 101 and
+125 rows, at threshold 2, 1, 2, 1 and 2. Every second frame is 1,518 bytes or
+shorter, and every frame fits its region. It then sends 20 frames of 1,518
+bytes from a region of 5 rows at threshold 0. An underrun is an error in this
+run.
+
+The ``drainpair`` phase restarts port 0 at 4 lanes next to a busy port 4 at
+gap floor 2. Port 0 stores a 939-byte frame and the first beat of an 11-beat
+frame, and is disabled 0 to 7 cycles after that beat. The 939-byte frame then
+ends with a terminate at n = 3 as word 0 of lane 3, with no idle column owed,
+and the waiting idle column that completes the pair must leave in the same
+cycle. The ``ratedgap`` run is the ``storedgap`` load for 40,000 cycles with
+each lane ready in about 25 of 36 cycles at random.
 
 Every run checks the lane rule of the Interface Specification, section 5.1,
 on every port. A lane that has carried a word of a frame must not drop
