@@ -1610,7 +1610,7 @@
   // ===========================================================================
 
   // The MAC offers a beat in every cycle in which in_ready[0] is high and
-  // every lane is ready, so every frame must leave whole
+  // every lane is ready, so every frame must leave whole.
   task automatic test_readygap();
     int          rows [5];
     int          thresholds [5];
@@ -1623,7 +1623,8 @@
     len_list_size  = 64;
 
     // Odd regions at threshold 1 or 2
-    // Every frame fits its region, and every second one is 1518 bytes or shorter
+    // Every frame fits its region, and every second one is 1518 bytes or
+    // shorter.
     for (int round = 0; round < 5; round++) begin
       longest = 128 * rows[round] < 9600 ? 128 * rows[round] : 9600;
       for (int i = 0; i < 64; i++)
