@@ -77,13 +77,14 @@
     "plusargs": [
       "+test=workload",
       "+test=ports8",
-      "+test=mixed",
+      "+test=mixed,drainpair",
       "+test=resets,resetload",
       "+test=delete",
       "+test=backtoback",
       "+test=gaps",
       "+test=registers,fabric",
       "+test=longframe,oddrows",
+      "+test=readygap",
       "+test=fullrate"
     ]
   },
