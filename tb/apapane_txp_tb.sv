@@ -621,6 +621,7 @@ module apapane_txp_tb;
         "reenable":   bench.test_reenable();
         "oddrows":    bench.test_oddrows();
         "readygap":   bench.test_readygap();
+        "oddlong":    bench.test_oddlong();
         "storedgap":  bench.test_storedgap();
         "ratedgap":   bench.test_ratedgap();
         "frameends":  bench.test_frameends();

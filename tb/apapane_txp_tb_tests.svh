@@ -1656,6 +1656,47 @@
   endtask
 
   // ===========================================================================
+  // oddlong: 800G frames longer than odd regions with a short lead
+  // ===========================================================================
+
+  // Not among the sign-off runs. Each wrap of an odd 8-lane region by the
+  // reads or the writes costs a frame longer than the region one row of its
+  // lead or one read. From a short lead the lanes then run dry inside frames
+  // on the current RTL, and the run stands as a listed miss.
+  task automatic test_oddlong();
+    int rows [4];
+    int thresholds [4];
+    int dry_before;
+    int frames_before;
+    int long_before;
+    rows       = '{9, 17, 33, 33};
+    thresholds = '{2, 10, 2, 5};
+    layout_clear();
+    len_min[0] = 1000;
+    len_max[0] = 16000;
+
+    // Twelve frames from each region
+    // The underrun count is taken whole, because every round changes the
+    // port's configuration and the restart clears it.
+    for (int round = 0; round < 4; round++) begin
+      layout[0]          = cfg_word(3, 0, rows[round], thresholds[round]);
+      dry_before         = dry_total;
+      frames_before      = frames_done[0];
+      long_before        = long_frames[0];
+      mac_frames_left[0] = 12;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      note($sformatf("ROWS %0d, THRESHOLD %0d: %0d dry stretches, %0d underruns, %0d frames longer than the region",
+                     rows[round], thresholds[round], dry_total - dry_before, underruns_seen[0],
+                     long_frames[0] - long_before));
+      expect_min($sformatf("port 0 frames ended from %0d rows at threshold %0d", rows[round], thresholds[round]),
+                 frames_done[0] - frames_before + underruns_seen[0], 12);
+    end
+  endtask
+
+  // ===========================================================================
   // storedgap: exact gaps of 100G ports with frames stored early
   // ===========================================================================
 
