@@ -44,12 +44,19 @@ Closed:
   over the arrival of a commit and of its acknowledge. Sign-off
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` pass on its layout (runs 036 and 039).
-- An 8-lane port in a region with an odd number of rows keeps its lanes
-  valid, also with cut-through frames longer than the region (commits
-  6079b1f, 4be99b3 and c8bbcd3, run `longframe,oddrows`, which passes seeds
-  1 to 100 and fails on commit 46cd5dc), and an underrun's error column and
-  terminate column follow the last held words with no dry lane at 1 to 8 lanes
-  (commit 8eb77d8, run `storedgap,frameends`, underrun phase).
+- An 8-lane port in a region with an odd number of rows sends every frame
+  that fits the region whole, with its lanes valid, while the MAC offers
+  each beat as soon as `in_ready` allows: the ingress refuses a beat with
+  room only while the port's lead can spare it (commit 49a9514, run
+  `readygap`, which fails on commit 54290b8). Cut-through frames longer
+  than the region keep their lanes valid where the lead covers the wraps
+  (run `longframe,oddrows`, which fails on commit 46cd5dc; the rest is
+  listed below). An underrun's error column and terminate column follow
+  the last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8,
+  run `storedgap,frameends`, underrun phase).
+- A port disabled while a frame is open completes a lone terminate's lane
+  pair with the waiting idle column in the same cycle (commit 49a9514, run
+  `mixed,drainpair`, which fails on commit 54290b8).
 - A short frame that starts as the completer of a lone terminate's lane
   pair has its owed idle columns deleted or placed so that no lane runs
   dry before its terminate (commit 46cd5dc, run `backtoback`, and the
@@ -78,6 +85,11 @@ Open (each listed in `signoff/pending` with its figure and cause):
   frame's last row is read a cycle late (`banks` with its default seed).
   Four different mends of the late read each moved the fault elsewhere or
   cost throughput, so none was taken.
+- At eight lanes a cut-through frame longer than a region with an odd
+  number of rows runs a lane dry when it starts with a short lead, from a
+  small region or a small `THRESHOLD`, because each wrap of the region
+  costs it a row of lead or a read and it gains neither back (`oddlong`,
+  run by `make bench-misses`).
   Other seeds of `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6 of 1 to 40) and
   `reenable` (seeds 17 and 40) fail as listed.
 - Size: the synthesized netlist holds 150,635 cells with buffers and ties
@@ -125,15 +137,9 @@ Known weaknesses:
   This rule and the two held rows for a frame that completes a lone
   terminate's pair are kept as margin, although two rows and one row
   cleared the odd-region runs tried.
-- At eight lanes `in_ready[0]` falls for one cycle at each wrap of an odd
-  region while the MAC offers a beat in every cycle. A cut-through frame
-  loses one row of lead at each wrap, so a frame much longer than a small
-  region ends in an underrun unless `THRESHOLD` covers the wraps, in odd
-  regions of 5 and 7 rows frames of two or more rows over the region
-  can underrun at any `THRESHOLD` (all ten 1,518-byte frames in 5 rows),
-  cut-through frames shorter than the region can underrun too, and small
-  odd regions lose input rate (300 frames of 64 to 1,518 bytes take 2,564
-  cycles at 17 rows and 2,446 at 33 rows, against 2,294 at 128 rows).
+- At eight lanes `in_ready[0]` falls for one cycle at a wrap of an odd
+  region while the port's lead can spare the beat, so such regions lose
+  some input rate while the MAC offers a beat in every cycle.
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
@@ -195,7 +201,7 @@ hand-off views, then runs `signoff run signoff/apapane_txp.toml` and the own
 checks (`make checks`). It takes hours and runs outside CI. Sign-off reads
 `build/flow`; `-D flow=build/NAME` points it at another build folder.
 
-Other targets: `make bench` (the ten sign-off runs of the testbench, under
+Other targets: `make bench` (the eleven sign-off runs of the testbench, under
 two minutes),
 `make throughput` (the two workloads at `LANE_STAGING_WORDS` 2 and 6), the
 stages `synth`, `floorplan`, `scan`, `place`, `detail_place`, `cts`,
