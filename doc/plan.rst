@@ -403,13 +403,14 @@ must reach the slots within the margin U derived below.
 The packer signals ``start_due`` while a frame's last row is held in any of
 the port's slots or is at R3, its terminate column will be the first word of
 a lane pair with no idle owed, and the next frame is ready but its first row
-is not held: only that start column can complete the pair. Every row before
-the last holds 16 words, so the pair position follows from the word offset
-in the head row and the last row's length. A short last row seen only at the
-queue head leaves less time than R1 to R3. A port at a boundary is otherwise
-served after the continuing frames, since a late first row only lengthens a
-gap. The order is kept as a registered matrix, so the choice at R1 is two
-gate levels deep.
+is not held: only that start column can complete the pair. At a gap floor of
+0 an owed idle column counts as not owed when pending deletion requests will
+remove it. Every row before the last holds 16 words, so the pair position
+follows from the word offset in the head row and the last row's length. A
+short last row seen only at the queue head leaves less time than R1 to R3. A
+port at a boundary is otherwise served after the continuing frames, since a
+late first row only lengthens a gap. The order is kept as a registered
+matrix, so the choice at R1 is two gate levels deep.
 
 While every port of a lane map is inside frames of full rows at full rate, the
 continuing rows need a read in every cycle, so a read lost to the bank of the

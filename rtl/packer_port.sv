@@ -706,6 +706,7 @@ module packer_port #(
     // for the read.
     logic [SLOTS:1]   held_after;
     logic [SLOTS-1:0] end_alone;
+    logic [7:0][4:0]  owed_sum;
     logic [7:0]       none_owed;
     logic             end_held, end_later, end_odd_held, due_held, due_arriving;
     logic [2:0]       end_tail_held;
@@ -727,8 +728,14 @@ module packer_port #(
             end
         end
 
-        // Owed count per tail, from registers, so the R3 tail only selects
-        for (int t = 0; t < 8; t++) none_owed[t] = {1'b0, deficit_q} + 4'(t) < 4'd4;
+        // Owed count per tail, from registers, so the R3 tail only selects.
+        // With no gap floor the pending requests remove the owed columns at
+        // the terminate, which is then as alone in its pair as with none owed.
+        for (int t = 0; t < 8; t++) begin
+            owed_sum[t]  = deficit_sum(deficit_q, 3'(t));
+            none_owed[t] = owed_sum[t][4:3] == 2'd0 ||
+                           (gap_floor == 2'd0 && (owed_sum[t][4] ? delete_more : delete_some));
+        end
 
         due_held     = end_held && !end_later && none_owed[end_tail_held] &&
                        (ptr_q[0] ^ cur_q[0] ^ end_odd_held);
