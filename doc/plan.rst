@@ -826,6 +826,8 @@ Run                      Purpose                                                
                          short frames and underruns at 1 to 8 lanes
 ``ratedgap``             exact gaps of frames stored long before their turn, with   R1, R2, R4
                          each lane at its rated 100G
+``oddlong``              800G frames of up to 125 rows from odd regions of 9 to 33  D10
+                         rows with a short lead, a listed miss (section 3.2)
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and
