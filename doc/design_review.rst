@@ -313,3 +313,94 @@ W5    A read lost at a wrap with MAC       None      No fault. No lane ran dry i
       discarded beats                                before, so want_bank and the grant
                                                      stay out; no timing run checked it
 ====  ===================================  ========  ========================================  ==========================
+
+7. Review of the Spare-Lead Drain
+=================================
+
+The one-cycle gap in ``in_ready[0]`` at eight lanes, taken since commit
+49a9514 only while ``lead_spare`` is high and at most once in six cycles, was
+reviewed against the Block Specification (sections 3.2, 3.4 and 3.7) and the
+Interface Specification (sections 3.1, 5.1, 7.1 to 7.3 and 8.3) by working
+cases through the RTL of commit 0f7f044 and by testbench runs of its own.
+Each run drove port 0 alone, with the MAC offering a beat whenever
+``in_ready[0]`` allowed or holding back a beat in 0.3, 1 or 3% of cycles, and
+a run that ended a frame was repeated on a copy of the RTL without the term.
+On that RTL the eleven runs of the default bench list pass, with 920.5 Gb/s
+at 1 x 800G, 116.9 Gb/s for the slowest port at 8 x 100G and 122.7 Gb/s in
+``fullrate``. No timing run was made. The cases below were found.
+
+====  ===================================  ========  ========================================  ==========================
+Case  Failing case                         Severity  Outcome                                   Covered by
+====  ===================================  ========  ========================================  ==========================
+X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open. This is what remains of W2. The     Review runs only. readygap
+      frames of 64 to 200 bytes, every               specification change of commit 2f421d4    and oddrows do not reach
+      lane ready and a beat offered                  removed the statement that frames         it
+      whenever in_ready[0] allows. Two of            shorter than the region can end in
+      6,000 frames end in underruns                  underruns, and the Interface
+      (seeds 1 and 11, 300 frames each)              Specification, section 7.1, and the
+      with no beat refused, and so they              Block Specification, section 3.2, now
+      do with the term removed. A two-row            name only frames longer than the region.
+      frame whose last beat is followed              The RTL owner should decide whether to
+      by a cycle without a beat has its              restore that statement with its figures
+      second row held at the wrap of the             or to keep such a frame from being read
+      reads and written two cycles after             before its next row is counted
+      I1, in the cycle its first row is
+      read, with 52 and 64 words held
+X2    Block Specification, section 3.7,    Minor     Open. The sentence should name            No timing run
+      says that the dry decision is the              lead_spare, and the path from
+      only flag formed from words_taken,             words_taken into spare_q should be
+      but spare_q is formed from it too,             checked in the placed timing report
+      through a subtraction, a 10-bit sum
+      and a comparison
+X3    8 lanes, even ROWS 32, 64 or 126,    Minor     Open. The Interface Specification,        Review runs only
+      THRESHOLD 2, every lane ready and              section 7.3, gives odd regions and lane
+      the MAC holding back a beat in 1%              stalls as the occasions and should also
+      of cycles. The flag in_ready[0]                name a cycle in which the MAC offers no
+      falls with room 6, 6 and 2 times in            beat
+      40 frames, and never without MAC
+      gaps. A one-cycle gap puts the
+      writes on the bank of the reads, so
+      the next beat loads the hold
+X4    8 lanes, odd ROWS 5 to 127,          Minor     Open. No statement is broken, since       Review runs only
+      THRESHOLD 0 to 8, frames that fit              section 7.2 of the Interface
+      the region and the MAC holding back            Specification allows these underruns.
+      a beat in 3% of cycles. Of 540                 The RTL owner should decide whether
+      runs, 171 end frames in underruns,             lead_spare ought to leave room for MAC
+      97 of them more often than with the            gaps, which cost more with the hold
+      term removed (2 against none at                empty. With 1% gaps the difference is 23
+      ROWS 23, THRESHOLD 2, seed 2). A               against 20 underruns in 2,400 frames
+      one-cycle MAC gap with the hold
+      empty costs two rows, the gap and
+      the load that follows it. In the 88
+      runs with underruns at 0.3 and 1%
+      gaps, every underrun had a cycle
+      without a beat from the MAC after
+      the last refused beat, or no
+      refused beat before it. At ROWS 33,
+      THRESHOLD 3, seed 2 the beats are
+      refused in cycles 537 and 544, the
+      MAC holds back beats in 559, 562
+      and 563, and the frame is out of
+      rows in 567
+X5    The 192-word bound, the five-cycle   None      No fault. Worked through the RTL. 540     Review runs, readygap and
+      spacing and the widths. The flag               runs with every beat offered at once      longframe,oddrows
+      spare_q shows a write three cycles             (ROWS 5 to 127, THRESHOLD 0 to 8, lanes
+      after it, so after a refusal set in            100, 99 and 90% ready) gave no underrun,
+      cycle d it sees a reload of the                1,080 runs with last rows of 1 to 8
+      hold in d+3 from d+6. open_q[0]                bytes or frames of 64 to 200 bytes gave
+      above 11 sets the flag before its              only those of X1, and 6,240 runs with
+      low four bits wrap, lead_words                 one or two MAC gaps moved across every
+      reaches at most 495, and rows of               cycle of three 9,600-byte frames (ROWS
+      complete frames are left out, which            126 and 127, THRESHOLD 4 to 9) gave none
+      only lowers the count
+X6    A restart of port 0, a commit to or  None      No fault. A restart or reset clears       drainpair, resets
+      from eight lanes, reset edges, a               spare_q and drain_recent_q, a refused
+      disabled port with a frame open,               beat of a disabled port's open frame
+      discarded beats, and the paths into            finds in_ready[0] high again in the next
+      ready_q                                        cycle, and discarded beats are not
+                                                     stored, so they never start the gap. The
+                                                     new term is an AND of flops and
+                                                     store[0], so neither want_bank nor the
+                                                     grant reaches ready_q. These cases were
+                                                     worked through the RTL only
+====  ===================================  ========  ========================================  ==========================
