@@ -346,12 +346,16 @@ X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open. This is what remains 
       reads and written two cycles after             before its next row is counted
       I1, in the cycle its first row is
       read, with 52 and 64 words held
-X2    Block Specification, section 3.7,    Minor     Open. The sentence should name            No timing run
-      says that the dry decision is the              lead_spare, and the path from
+X2    Block Specification, section 3.7,    Minor     Open. The sentence should name            Generic mapping of the
+      says that the dry decision is the              lead_spare, and the path from             cone alone, no timing run
       only flag formed from words_taken,             words_taken into spare_q should be
       but spare_q is formed from it too,             checked in the placed timing report
       through a subtraction, a 10-bit sum
-      and a comparison
+      and a comparison. Mapped alone to
+      generic gates, that cone is 17
+      gates deep, against 7 for the
+      comparison of the same difference
+      with 144 words
 X3    8 lanes, even ROWS 32, 64 or 126,    Minor     Open. The Interface Specification,        Review runs only
       THRESHOLD 2, every lane ready and              section 7.3, gives odd regions and lane
       the MAC holding back a beat in 1%              stalls as the occasions and should also
