@@ -150,11 +150,11 @@ D9   Routed globally, the placed design    Serious   Macro column pairs moved to
      the only horizontal layer free there
 D10  An 8-lane port in an odd region       Serious   ``in_ready[0]`` falls for one        ``longframe,oddrows``:
      with a beat offered in every cycle:             cycle after a beat is stored while   cut-through frames longer
-     a write put off for the read's bank             the hold loads, so the held write    than odd regions of 33 to
-     stays in the hold one cycle late,               is done in the free cycle; each      47 rows
-     and each later wrap of the read or              wrap costs the MAC one beat cycle
-     the write forces it onto the read's             instead of a read
-     bank, so a cut-through frame longer
+     a write put off for the read's bank             the hold loads, while the port's     than odd regions of 33 to
+     stays in the hold one cycle late,               lead can spare a row                 47 rows; ``readygap``;
+     and each later wrap of the read or              (``lead_spare``), so the held write  ``oddlong`` (listed miss)
+     the write forces it onto the read's             is done in the free cycle; other
+     bank, so a cut-through frame longer             wraps cost a read from the slots
      than the region runs all eight
      lanes dry
 ===  ====================================  ========  ===================================  ==========================
@@ -284,18 +284,17 @@ commit 3e45553 and of commit 46cd5dc. The cases below were found.
 ====  ===================================  ========  ========================================  ==========================
 Case  Failing case                         Severity  Outcome                                   Covered by
 ====  ===================================  ========  ========================================  ==========================
-W1    8 lanes, odd ROWS 5, THRESHOLD 0     Serious   Open. Each wrap of an odd region takes    Review runs only; no
-      to 5, ten 1,518-byte frames, every             one row of lead, and at 5 or 7 rows no    bench run
-      lane ready, a beat offered in every            THRESHOLD covers it. The Interface
-      cycle: every frame ends in an                  Specification, section 7.1, states
-      underrun (sent whole on commit                 these underruns, and the Block
-      46cd5dc); with ROWS 7 and 4,000                Specification, section 3.4, their
-      bytes all ten, with ROWS 9 six                 figures; listed as a weakness
-W2    8 lanes, ROWS 33, THRESHOLD 1,       Serious   Open. Frames shorter than the region      Review runs only; no
-      frames of 64 to 200 bytes: 4 of 300            lose the same lead; the Interface         bench run
-      end in underruns (none on 46cd5dc),            Specification, section 7.1, and the
-      23 of 300 with ROWS 5                          Block Specification, section 3.4, state
-                                                     it
+W1    8 lanes, odd ROWS 5, THRESHOLD 0     Serious   Mended by commit 49a9514: the ingress     readygap, oddlong
+      to 5, ten 1,518-byte frames, every             refuses a beat only while lead_spare is
+      lane ready, a beat offered in every            high, and all twenty 1,518-byte frames
+      cycle: every frame ends in an                  from 5 rows are sent whole. Frames much
+      underrun (sent whole on commit                 longer than the region still run a lane
+      46cd5dc); with ROWS 7 and 4,000                dry (oddlong, listed in signoff/pending)
+      bytes all ten, with ROWS 9 six
+W2    8 lanes, ROWS 33, THRESHOLD 1,       Serious   Mended by commit 49a9514 for ROWS 33 and  readygap
+      frames of 64 to 200 bytes: 4 of 300            up. At ROWS 5 and THRESHOLD 1 two-row
+      end in underruns (none on 46cd5dc),            frames still end in underruns without a
+      23 of 300 with ROWS 5                          refused beat (X1)
 W3    The gap in in_ready[0] was given     Minor     Fixed in the Interface Specification,     Review runs
       for odd regions only; with lanes at            section 7.3. No rule is broken
       90% ready it comes 242 and 247
@@ -332,47 +331,47 @@ at 1 x 800G, 116.9 Gb/s for the slowest port at 8 x 100G and 122.7 Gb/s in
 ====  ===================================  ========  ========================================  ==========================
 Case  Failing case                         Severity  Outcome                                   Covered by
 ====  ===================================  ========  ========================================  ==========================
-X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open. This is what remains of W2. The     Review runs only. readygap
-      frames of 64 to 200 bytes, every               specification change of commit 2f421d4    and oddrows do not reach
-      lane ready and a beat offered                  removed the statement that frames         it
-      whenever in_ready[0] allows. Two of            shorter than the region can end in
-      6,000 frames end in underruns                  underruns, and the Interface
-      (seeds 1 and 11, 300 frames each)              Specification, section 7.1, and the
-      with no beat refused, and so they              Block Specification, section 3.2, now
-      do with the term removed. A two-row            name only frames longer than the region.
-      frame whose last beat is followed              The RTL owner should decide whether to
-      by a cycle without a beat has its              restore that statement with its figures
-      second row held at the wrap of the             or to keep such a frame from being read
-      reads and written two cycles after             before its next row is counted
+X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open. The Interface Specification,        Review runs only. readygap
+      frames of 64 to 200 bytes, every               section 7.1, states the case again, and   and oddrows do not reach
+      lane ready and a beat offered                  signoff/pending lists it                  it
+      whenever in_ready[0] allows. Two of            (odd5_short_underrun) with these figures
+      6,000 frames end in underruns
+      (seeds 1 and 11, 300 frames each)
+      with no beat refused, and so they
+      do with the term removed. A two-row
+      frame whose last beat is followed
+      by a cycle without a beat has its
+      second row held at the wrap of the
+      reads and written two cycles after
       I1, in the cycle its first row is
       read, with 52 and 64 words held
-X2    Block Specification, section 3.7,    Minor     Open. The sentence should name            Generic mapping of the
-      says that the dry decision is the              lead_spare, and the path from             cone alone, no timing run
-      only flag formed from words_taken,             words_taken into spare_q should be
-      but spare_q is formed from it too,             checked in the placed timing report
+X2    Block Specification, section 3.7,    Minor     Fixed in the Block Specification,         Generic mapping of the
+      says that the dry decision is the              section 3.7. The path from words_taken    cone alone, no timing run
+      only flag formed from words_taken,             into spare_q is read in the timing
+      but spare_q is formed from it too,             report of run 040
       through a subtraction, a 10-bit sum
       and a comparison. Mapped alone to
       generic gates, that cone is 17
       gates deep, against 7 for the
       comparison of the same difference
       with 144 words
-X3    8 lanes, even ROWS 32, 64 or 126,    Minor     Open. The Interface Specification,        Review runs only
-      THRESHOLD 2, every lane ready and              section 7.3, gives odd regions and lane
-      the MAC holding back a beat in 1%              stalls as the occasions and should also
-      of cycles. The flag in_ready[0]                name a cycle in which the MAC offers no
-      falls with room 6, 6 and 2 times in            beat
+X3    8 lanes, even ROWS 32, 64 or 126,    Minor     Fixed in the Interface Specification,     Review runs only
+      THRESHOLD 2, every lane ready and              section 7.3, which names a cycle without
+      the MAC holding back a beat in 1%              a beat from the MAC
+      of cycles. The flag in_ready[0]
+      falls with room 6, 6 and 2 times in
       40 frames, and never without MAC
       gaps. A one-cycle gap puts the
       writes on the bank of the reads, so
       the next beat loads the hold
-X4    8 lanes, odd ROWS 5 to 127,          Minor     Open. No statement is broken, since       Review runs only
-      THRESHOLD 0 to 8, frames that fit              section 7.2 of the Interface
-      the region and the MAC holding back            Specification allows these underruns.
-      a beat in 3% of cycles. Of 540                 The RTL owner should decide whether
-      runs, 171 end frames in underruns,             lead_spare ought to leave room for MAC
-      97 of them more often than with the            gaps, which cost more with the hold
-      term removed (2 against none at                empty. With 1% gaps the difference is 23
-      ROWS 23, THRESHOLD 2, seed 2). A               against 20 underruns in 2,400 frames
+X4    8 lanes, odd ROWS 5 to 127,          Minor     Not changed. No statement is broken,      Review runs only
+      THRESHOLD 0 to 8, frames that fit              since section 7.2 of the Interface
+      the region and the MAC holding back            Specification allows these underruns,
+      a beat in 3% of cycles. Of 540                 and lead_spare leaves no room for MAC
+      runs, 171 end frames in underruns,             gaps. Listed as a weakness in the README
+      97 of them more often than with the
+      term removed (2 against none at
+      ROWS 23, THRESHOLD 2, seed 2). A
       one-cycle MAC gap with the hold
       empty costs two rows, the gap and
       the load that follows it. In the 88

@@ -270,6 +270,11 @@ or one read, and a frame longer than its region gains neither back before it
 ends. Such a frame can run a lane dry, in breach of section 5.1, when it
 starts with a short lead, from a small region or a small ``THRESHOLD``.
 
+In a region of 5 rows at eight lanes with a ``THRESHOLD`` of 1, a frame of
+two rows can also end in an underrun although it was offered in time, when
+its last row is written at a wrap in the cycle in which its first row is
+read.
+
 7.2 Underrun
 ------------
 
@@ -322,8 +327,9 @@ write is done without a new beat. It does so at most once in six cycles, and
 only while the port holds enough words that the frame being stored cannot
 run out of rows for the refused beat (section 7.2). With a beat offered in
 every cycle and an odd ``ROWS``, this happens at the wraps of the region by
-the port's writes and reads. While lanes stall it also happens in regions of
-even ``ROWS``.
+the port's writes and reads. While lanes stall, and after a cycle in which
+the MAC offers the port no beat, it also happens in regions of even
+``ROWS``.
 
 8. Register Port
 ================

@@ -479,7 +479,8 @@ the 200G step of ``longframe``, where a lane takes a pair every 24 cycles,
 every frame held back by the MAC ends in an underrun).
 
 The decision, the discard tag and ``frame_dry`` are registers. The
-decision is the only flag formed from ``words_taken``. ``frame_dry`` and the
+decision and ``lead_spare`` (section 3.2) are the only flags formed from
+``words_taken``. ``frame_dry`` and the
 port's eligibility follow a cycle later from the registered state, and
 ``rows_waiting`` is reported low while ``frame_dry`` is high, so that the
 packer starts such a frame without waiting for the rows behind it and its
