@@ -32,8 +32,8 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  ten sign-off runs in about 37 s that all pass with their default seed
-  (commit 3e45553). Every run checks the lane rule of section 5.1 on every
+  eleven sign-off runs in about 37 s that all pass with their default seed
+  (RTL of commit a72877a). Every run checks the lane rule of section 5.1 on every
   port, under lane stalls and around underruns, and the register port's
   assertions check in every run that the crossing's load enables change
   only at a rising edge of their own clock.
@@ -44,14 +44,14 @@ Closed:
   over the arrival of a commit and of its acknowledge. Sign-off
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` pass on its layout (runs 036 and 039).
-- An 8-lane port in a region with an odd number of rows sends every frame
-  that fits the region whole, with its lanes valid, while the MAC offers
-  each beat as soon as `in_ready` allows: the ingress refuses a beat with
-  room only while the port's lead can spare it (commit 49a9514, run
-  `readygap`, which fails on commit 54290b8). Cut-through frames longer
-  than the region keep their lanes valid where the lead covers the wraps
-  (run `longframe,oddrows`, which fails on commit 46cd5dc; the rest is
-  listed below). An underrun's error column and terminate column follow
+- An 8-lane port in a region with an odd number of rows sends frames that
+  fit the region whole, with its lanes valid, while the MAC offers each
+  beat as soon as `in_ready` allows: the ingress refuses a beat with room
+  only while the port's lead can spare it (commit 49a9514, run `readygap`,
+  which fails on commit 54290b8 and passes seeds 1 to 20). Cut-through
+  frames longer than the region keep their lanes valid where the lead
+  covers the wraps (run `longframe,oddrows`, which fails on commit
+  46cd5dc). The cases left are listed below. An underrun's error column and terminate column follow
   the last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8,
   run `storedgap,frameends`, underrun phase).
 - A port disabled while a frame is open completes a lone terminate's lane
@@ -80,18 +80,24 @@ Open (each listed in `signoff/pending` with its figure and cause):
 - Stream faults of the RTL, each a bench run that fails and is run by
   `make bench-misses`: a frame stored long before its turn can follow an
   idle column that it does not owe, because its first row is read late
-  (`storedgap`, `ratedgap` at the rated lane rate, `reenable`, and one
-  gap in `frameends`), and a 4-lane port can run a lane dry when a
-  frame's last row is read a cycle late (`banks` with its default seed).
-  Four different mends of the late read each moved the fault elsewhere or
-  cost throughput, so none was taken.
+  (`storedgap`, `ratedgap` at the rated lane rate, `reenable`, and
+  `frameends`), and a 4-lane port can run a lane dry when a frame's last
+  row is read a cycle late (`banks` with its default seed). One cause of
+  the late read is mended (commit 1c8d906: at gap floor 0 `start_due` now
+  counts the owed idle columns that pending deletions remove), which
+  lowers the errors of `storedgap,frameends` over seeds 1 to 40 from 208
+  to 133 but brings a late deletion into `frameends`. Four other mends
+  each moved the fault elsewhere or cost throughput, so none was taken.
+  Other seeds of `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6
+  of 1 to 40) and `reenable` (seeds 17 and 40) fail as listed.
 - At eight lanes a cut-through frame longer than a region with an odd
   number of rows runs a lane dry when it starts with a short lead, from a
   small region or a small `THRESHOLD`, because each wrap of the region
   costs it a row of lead or a read and it gains neither back (`oddlong`,
-  run by `make bench-misses`).
-  Other seeds of `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6 of 1 to 40) and
-  `reenable` (seeds 17 and 40) fail as listed.
+  run by `make bench-misses`), and `longframe,oddrows` fails seed 53 of
+  1 to 60 this way. In a 5-row region at `THRESHOLD` 1 a two-row frame can
+  end in an underrun although it was offered in time (2 of 6,000 frames in
+  the review runs of the design review, case X1, with no bench run).
 - Size: the synthesized netlist holds 150,635 cells with buffers and ties
   aside (commit 54290b8, run 038), over the 150,000 of the limits, and
   170,745 in all, over three times the planned 50,000 cells; the planned
@@ -140,6 +146,10 @@ Known weaknesses:
 - At eight lanes `in_ready[0]` falls for one cycle at a wrap of an odd
   region while the port's lead can spare the beat, so such regions lose
   some input rate while the MAC offers a beat in every cycle.
+- The spare-lead test leaves no room for gaps of the MAC: with the MAC
+  holding back beats in 1% of cycles, frames that fit odd 8-lane regions
+  ended in 23 underruns in 2,400 frames against 20 without the refusal
+  (design review, case X4), which section 7.2 allows.
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
