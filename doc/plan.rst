@@ -829,6 +829,9 @@ Run                      Purpose                                                
                          each lane at its rated 100G
 ``oddlong``              800G frames of up to 125 rows from odd regions of 9 to 33  D10
                          rows with a short lead, a listed miss (section 3.2)
+``oddshort``             800G frames of 64 to 200 bytes from 5 rows at threshold    D10, X1
+                         1 with a beat offered whenever ``in_ready`` allows, a
+                         listed miss (Interface Specification, section 7.1)
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and

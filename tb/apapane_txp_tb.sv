@@ -622,6 +622,7 @@ module apapane_txp_tb;
         "oddrows":    bench.test_oddrows();
         "readygap":   bench.test_readygap();
         "oddlong":    bench.test_oddlong();
+        "oddshort":   bench.test_oddshort();
         "storedgap":  bench.test_storedgap();
         "ratedgap":   bench.test_ratedgap();
         "frameends":  bench.test_frameends();

@@ -1697,6 +1697,35 @@
   endtask
 
   // ===========================================================================
+  // oddshort: 800G frames of one or two rows from five rows at threshold 1
+  // ===========================================================================
+
+  // Not among the sign-off runs. The MAC offers a beat in every cycle in
+  // which in_ready[0] is high, with every lane ready. A two-row frame whose
+  // last beat is followed by a cycle without a beat can have its second row
+  // written at the wrap of the reads, in the cycle its first row is read. It
+  // then ends in an underrun on the current RTL, and the run stands as a
+  // listed miss.
+  task automatic test_oddshort();
+    int dry_before;
+    layout_clear();
+    len_min[0] = 64;
+    len_max[0] = 200;
+
+    // One burst of 300 frames
+    // The MAC stops after the last frame, so no beat follows its last beat.
+    layout[0]          = cfg_word(3, 0, 5, 1);
+    dry_before         = dry_total;
+    mac_frames_left[0] = 300;
+    bring_up(2'd1, 8'h01);
+    wait_mac_done(0);
+    wait_sent(8'h01);
+    switch_off(8'h01);
+    note($sformatf("ROWS 5, THRESHOLD 1: %0d dry stretches, %0d underruns", dry_total - dry_before, underruns_seen[0]));
+    expect_min("port 0 frames ended from 5 rows at threshold 1", frames_done[0] + underruns_seen[0], 300);
+  endtask
+
+  // ===========================================================================
   // storedgap: exact gaps of 100G ports with frames stored early
   // ===========================================================================
 
