@@ -271,9 +271,7 @@ ends. Such a frame can run a lane dry, in breach of section 5.1, when it
 starts with a short lead, from a small region or a small ``THRESHOLD``.
 
 In a region of 5 rows at eight lanes with a ``THRESHOLD`` of 1, a frame of
-two rows can also end in an underrun although it was offered in time, when
-its last row is written at a wrap in the cycle in which its first row is
-read.
+two rows can also end in an underrun although it was offered in time.
 
 7.2 Underrun
 ------------
