@@ -96,8 +96,9 @@ Open (each listed in `signoff/pending` with its figure and cause):
   costs it a row of lead or a read and it gains neither back (`oddlong`,
   run by `make bench-misses`), and `longframe,oddrows` fails seed 53 of
   1 to 60 this way. In a 5-row region at `THRESHOLD` 1 a two-row frame can
-  end in an underrun although it was offered in time (2 of 6,000 frames in
-  the review runs of the design review, case X1, with no bench run).
+  end in an underrun although it was offered in time (`oddshort`, run by
+  `make bench-misses`, and case X1 of the design review), with or without
+  the refusal.
 - Size: the synthesized netlist holds 150,635 cells with buffers and ties
   aside (commit 54290b8, run 038), over the 150,000 of the limits, and
   170,745 in all, over three times the planned 50,000 cells; the planned
