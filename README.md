@@ -94,8 +94,8 @@ Open (each listed in `signoff/pending` with its figure and cause):
   number of rows runs a lane dry when it starts with a short lead, from a
   small region or a small `THRESHOLD`, because each wrap of the region
   costs it a row of lead or a read and it gains neither back (`oddlong`,
-  run by `make bench-misses`), and `longframe,oddrows` fails seed 53 of
-  1 to 60 this way. In a 5-row region at `THRESHOLD` 1 a two-row frame can
+  run by `make bench-misses`), and `longframe,oddrows` fails seeds 53 and
+  76 of 1 to 100 this way, in its round of 33 rows at `THRESHOLD` 10. In a 5-row region at `THRESHOLD` 1 a two-row frame can
   end in an underrun although it was offered in time (`oddshort`, run by
   `make bench-misses`, and case X1 of the design review), with or without
   the refusal.
