@@ -62,7 +62,7 @@ Closed:
   dry before its terminate (commit 46cd5dc, run `backtoback`, and the
   short-frame phase of `frameends`, whose remaining error is listed below).
 - Sign-off `lock`, `design`, `bench` and `coverage` (99.6% of lines and
-  98.1% of branches) pass on commit 3e45553. `mutants` catches 25 of 30
+  98.1% of branches) pass on the RTL of commit a72877a. `mutants` catches 25 of 30
   over all modules, where 26 are needed, and 18 of 20 in control logic.
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
