@@ -160,9 +160,8 @@ the hold is counted. The terms are formed from registers and the stored
 beat, so neither ``want_bank`` nor the R1 grant reaches ``in_ready``.
 
 Each change thus costs a frame read before it is stored a row of lead or a
-read, and a frame longer than its region gains neither back. From a small
-odd region, or with a small ``THRESHOLD``, such a frame can run out of both
-and then runs a lane dry (Interface Specification, section 7.1).
+read. The limit that this sets on frames longer than an odd region is given
+in the Interface Specification, section 7.1.
 
 The descriptor is 28 bits wide and is assigned as given below.
 
