@@ -48,6 +48,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 037  46cd5dc     GDS                 -1461.9   -12,488   -127.9     1,165     377        171,274  25,902
 038  54290b8     GDS                 -1521.1   -12,546   -130.8     1,392     1,084      170,745  25,872
 039  54290b8     sign-off            -1521.1   -12,550   -130.8     1,392     1,046      170,745  25,872
+040  a72877a     GDS                 -1136.4   -10,698   -84.5      812       303        171,467  25,940
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -125,7 +126,11 @@ as DRC, the router's count after its iteration 10
 folder to the GDS and the hand-off views (``runs/038_wrap_drain.rst``).
 Sign-off ran in full on the final database of run 038 (run 039,
 ``runs/039_wrap_drain_signoff.rst``) and ended SIGNOFF OPEN, and gives its
-figures as run 036 does.
+figures as run 036 does. Run 040 takes the RTL of commit a72877a, with the
+spare-lead drain, the disabled port's lane pair and the ``start_due`` mend,
+through the same flow from an empty build folder to the GDS and the
+hand-off views, and gives the figures that run 038 gives
+(``runs/040_spare_lead.rst``).
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the

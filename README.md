@@ -9,19 +9,20 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Routed layout of run 038](runs/038_wrap_drain.png)
+![Routed layout of run 040](runs/040_spare_lead.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 54290b8. Its
-layout, run 038, is taken to the GDS and the hand-off views: detailed
-routing left 1,084 violations after iteration 10 with every net routed, and
-the extracted design reads -1521.1 ps of setup and -130.8 ps of hold at SS
-(runs/038_wrap_drain.rst). The full sign-off run on it, run 039, ended
-SIGNOFF OPEN: 19 checks pass, and `mutants`, `size`, `routing`, `ir`,
-`drc`, `lvs`, `slack`, `clocks` and `electrical` stay open, each with its
-row in `signoff/pending` (runs/039_wrap_drain_signoff.rst). Each figure
-below names its run; the run table and records are in `runs/`.
+The design is **not signed off**. The RTL is that of commit a72877a. Its
+layout, run 040, is taken to the GDS and the hand-off views: detailed
+routing left 303 violations after iteration 10 with every net routed, and
+the extracted design reads -1136.4 ps of setup and -84.5 ps of hold at SS
+(runs/040_spare_lead.rst). No sign-off run has read run 040 yet. The last
+full sign-off run, run 039, read run 038 (the RTL of commit 54290b8) and
+ended SIGNOFF OPEN: 19 checks passed, and `mutants`, `size`, `routing`,
+`ir`, `drc`, `lvs`, `slack`, `clocks` and `electrical` stayed open, each
+with its row in `signoff/pending` (runs/039_wrap_drain_signoff.rst). Each
+figure below names its run; the run table and records are in `runs/`.
 
 Closed:
 
@@ -70,8 +71,8 @@ Closed:
 - Own checks that sign-off does not make (`make checks`): scan shift
   through every chain, four-state reset simulation, hold-buffer area and
   SLVT share, clock insertion delay and skew with the offset schedule.
-  On the final netlist of run 038 the scan shift passes all 32 chains
-  (39,221 flops), hold buffers (3.84% of the cell area) and SLVT (13.56%
+  On the final netlist of run 040 the scan shift passes all 32 chains
+  (39,227 flops), hold buffers (3.84% of the cell area) and SLVT (13.26%
   of the cells) pass, and the four-state reset simulation passes on its
   synthesized netlist.
 
@@ -99,32 +100,35 @@ Open (each listed in `signoff/pending` with its figure and cause):
   end in an underrun although it was offered in time (`oddshort`, run by
   `make bench-misses`, and case X1 of the design review), with or without
   the refusal.
-- Size: the synthesized netlist holds 150,635 cells with buffers and ties
-  aside (commit 54290b8, run 038), over the 150,000 of the limits, and
-  170,745 in all, over three times the planned 50,000 cells; the planned
-  size is corrected from the count. The mends since the RTL freeze added
-  about 2,100 of them.
-- Setup at SS: -1521.1 ps routed and extracted in run 038, after -997.3 ps
-  at detailed placement, -935.9 ps after the clock stage and -1233.0 ps at
-  global route; -1.5211 ns in sign-off (run 039), with the
+- Size: the synthesized netlist holds 1.5117e+05 cells with buffers and
+  ties aside as sign-off `size` reads it (commit a72877a, run 040), over
+  the 150,000 of the limits, and 171,467 in all, over three times the
+  planned 50,000 cells; the planned size is corrected from the count. The
+  mends since the RTL freeze added about 2,800 of them.
+- Setup at SS: -1136.4 ps routed and extracted in run 040, after -1004.9
+  ps at detailed placement, -632.6 ps after the clock stage and -831.0 ps
+  at global route; -1.5211 ns in sign-off on run 038 (run 039), with the
   configuration transfer 233 ps over its bound. The worst paths are the
   fan-out of the packer's lane owner registers through chains of repair
-  buffers and the read scheduler's `ahead_q`. Buffer trees by location
+  buffers and the read scheduler's `ahead_q`; the new `lead_spare`
+  register misses by 602.5 ps at placement through the packer's
+  `words_taken` sum (run 040). Buffer trees by location
   took the chains out (runs 032 and 033) but did not route (run 034), so
   they are off.
-- Hold: -130.8 ps at SS and -134.0 ps at FF routed in run 038, and the
-  same in `func` in sign-off, with -141.2 ps in `shift` (run 039), since no
-  hold repair runs after global routing.
-- Clock tree: routed insertion up to 512.5 ps and skew 193.3 ps at SS (run
-  038, `make check-clocks`), over 350 and 80 ps, with eight of the ten
+- Hold: -84.5 ps at SS and -99.3 ps at FF routed in run 040; -130.8 ps
+  and -134.0 ps in `func` and -141.2 ps in `shift` in sign-off on run 038
+  (run 039), since no hold repair runs after global routing.
+- Clock tree: routed insertion up to 507.2 ps and skew 175.2 ps at SS (run
+  040, `make check-clocks`), over 350 and 80 ps, with four of the ten
   macros over 10 ps off their listed offsets at SS (all within 100 ps);
   sign-off's port skew (113.3 ps against 44.4 ps) and clock pin slew
   (150.7 ps at TT against 60 ps) fail (run 039).
-- Routing: global routing leaves 1,392 overflow after five rounds, 840 of
-  it on M6, and detailed routing 1,084 violations after iteration 10 (run
-  038, 377 in run 037), which sign-off reads as 1,046 markers with 246
-  shorts (`routing`), 148 shorts (`lvs`) and 4 of 10 judged DRC rules
-  broken in the 173 windows that its deck drew (`drc`, run 039).
+- Routing: global routing leaves 812 overflow after five rounds, 565 of
+  it on M6, and detailed routing 303 violations after iteration 10, 99 of
+  them shorts (run 040). Sign-off read run 038 (1,084 violations) as 1,046
+  markers with 246 shorts (`routing`), 148 shorts (`lvs`) and 4 of 10
+  judged DRC rules broken in the 173 windows that its deck drew (`drc`,
+  run 039).
 - Static drop: 2.67% on VDD at descriptor macro 0 and 2.79% on VSS
   against 2.5% (run 039).
 - Electrical: 5,723 pins over the slew limit and 3 over their capacitance
@@ -163,32 +167,32 @@ Known weaknesses:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -997.3 ps placed (TNS -5,652 ns), -935.9 ps after the clock stage, -1233.0 ps at global route | run 038 |
-| | met routed | -1521.1 ps routed (TNS -12,546 ns, run 038); -1.5211 ns in sign-off (run 039) | runs 038, 039 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps | run 039 |
-| Hold at SS and FF | met | -71.1 ps at SS and -60.6 ps at FF after the clock stage, -117.5 and -121.5 ps at global route, -130.8 and -134.0 ps routed (run 038); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off (run 039) | runs 038, 039 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 321.9 to 430.1 ps, skew 108.2 ps at SS after the clock stage; 319.2 to 512.5 ps, skew 193.3 ps routed (210.2 to 370.7 ps, skew 160.5 ps at FF) | run 038, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS eight are more than 10 ps off their listed offsets, the worst data macro b1_q1 at 61.2 ps against 28.9 ps listed; at FF all agree | run 038, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.8% after the clock stage, 3.84% routed | run 038 |
-| SLVT share | at most 28% of cells | 13.6% after the clock stage, 13.56% routed | run 038 |
-| Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir`) | run 039 |
-| Global routing | no overflow before detailed routing | 1,392 overflow after 5 rounds, 840 on M6 | run 038 |
-| Detailed routing | no violation | 1,084 violations after iteration 10 (run 038), read by sign-off as 1,046 markers (`routing`), 148 shorts (`lvs`) and 4 of 10 judged rules broken in 173 of 864 windows (`drc`) | runs 038, 039 |
-| 1 x 800G throughput | at least 800 Gb/s | 922.8 Gb/s (804.7 at staging depth 2, 967.3 at 6) | bench `workload`, 3e45553 |
-| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, 3e45553 |
-| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed miss `storedgap` | bench, 3e45553 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1004.9 ps placed (TNS -4,680 ns), -632.6 ps after the clock stage, -831.0 ps at global route | run 040 |
+| | met routed | -1136.4 ps routed (TNS -10,698 ns, run 040); -1.5211 ns in sign-off on run 038 (run 039) | runs 040, 039 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps on run 038 | run 039 |
+| Hold at SS and FF | met | -51.6 ps at SS and -59.1 ps at FF after the clock stage, -57.6 and -73.9 ps at global route, -84.5 and -99.3 ps routed (run 040); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off on run 038 (run 039) | runs 040, 039 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 324.4 to 430.6 ps, skew 106.2 ps at SS after the clock stage; latest 507.2 ps, skew 175.2 ps routed at SS (latest 352.2 ps, skew 128.8 ps at FF) | run 040, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS four are more than 10 ps off their listed offsets, the worst descriptor macro 0 at 41.5 ps against 14.4 ps listed; at FF all agree | run 040, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 3.8% after the clock stage, 3.84% routed | run 040 |
+| SLVT share | at most 28% of cells | 13.3% after the clock stage, 13.26% routed | run 040 |
+| Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir` on run 038) | run 039 |
+| Global routing | no overflow before detailed routing | 812 overflow after 5 rounds, 565 on M6 | run 040 |
+| Detailed routing | no violation | 303 violations after iteration 10 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`), 148 shorts (`lvs`) and 4 of 10 judged rules broken in 173 of 864 windows (`drc`) | runs 040, 039 |
+| 1 x 800G throughput | at least 800 Gb/s | 920.5 Gb/s (808.1 at staging depth 2, 965.7 at 6) | bench `workload`, RTL of a72877a |
+| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, RTL of a72877a |
+| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed misses `storedgap`, `ratedgap` and `frameends` | bench, RTL of a72877a |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 99.6% and 98.1% | sign-off `coverage`, 3e45553 |
-| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, 3e45553 |
-| Placed cells | about 50,000 | 170,745 cells synthesized (150,635 without buffers and ties, at most 150,000 in sign-off `size`), 199,801 after the clock stage | run 038 |
-| Standard-cell area | | 25,871.6 um2 synthesized | run 038 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 038 floorplan |
-| Utilization at floorplan | 48% | 48.3% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 038 |
+| Line and branch coverage | 90% | 99.6% and 98.1% | sign-off `coverage`, RTL of a72877a |
+| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of a72877a |
+| Placed cells | about 50,000 | 171,467 cells synthesized (1.5117e+05 without buffers and ties, at most 150,000 in sign-off `size`), 200,489 after the clock stage | run 040 |
+| Standard-cell area | | 25,940.0 um2 synthesized | run 040 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 040 floorplan |
+| Utilization at floorplan | 48% | 48.4% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 040 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
-4 is kept because depth 2 leaves the 1 x 800G figure within 1% of its goal
-(804.7 Gb/s). The throughput at depths 2 and 6 is in the Block
+4 is kept because depth 2 leaves the 1 x 800G figure about 1% over its goal
+(808.1 Gb/s). The throughput at depths 2 and 6 is in the Block
 Specification, section 9.1.
 
 The design is flat, so flat timing across a hierarchy does not apply.
