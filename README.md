@@ -33,9 +33,9 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  eleven sign-off runs in about 37 s that all pass with their default seed
-  (RTL of commit a72877a). Every run checks the lane rule of section 5.1 on every
-  port, under lane stalls and around underruns, and the register port's
+  eleven sign-off runs in about 37 s that all pass with their default
+  seed (RTL of commit a72877a). Every run checks the lane rule of section
+  5.1 on every port, under lane stalls and around underruns, and the register port's
   assertions check in every run that the crossing's load enables change
   only at a rising edge of their own clock.
 - The configuration and status crossings load a whole set or none at any
@@ -44,7 +44,9 @@ Closed:
   reaches (commit fd9f8f0). The `resets,resetload` run sweeps reset edges
   over the arrival of a commit and of its acknowledge. Sign-off
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
-  `exceptions` pass on its layout (runs 036 and 039).
+  `exceptions` passed on the layouts of runs 035 and 038 (runs 036 and
+  039), and `sdc`, `constrained` and `exceptions` pass on the placement of
+  run 040 (`signoff run --early`).
 - An 8-lane port in a region with an odd number of rows sends frames that
   fit the region whole, with its lanes valid, while the MAC offers each
   beat as soon as `in_ready` allows: the ingress refuses a beat with room
@@ -52,9 +54,9 @@ Closed:
   which fails on commit 54290b8 and passes seeds 1 to 20). Cut-through
   frames longer than the region keep their lanes valid where the lead
   covers the wraps (run `longframe,oddrows`, which fails on commit
-  46cd5dc). The cases left are listed below. An underrun's error column and terminate column follow
-  the last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8,
-  run `storedgap,frameends`, underrun phase).
+  46cd5dc). The cases left are listed below. An underrun's error column
+  and terminate column follow the last held words with no dry lane at 1
+  to 8 lanes (commit 8eb77d8, run `storedgap,frameends`, underrun phase).
 - A port disabled while a frame is open completes a lone terminate's lane
   pair with the waiting idle column in the same cycle (commit 49a9514, run
   `mixed,drainpair`, which fails on commit 54290b8).
