@@ -138,10 +138,17 @@ The latest arrival is at the packer's row slots
 (``u_packer.g_slot[3].data_n_q[937]``), and the worst macro is descriptor
 macro 0, 41.5 ps from the mean against 14.4 ps listed (all within 100 ps).
 
+A partial sign-off run on its GDS (``signoff run --only lvs,drc -D
+flow=build/run040``, SIGNOFF PARTIAL) reads 56 shorts in ``lvs`` (148 in
+run 039), and the kit's deck on the 173 windows that it drew breaks 3 of
+the 10 judged rules with 6 markers, all at x 218 to 219 um, y 49 to 56 um
+(``M4.AUX.3``, ``M5.S.2`` and ``V4.S.1-2-3``, 2 each), against 4 rules and
+42 markers in run 039.
+
 Not Run
 =======
 
-No sign-off run has read run 040. Its final database, GDS, netlists and
+No full sign-off run has read run 040. Its final database, GDS, netlists and
 views are the input of the next full sign-off run (about four hours, with
 ``-D flow=build/run040``). No repair of the routed database was tried, and
 the ``lead_spare`` path was not restructured.
