@@ -252,6 +252,12 @@ by the port's ``BASE`` and ``ROWS`` fields. A row holds one beat, so a frame
 of ``L`` bytes takes ``L/128`` rows, rounded up. A frame is ready to start
 when its last beat is stored.
 
+At eight lanes a region with an odd ``ROWS`` above 1 leaves its last row
+unused, so it holds ``ROWS - 1`` rows. The port writes and reads a row in
+every cycle, and consecutive rows lie in alternate banks, but the last row of
+an odd region lies in the same bank as ``BASE``. In this section and in
+section 7.3 the region's rows are the rows that it holds.
+
 A frame is also ready, before its last beat arrives, when one of these holds:
 
 * the port's ``THRESHOLD`` field is not zero and at least ``THRESHOLD`` rows
@@ -260,18 +266,9 @@ A frame is also ready, before its last beat arrives, when one of these holds:
   ``in_ready[p]`` is low for lack of space.
 
 A frame longer than its region is sent whole only when ``ROWS`` is at least
-2, 4, 5 and 5 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
+2, 4, 5 and 6 at 1, 2, 4 and 8 lanes. In a smaller region such frames end in
 underruns. A frame is never ended by a beat that the block refused with room
 in the region (section 7.3).
-
-At eight lanes with an odd ``ROWS``, each wrap of the region by the port's
-reads or by its writes costs the frame being sent one row of its stored lead
-or one read, and a frame longer than its region gains neither back before it
-ends. Such a frame can run a lane dry, in breach of section 5.1, when it
-starts with a short lead, from a small region or a small ``THRESHOLD``.
-
-In a region of 5 rows at eight lanes with a ``THRESHOLD`` of 1, a frame of
-two rows can also end in an underrun although it was offered in time.
 
 7.2 Underrun
 ------------
@@ -323,11 +320,9 @@ follows the rules above again. The block takes that cycle after a beat's
 write has waited for a read on the same buffer bank, so that the waiting
 write is done without a new beat. It does so at most once in six cycles, and
 only while the port holds enough words that the frame being stored cannot
-run out of rows for the refused beat (section 7.2). With a beat offered in
-every cycle and an odd ``ROWS``, this happens at the wraps of the region by
-the port's writes and reads. While lanes stall, and after a cycle in which
-the MAC offers the port no beat, it also happens in regions of even
-``ROWS``.
+run out of rows for the refused beat (section 7.2). This happens while lanes
+stall and after a cycle in which the MAC offers the port no beat, which can
+bring the port's writes onto the bank of its reads.
 
 8. Register Port
 ================

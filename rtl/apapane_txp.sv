@@ -86,7 +86,7 @@ module apapane_txp #(
     logic [7:0]       cfg_present;
     logic [7:0][1:0]  cfg_lanes;
     logic [7:0][6:0]  cfg_base;
-    logic [7:0][7:0]  cfg_rows;
+    logic [7:0][7:0]  cfg_rows_used;
     logic [7:0][7:0]  cfg_threshold;
     logic [7:0]       cfg_enable;
     logic [1:0]       cfg_gap_floor;
@@ -171,7 +171,7 @@ module apapane_txp #(
         .cfg_present,
         .eight_lanes    (cfg_lanes[0] == 2'd3),
         .cfg_base,
-        .cfg_rows,
+        .cfg_rows       (cfg_rows_used),
         .cfg_enable,
         .cfg_restart,
         .rd_valid,
@@ -210,7 +210,7 @@ module apapane_txp #(
         .cfg_present,
         .cfg_lanes,
         .cfg_base,
-        .cfg_rows,
+        .cfg_rows       (cfg_rows_used),
         .cfg_threshold,
         .cfg_enable,
         .cfg_restart,
@@ -378,7 +378,7 @@ module apapane_txp #(
         .cfg_present,
         .cfg_lanes,
         .cfg_base,
-        .cfg_rows,
+        .cfg_rows_used,
         .cfg_threshold,
         .cfg_enable,
         .cfg_gap_floor,

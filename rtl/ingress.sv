@@ -323,12 +323,12 @@ module ingress (
     // At eight lanes in_ready[0] falls for one cycle after a beat is stored
     // while the hold loads, so that the held beat is written in the free
     // cycle. Otherwise the hold stays full while beats arrive back to back,
-    // and every later wrap of an odd region costs a read that a port reading
-    // a row every cycle cannot make up. With the hold empty the next wrap
-    // delays the writes by a row instead, so the cycle is taken only while
-    // the scheduler reports a spare lead, and not within five cycles of the
-    // last one, before the scheduler's counts show the row that the last
-    // load of the hold delayed.
+    // and the port loses a read on the hold's bank, which a port reading a
+    // row every cycle cannot make up. The free cycle costs the frame a row of
+    // its lead instead, so it is taken only while the scheduler reports a
+    // spare lead, and not within five cycles of the last one, before the
+    // scheduler's counts show the row that the last load of the hold
+    // delayed.
     logic [4:0] drain_recent_q;
     logic       drain_now;
 

@@ -641,9 +641,9 @@ module read_scheduler #(
     // Spare lead of port 0
     // ------------------------------------------------------------------------------
 
-    // A wrap of an odd region that finds the write hold empty delays the
-    // writes of port 0 by a row, and one that finds it full costs a read. The
-    // ingress empties the hold, refusing one beat, only while the words held
+    // A load of the write hold at eight lanes costs port 0 a row of its
+    // writes when the ingress empties the hold, and a read when it does not.
+    // The ingress empties the hold, refusing one beat, only while the words held
     // for the port and the rows of its open frame would outlast the 8-lane
     // DRY_CYCLES after two such delays, the one that loaded the hold and the
     // next, with one row more for a short last row counted as 16 words

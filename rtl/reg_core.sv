@@ -36,7 +36,7 @@ module reg_core (
     output logic [7:0]       cfg_present,
     output logic [7:0][1:0]  cfg_lanes,
     output logic [7:0][6:0]  cfg_base,
-    output logic [7:0][7:0]  cfg_rows,
+    output logic [7:0][7:0]  cfg_rows_used,
     output logic [7:0][7:0]  cfg_threshold,
     output logic [7:0]       cfg_enable,
     output logic [1:0]       cfg_gap_floor,
@@ -45,6 +45,8 @@ module reg_core (
 
     localparam logic [1:0] KIND_COMMIT  = 2'd0;
     localparam logic [1:0] KIND_ENABLE  = 2'd1;
+
+    logic [7:0][7:0] cfg_rows;
 
     // ------------------------------------------------------------------------------
     // Set in force, in register layout
@@ -61,6 +63,19 @@ module reg_core (
             active_usable[p] = cfg_present[p] & (cfg_rows[p] != 8'd0);
             new_usable[p]    = down_cfg[p][2] & (down_cfg[p][19:12] != 8'd0);
             changed[p]       = down_cfg[p] != active_cfg[p];
+        end
+    end
+
+    // Odd regions at eight lanes
+    // An 8-lane port reads and writes a row in every cycle on alternate banks.
+    // The last row of an odd region shares its bank with BASE, so each wrap
+    // would put a read and a write on one bank. Such a region leaves its last
+    // row unused. A region of one row keeps it.
+    logic [7:0] odd_span;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            odd_span[p] = (down_cfg[p][1:0] == 2'd3) & down_cfg[p][12] & (down_cfg[p][19:12] != 8'd1);
         end
     end
 
@@ -131,6 +146,7 @@ module reg_core (
             cfg_lanes     <= '0;
             cfg_base      <= '0;
             cfg_rows      <= '0;
+            cfg_rows_used <= '0;
             cfg_threshold <= '0;
             cfg_enable    <= 8'h00;
             cfg_gap_floor <= 2'd1;
@@ -144,6 +160,7 @@ module reg_core (
                     cfg_present[p]   <= down_cfg[p][2];
                     cfg_base[p]      <= down_cfg[p][10:4];
                     cfg_rows[p]      <= down_cfg[p][19:12];
+                    cfg_rows_used[p] <= down_cfg[p][19:12] - 8'(odd_span[p]);
                     cfg_threshold[p] <= down_cfg[p][27:20];
                 end
                 cfg_gap_floor <= down_gap_floor;
