@@ -115,7 +115,15 @@ row's descriptor at the same address. Each port's region is the run of rows
 ``BASE`` to ``BASE+ROWS-1``, and each port writes and reads its region in
 order, so consecutive rows of a port alternate between the banks. The one
 exception is the wrap of a region with an odd number of rows, where rows
-``BASE+ROWS-1`` and ``BASE`` lie in the same bank.
+``BASE+ROWS-1`` and ``BASE`` lie in the same bank. An 8-lane port needs a
+write and a read in every cycle, and each such wrap would put both on one
+bank, so at eight lanes a region with an odd ``ROWS`` above 1 leaves its
+last row unused. The register core hands the ingress and the scheduler
+``ROWS - 1`` rows for it with the set in force. A region of 5 rows therefore
+holds 4 at eight lanes, too few to cover the ``in_ready`` loop at one row a
+cycle, and 5 rows would lose an access at every wrap, so 6 rows is the
+smallest region that sends a frame longer than itself whole at eight lanes
+(Interface Specification, section 7.1).
 
 The banks are single-port, so a write and a read can share a cycle only on
 different banks. The write always gets its bank. The ingress chooses it one
@@ -132,10 +140,10 @@ is waiting at any time, and each port writes its rows in order (design
 review R5). No term of the R1 grant reaches the macros' write data, address
 or enables.
 
-The held beat takes up one change in the order of the banks, such as a wrap
-of an odd region by the read or by the write, and it is freed only by a cycle
-without a new beat. While the MAC offers a beat in every cycle the hold stays
-full, and at each later change the held beat is written on the bank that the
+The held beat takes up one change in the order of the banks, such as a
+cycle without a new beat, a lane stall or a wrap of an odd region of a
+narrower port, and it is freed only by a cycle without a new beat. While
+the MAC offers a beat in every cycle the hold stays full, and at each later change the held beat is written on the bank that the
 read needs, so the read is lost. A port of up to four lanes needs a read at
 most every second cycle and can take a lost read in the next one. The 8-lane
 port needs a read in every cycle and cannot make one up inside a frame. For
@@ -160,8 +168,8 @@ the hold is counted. The terms are formed from registers and the stored
 beat, so neither ``want_bank`` nor the R1 grant reaches ``in_ready``.
 
 Each change thus costs a frame read before it is stored a row of lead or a
-read. The limit that this sets on frames longer than an odd region is given
-in the Interface Specification, section 7.1.
+read. At eight lanes the changes come from cycles without a new beat and
+from lane stalls, never from the wraps of the region.
 
 The descriptor is 28 bits wide and is assigned as given below.
 
@@ -251,8 +259,9 @@ A 4-lane port takes the twelve slots of its group.
 The 800G port builds that slack before each frame. It starts a frame once
 the frame's last row or its first five rows are held, and stalls in the gap
 until then. The slack covers reads lost to the bank of the write, which the
-port cannot make up inside the frame, among them a read at each wrap of an
-odd region that finds the write hold full (section 3.2). A start on the first
+port cannot make up inside the frame, among them a read at each change in
+the order of the banks that finds the write hold full (section 3.2). A
+start on the first
 row alone left an idle column where none was owed in 5 of 40 seeds of the
 ``oddrows`` run, so four rows are kept as margin. The slack is refilled only
 by these stalls and by lane stalls. A frame whose start column completes the
