@@ -66,19 +66,6 @@ module reg_core (
         end
     end
 
-    // Odd regions at eight lanes
-    // An 8-lane port reads and writes a row in every cycle on alternate banks.
-    // The last row of an odd region shares its bank with BASE, so each wrap
-    // would put a read and a write on one bank. Such a region leaves its last
-    // row unused. A region of one row keeps it.
-    logic [7:0] odd_span;
-
-    always_comb begin
-        for (int p = 0; p < 8; p++) begin
-            odd_span[p] = (down_cfg[p][1:0] == 2'd3) & down_cfg[p][12] & (down_cfg[p][19:12] != 8'd1);
-        end
-    end
-
     // ------------------------------------------------------------------------------
     // Crossing reset
     // ------------------------------------------------------------------------------
@@ -146,7 +133,6 @@ module reg_core (
             cfg_lanes     <= '0;
             cfg_base      <= '0;
             cfg_rows      <= '0;
-            cfg_rows_used <= '0;
             cfg_threshold <= '0;
             cfg_enable    <= 8'h00;
             cfg_gap_floor <= 2'd1;
@@ -160,7 +146,6 @@ module reg_core (
                     cfg_present[p]   <= down_cfg[p][2];
                     cfg_base[p]      <= down_cfg[p][10:4];
                     cfg_rows[p]      <= down_cfg[p][19:12];
-                    cfg_rows_used[p] <= down_cfg[p][19:12] - 8'(odd_span[p]);
                     cfg_threshold[p] <= down_cfg[p][27:20];
                 end
                 cfg_gap_floor <= down_gap_floor;
@@ -168,6 +153,28 @@ module reg_core (
             end
 
             if (apply && down_kind != KIND_COMMIT) cfg_enable <= down_enable;
+        end
+    end
+
+    // Odd regions at eight lanes
+    // An 8-lane port writes and reads a row in every cycle on alternate
+    // banks. The last row of an odd region shares its bank with BASE, so each
+    // wrap would put a write and a read on one bank, and such a region leaves
+    // its last row unused. The count is formed a cycle after the set loads,
+    // to keep the subtraction off the crossing's path. Only disabled ports
+    // change, and an enable loaded with the set sees no room in that cycle.
+    logic [7:0] odd_span;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            odd_span[p] = (cfg_lanes[p] == 2'd3) & cfg_rows[p][0] & (cfg_rows[p] != 8'd1);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 8; p++) begin
+            if (!rst_n) cfg_rows_used[p] <= 8'd0;
+            else        cfg_rows_used[p] <= cfg_rows[p] - 8'(odd_span[p]);
         end
     end
 
