@@ -1610,11 +1610,15 @@
   // ===========================================================================
 
   // The MAC offers a beat in every cycle in which in_ready[0] is high and
-  // every lane is ready, so every frame must leave whole.
+  // every lane is ready, so every frame that the region can send whole must
+  // leave whole.
   task automatic test_readygap();
     int          rows [5];
     int          thresholds [5];
+    int          small_rows [3];
     int          frames_before;
+    int          dry_before;
+    int          ended;
     int unsigned longest;
     rows       = '{123, 39, 77, 101, 125};
     thresholds = '{2, 1, 2, 1, 2};
@@ -1641,18 +1645,37 @@
                  frames_done[0] - frames_before, 150);
     end
 
-    // Five rows without threshold
-    len_list_size      = 0;
-    len_min[0]         = 1518;
-    len_max[0]         = 1518;
-    layout[0]          = cfg_word(3, 0, 5, 0);
-    frames_before      = frames_done[0];
-    mac_frames_left[0] = 20;
-    bring_up(2'd1, 8'h01);
-    wait_mac_done(0);
-    wait_sent(8'h01);
-    switch_off(8'h01);
-    expect_min("port 0 frames of 1518 bytes sent whole from 5 rows", frames_done[0] - frames_before, 20);
+    // Small regions without threshold
+    // Frames of 1518 bytes take 12 rows. Regions of 6 rows, and of 7 rows,
+    // which hold 6, send them whole. A region of 5 rows holds 4, and there
+    // every frame ends in an underrun, still with no dry lane.
+    small_rows    = '{6, 7, 5};
+    len_list_size = 0;
+    len_min[0]    = 1518;
+    len_max[0]    = 1518;
+    for (int round = 0; round < 3; round++) begin
+      layout[0]           = cfg_word(3, 0, small_rows[round], 0);
+      underrun_allowed[0] = small_rows[round] < 6;
+      dry_before          = dry_total;
+      frames_before       = frames_done[0];
+      mac_frames_left[0]  = 20;
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      ended = frames_done[0] - frames_before + underruns_seen[0];
+      note($sformatf("ROWS %0d, THRESHOLD 0: %0d frames whole, %0d underruns, %0d dry stretches",
+                     small_rows[round], frames_done[0] - frames_before, underruns_seen[0], dry_total - dry_before));
+      if (dry_total != dry_before)
+        fail($sformatf("port 0: %0d dry stretches from %0d rows at threshold 0", dry_total - dry_before, small_rows[round]));
+      if (small_rows[round] >= 6)
+        expect_min($sformatf("port 0 frames of 1518 bytes sent whole from %0d rows", small_rows[round]),
+                   frames_done[0] - frames_before, 20);
+      else if (underruns_seen[0] != 20 || ended != 20)
+        fail($sformatf("port 0: %0d of 20 frames of 1518 bytes from %0d rows ended in underruns, %0d sent whole",
+                       underruns_seen[0], small_rows[round], frames_done[0] - frames_before));
+    end
+    underrun_allowed[0] = 1'b0;
   endtask
 
   // ===========================================================================
