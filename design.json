@@ -85,6 +85,7 @@
       "+test=registers,fabric",
       "+test=longframe,oddrows",
       "+test=readygap",
+      "+test=oddlong",
       "+test=fullrate"
     ]
   },

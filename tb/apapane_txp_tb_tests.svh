@@ -1682,18 +1682,17 @@
   // oddlong: 800G frames longer than odd regions with a short lead
   // ===========================================================================
 
-  // Not among the sign-off runs. Each wrap of an odd 8-lane region by the
-  // reads or the writes costs a frame longer than the region one row of its
-  // lead or one read. From a short lead the lanes then run dry inside frames
-  // on the current RTL, and the run stands as a listed miss.
+  // A region of 7 rows holds 6, the least that sends such frames whole at
+  // eight lanes. From 5 rows they may end in underruns, but a lane must
+  // never run dry inside a frame.
   task automatic test_oddlong();
-    int rows [4];
-    int thresholds [4];
+    int rows [8];
+    int thresholds [8];
     int dry_before;
     int frames_before;
     int long_before;
-    rows       = '{9, 17, 33, 33};
-    thresholds = '{2, 10, 2, 5};
+    rows       = '{9, 17, 33, 33, 7, 7, 5, 5};
+    thresholds = '{2, 10, 2, 5, 1, 2, 1, 2};
     layout_clear();
     len_min[0] = 1000;
     len_max[0] = 16000;
@@ -1701,12 +1700,13 @@
     // Twelve frames from each region
     // The underrun count is taken whole, because every round changes the
     // port's configuration and the restart clears it.
-    for (int round = 0; round < 4; round++) begin
-      layout[0]          = cfg_word(3, 0, rows[round], thresholds[round]);
-      dry_before         = dry_total;
-      frames_before      = frames_done[0];
-      long_before        = long_frames[0];
-      mac_frames_left[0] = 12;
+    for (int round = 0; round < 8; round++) begin
+      layout[0]           = cfg_word(3, 0, rows[round], thresholds[round]);
+      underrun_allowed[0] = rows[round] < 6;
+      dry_before          = dry_total;
+      frames_before       = frames_done[0];
+      long_before         = long_frames[0];
+      mac_frames_left[0]  = 12;
       bring_up(2'd1, 8'h01);
       wait_mac_done(0);
       wait_sent(8'h01);
@@ -1714,9 +1714,16 @@
       note($sformatf("ROWS %0d, THRESHOLD %0d: %0d dry stretches, %0d underruns, %0d frames longer than the region",
                      rows[round], thresholds[round], dry_total - dry_before, underruns_seen[0],
                      long_frames[0] - long_before));
+      if (dry_total != dry_before)
+        fail($sformatf("port 0: %0d dry stretches from %0d rows at threshold %0d", dry_total - dry_before,
+                       rows[round], thresholds[round]));
       expect_min($sformatf("port 0 frames ended from %0d rows at threshold %0d", rows[round], thresholds[round]),
                  frames_done[0] - frames_before + underruns_seen[0], 12);
+      if (rows[round] == 7)
+        expect_min($sformatf("port 0 frames sent whole from 7 rows at threshold %0d", thresholds[round]),
+                   frames_done[0] - frames_before, 12);
     end
+    underrun_allowed[0] = 1'b0;
   endtask
 
   // ===========================================================================

@@ -18,9 +18,9 @@ throughput:
 # that its row is taken out.
 bench-misses:
 	@mkdir -p build
-	@tb/run.sh -n misses reenable banks storedgap,frameends ratedgap oddlong oddshort > build/bench_misses.log 2>&1; cat build/bench_misses.log
+	@tb/run.sh -n misses reenable banks storedgap,frameends ratedgap oddshort > build/bench_misses.log 2>&1; cat build/bench_misses.log
 	@! grep -q "BUILD FAIL" build/bench_misses.log
-	@for run in reenable banks storedgap,frameends ratedgap oddlong oddshort; do \
+	@for run in reenable banks storedgap,frameends ratedgap oddshort; do \
 	    grep -q "^$$run *FAIL" build/bench_misses.log || { echo "bench-misses: $$run passes, so its pending row must go"; exit 1; }; \
 	done
-	@echo "bench-misses: reenable, banks, storedgap,frameends, ratedgap, oddlong and oddshort fail as listed (signoff/pending)"
+	@echo "bench-misses: reenable, banks, storedgap,frameends, ratedgap and oddshort fail as listed (signoff/pending)"

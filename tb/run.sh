@@ -20,7 +20,7 @@ shift $((OPTIND - 1))
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     tests=(workload ports8 mixed,drainpair resets,resetload delete backtoback gaps registers,fabric
-           longframe,oddrows readygap fullrate)
+           longframe,oddrows readygap oddlong fullrate)
 fi
 
 build=build/tb/$name
