@@ -104,7 +104,7 @@ module reg_port_tb;
     logic [7:0]       cfg_present;
     logic [7:0][1:0]  cfg_lanes;
     logic [7:0][6:0]  cfg_base;
-    logic [7:0][7:0]  cfg_rows;
+    logic [7:0][7:0]  cfg_rows_used;
     logic [7:0][7:0]  cfg_threshold;
     logic [7:0]       cfg_enable;
     logic [1:0]       cfg_gap_floor;
@@ -114,7 +114,7 @@ module reg_port_tb;
         .reg_clk, .reg_rst_n, .reg_xrst_n, .core_clk, .core_rst_n, .core_xrst_n,
         .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
         .port_drained, .delete_count, .underrun_count, .delete_overflow, .underrun_seen,
-        .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows, .cfg_threshold, .cfg_enable,
+        .cfg_present, .cfg_lanes, .cfg_base, .cfg_rows_used, .cfg_threshold, .cfg_enable,
         .cfg_gap_floor, .cfg_restart
     );
 
@@ -169,7 +169,7 @@ module reg_port_tb;
     end
 
     always @(negedge clk_core) begin
-        if (core_rst_n && $isunknown({cfg_present, cfg_lanes, cfg_base, cfg_rows, cfg_threshold, cfg_enable,
+        if (core_rst_n && $isunknown({cfg_present, cfg_lanes, cfg_base, cfg_rows_used, cfg_threshold, cfg_enable,
                                       cfg_gap_floor, cfg_restart}))
             fail("X on the configuration bus");
     end
@@ -238,11 +238,22 @@ module reg_port_tb;
         return {4'h0, 8'(threshold), 8'(rows), 1'b0, 7'(base), 1'b0, 1'(present), 2'(lanes)};
     endfunction
 
+    // An 8-lane region with an odd ROWS above 1 leaves its last row unused
+    function automatic logic [31:0] core_word(input logic [31:0] word);
+        logic [7:0] rows;
+        rows = word[19:12];
+        if (word[1:0] == 2'd3 && rows[0] && rows != 8'd1) rows = rows - 8'd1;
+        return {word[31:20], rows, word[11:0]};
+    endfunction
+
     task automatic check_core(input string what);
+        logic [31:0] seen;
         @(negedge clk_core);
         for (int p = 0; p < 8; p++) begin
-            if ({4'h0, cfg_threshold[p], cfg_rows[p], 1'b0, cfg_base[p], 1'b0, cfg_present[p], cfg_lanes[p]} !== model_cfg[p])
-                fail($sformatf("%s: port %0d configuration in force differs", what, p));
+            seen = {4'h0, cfg_threshold[p], cfg_rows_used[p], 1'b0, cfg_base[p], 1'b0, cfg_present[p], cfg_lanes[p]};
+            if (seen !== core_word(model_cfg[p]))
+                fail($sformatf("%s: port %0d configuration in force 0x%08h, expected 0x%08h", what, p, seen,
+                               core_word(model_cfg[p])));
         end
         if (cfg_enable !== model_enable) fail($sformatf("%s: enables 0x%02h, expected 0x%02h", what, cfg_enable, model_enable));
         if (cfg_gap_floor !== model_gap_floor) fail($sformatf("%s: gap floor %0d, expected %0d", what, cfg_gap_floor, model_gap_floor));
@@ -509,6 +520,38 @@ module reg_port_tb;
         words = '0;
         words[0] = cfg_word(3, 1, 0, 128, 0);
         commit_accepted(words, 2'd2, 8'h15, "800G port");
+
+        // Odd regions at eight lanes, and the same ROWS at fewer lanes
+        words[0] = cfg_word(3, 1, 1, 127, 0);
+        commit_accepted(words, 2'd2, 8'h01, "800G port, 127 rows");
+        words[0] = cfg_word(3, 1, 0, 5, 1);
+        commit_accepted(words, 2'd2, 8'h01, "800G port, 5 rows");
+        words[0] = cfg_word(3, 1, 0, 1, 0);
+        commit_accepted(words, 2'd2, 8'h01, "800G port, 1 row");
+        words[0] = cfg_word(3, 1, 0, 3, 0);
+        commit_accepted(words, 2'd2, 8'h01, "800G port, 3 rows");
+        commit_accepted(words, 2'd2, 8'h00, "800G port, 3 rows again");
+        words[0] = cfg_word(3, 1, 0, 6, 2);
+        commit_accepted(words, 2'd2, 8'h01, "800G port, 6 rows");
+        words[0] = cfg_word(2, 1, 0, 3, 0);
+        words[4] = cfg_word(1, 1, 64, 9, 0);
+        words[6] = cfg_word(0, 1, 100, 5, 0);
+        commit_accepted(words, 2'd2, 8'h51, "odd regions at 4, 2 and 1 lanes");
+        words[4] = 32'h0;
+        words[6] = 32'h0;
+        words[0] = cfg_word(3, 1, 0, 33, 10);
+        commit_accepted(words, 2'd2, 8'h51, "800G port, 33 rows");
+
+        // A restore carries the unused row too
+        clear_restarts();
+        pulse_core_reset();
+        expect_transfer(32'h1 << ACCEPTED, "core reset, 800G port of 33 rows");
+        check_core("restore of 33 rows at eight lanes");
+        expect_restarts(8'h01, "restore of 33 rows at eight lanes");
+        check_status("restore of 33 rows at eight lanes");
+
+        words[0] = cfg_word(3, 1, 0, 128, 0);
+        commit_accepted(words, 2'd2, 8'h01, "800G port, 128 rows");
         words[4] = cfg_word(0, 1, 64, 16, 0);
         expect_refusal(words, 2'd2, (32'h1 << LANE) | (32'h1 << REGION), "800G with another port");
         words[0] = cfg_word(2, 1, 0, 64, 0);
