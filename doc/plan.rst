@@ -828,18 +828,20 @@ Run                      Purpose                                                
                          lane pair, and cut-through frames of up to 125 rows in
                          odd regions of 33 to 47 rows
 ``readygap``             800G from odd regions of 39 to 125 rows at threshold 1    D10
-                         or 2 and from 5 rows, with a beat offered in every cycle
-                         in which ``in_ready`` allows
+                         or 2, then 1518-byte frames sent whole from 6 and 7 rows
+                         and ended in underruns from 5, with a beat offered in
+                         every cycle in which ``in_ready`` allows
 ``fullrate``             8 x 100G at full rate, underrun in service                 R4, D1
 ``storedgap,frameends``  exact gaps of frames stored long before their turn, then   R1, R2, R4
                          short frames and underruns at 1 to 8 lanes
 ``ratedgap``             exact gaps of frames stored long before their turn, with   R1, R2, R4
                          each lane at its rated 100G
-``oddlong``              800G frames of up to 125 rows from odd regions of 9 to 33  D10
-                         rows with a short lead, a listed miss (section 3.2)
+``oddlong``              800G frames of up to 125 rows with a short lead, sent      D10
+                         whole from odd regions of 7 to 33 rows and ended in
+                         underruns from 5 rows (section 3.2)
 ``oddshort``             800G frames of 64 to 200 bytes from 5 rows at threshold    D10, X1
                          1 with a beat offered whenever ``in_ready`` allows, a
-                         listed miss (Interface Specification, section 7.1)
+                         listed miss
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and
@@ -867,8 +869,9 @@ The ``readygap`` run also offers a beat in every cycle in which
 frames of 64 to 9,600 bytes from each of the regions of 123, 39, 77, 101 and
 125 rows, at threshold 2, 1, 2, 1 and 2. Every second frame is 1,518 bytes or
 shorter, and every frame fits its region. It then sends 20 frames of 1,518
-bytes from a region of 5 rows at threshold 0. An underrun is an error in this
-run.
+bytes at threshold 0 from regions of 6 and 7 rows, where an underrun is an
+error, and from a region of 5 rows, which holds 4 at eight lanes and must end
+every one of them in an underrun.
 
 The ``drainpair`` phase restarts port 0 at 4 lanes next to a busy port 4 at
 gap floor 2. Port 0 stores a 939-byte frame and the first beat of an 11-beat
