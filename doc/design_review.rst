@@ -148,15 +148,15 @@ D9   Routed globally, the placed design    Serious   Macro column pairs moved to
      both sides of the macro field and               them; overflow 156,507 (run 010)
      their data crossed the macros on M6,
      the only horizontal layer free there
-D10  An 8-lane port in an odd region       Serious   ``in_ready[0]`` falls for one        ``longframe,oddrows``:
-     with a beat offered in every cycle:             cycle after a beat is stored while   cut-through frames longer
-     a write put off for the read's bank             the hold loads, while the port's     than odd regions of 33 to
-     stays in the hold one cycle late,               lead can spare a row                 47 rows; ``readygap``;
-     and each later wrap of the read or              (``lead_spare``), so the held write  ``oddlong`` (listed miss)
-     the write forces it onto the read's             is done in the free cycle; other
-     bank, so a cut-through frame longer             wraps cost a read from the slots
-     than the region runs all eight
-     lanes dry
+D10  An 8-lane port in an odd region with  Serious   At eight lanes an odd region leaves  ``longframe,oddrows``:
+     a beat offered in every cycle: a                its last row unused (commit          cut-through frames longer
+     write put off for the read's bank               93e4273), so no wrap puts a read     than odd regions of 33 to
+     stays in the hold one cycle late,               and a write on one bank.             47 rows; ``readygap``;
+     and each later wrap of the read or              ``in_ready[0]`` falls for one cycle  ``oddlong``
+     the write forces it onto the read's             after a beat is stored while the
+     bank, so a cut-through frame longer             hold loads, while the port's lead
+     than the region runs all eight lanes            can spare a row (``lead_spare``)
+     dry
 ===  ====================================  ========  ===================================  ==========================
 
 4. Review of the Floorplan Change
@@ -284,13 +284,15 @@ commit 3e45553 and of commit 46cd5dc. The cases below were found.
 ====  ===================================  ========  ========================================  ==========================
 Case  Failing case                         Severity  Outcome                                   Covered by
 ====  ===================================  ========  ========================================  ==========================
-W1    8 lanes, odd ROWS 5, THRESHOLD 0     Serious   Mended by commit 49a9514: the ingress     readygap, oddlong
-      to 5, ten 1,518-byte frames, every             refuses a beat only while lead_spare is
-      lane ready, a beat offered in every            high, and all twenty 1,518-byte frames
-      cycle: every frame ends in an                  from 5 rows are sent whole. Frames much
-      underrun (sent whole on commit                 longer than the region still run a lane
-      46cd5dc); with ROWS 7 and 4,000                dry (oddlong, listed in signoff/pending)
-      bytes all ten, with ROWS 9 six
+W1    8 lanes, odd ROWS 5, THRESHOLD 0 to  Serious   Mended by commit 49a9514: the ingress     readygap, oddlong
+      5, ten 1,518-byte frames, every                refuses a beat only while lead_spare is
+      lane ready, a beat offered in every            high. Frames much longer than the region
+      cycle: every frame ends in an                  still ran a lane dry until commit
+      underrun (sent whole on commit                 93e4273, which leaves the last row of an
+      46cd5dc); with ROWS 7 and 4,000                odd 8-lane region unused. A 5-row region
+      bytes all ten, with ROWS 9 six                 then holds 4 rows and ends such frames
+                                                     in underruns, below the 6 rows of the
+                                                     Interface Specification, section 7.1
 W2    8 lanes, ROWS 33, THRESHOLD 1,       Serious   Mended by commit 49a9514 for ROWS 33 and  readygap
       frames of 64 to 200 bytes: 4 of 300            up. At ROWS 5 and THRESHOLD 1 two-row
       end in underruns (none on 46cd5dc),            frames still end in underruns without a
@@ -331,12 +333,12 @@ at 1 x 800G, 116.9 Gb/s for the slowest port at 8 x 100G and 122.7 Gb/s in
 ====  ===================================  ========  ========================================  ==========================
 Case  Failing case                         Severity  Outcome                                   Covered by
 ====  ===================================  ========  ========================================  ==========================
-X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open. The Interface Specification,        Review runs only. readygap
-      frames of 64 to 200 bytes, every               section 7.1, states the case again, and   and oddrows do not reach
-      lane ready and a beat offered                  signoff/pending lists it                  it
-      whenever in_ready[0] allows. Two of            (odd5_short_underrun) with these figures
-      6,000 frames end in underruns
-      (seeds 1 and 11, 300 frames each)
+X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open, listed in signoff/pending           Review runs; oddshort, a
+      frames of 64 to 200 bytes, every               (odd5_short_underrun). Since commit       listed miss
+      lane ready and a beat offered                  93e4273 a 5-row region holds 4 rows at
+      whenever in_ready[0] allows. Two of            eight lanes, and 31 to 38 of 300 frames
+      6,000 frames end in underruns                  end in underruns (seeds 1 to 5), as in a
+      (seeds 1 and 11, 300 frames each)              region of 4 rows
       with no beat refused, and so they
       do with the term removed. A two-row
       frame whose last beat is followed
