@@ -160,6 +160,9 @@ module apapane_txp #(
     // Data path
     // ------------------------------------------------------------------------------
 
+    // Row slots per port number
+    localparam int PORT_SLOTS = 4;
+
     ingress u_ingress (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
@@ -204,7 +207,9 @@ module apapane_txp #(
         .rd_desc
     );
 
-    read_scheduler u_scheduler (
+    read_scheduler #(
+        .PORT_SLOTS     (PORT_SLOTS)
+    ) u_scheduler (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
         .cfg_present,
@@ -268,7 +273,9 @@ module apapane_txp #(
         r3_discard <= r2_discard;
     end
 
-    packer u_packer (
+    packer #(
+        .PORT_SLOTS     (PORT_SLOTS)
+    ) u_packer (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
         .test_enable    (scan_en),

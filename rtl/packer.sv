@@ -2,7 +2,9 @@
 // packer.sv    Row slots, port windows and the P1 beat
 // ==============================================================================
 
-module packer (
+module packer #(
+    parameter int PORT_SLOTS = 4
+) (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  test_enable,
@@ -102,18 +104,20 @@ module packer (
     // Row slots
     // ------------------------------------------------------------------------------
 
-    logic [23:0]             slot_valid_q;
-    logic [23:0][4:0]        slot_len_q;
-    logic [23:0]             slot_last_q;
-    logic [23:0][2:0]        slot_tail_q;
-    logic [23:0]             slot_extra_q;
-    logic [23:0][15:0][63:0] slot_data;
+    localparam int SLOT_COUNT = 8 * PORT_SLOTS;
 
-    logic [7:0]              release_row, release_due;
-    logic [23:0]             slot_next;
-    logic [23:0][7:0]        slot_owner;
+    logic [SLOT_COUNT-1:0]             slot_valid_q;
+    logic [SLOT_COUNT-1:0][4:0]        slot_len_q;
+    logic [SLOT_COUNT-1:0]             slot_last_q;
+    logic [SLOT_COUNT-1:0][2:0]        slot_tail_q;
+    logic [SLOT_COUNT-1:0]             slot_extra_q;
+    logic [SLOT_COUNT-1:0][15:0][63:0] slot_data;
 
-    // Owner of each port number's three slots, one bit per port, registered
+    logic [7:0]                        release_row, release_due;
+    logic [SLOT_COUNT-1:0]             slot_next;
+    logic [SLOT_COUNT-1:0][7:0]        slot_owner;
+
+    // Owner of each port number's slots, one bit per port, registered
     // to keep the configuration out of the slot loads like the lane owners
     // below. A port of two or four lanes queues the slots of every port
     // number in its lane group, and the 8-lane port those of ports 0 to 3.
@@ -133,13 +137,13 @@ module packer (
 
     always_ff @(posedge clk) group_owner <= owner_next;
 
-    logic [23:0] valid_next;
+    logic [SLOT_COUNT-1:0] valid_next;
 
     // The slots of all ports form one chain, and each owner's queue is the
     // run of slots of its port numbers.
-    for (genvar s = 0; s < 24; s++) begin : g_slot
-        localparam int NUMBER = s / 3;
-        localparam int PLACE  = s % 3;
+    for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_slot
+        localparam int NUMBER = s / PORT_SLOTS;
+        localparam int PLACE  = s % PORT_SLOTS;
 
         logic head, shift, clear, next_valid, stored, load, take_row;
         logic write_kept, write_moved;
@@ -152,9 +156,9 @@ module packer (
         // runs.
         assign clear         = !rst_n || |(group_owner[NUMBER] & cfg_restart);
 
-        if (s == 23) begin : g_last
+        if (s == SLOT_COUNT - 1) begin : g_last
             assign next_valid = 1'b0;
-        end else if (PLACE == 2) begin : g_edge
+        end else if (PLACE == PORT_SLOTS - 1) begin : g_edge
             assign next_valid = !group_owner[NUMBER + 1][NUMBER + 1] && slot_valid_q[s + 1];
         end else begin : g_next
             assign next_valid = slot_valid_q[s + 1];
@@ -167,8 +171,8 @@ module packer (
         // and the release, which follows the lane take, selects between them
         // last. A slot other than a queue head shares its owner, and so its
         // release, with the slot before it.
-        assign write_kept    = stored && !slot_valid_q[s] && (head || slot_valid_q[(s + 23) % 24]);
-        assign write_moved   = stored && !next_valid && (head || slot_next[(s + 23) % 24]);
+        assign write_kept    = stored && !slot_valid_q[s] && (head || slot_valid_q[(s + SLOT_COUNT - 1) % SLOT_COUNT]);
+        assign write_moved   = stored && !next_valid && (head || slot_next[(s + SLOT_COUNT - 1) % SLOT_COUNT]);
         assign load          = shift ? write_moved || next_valid : write_kept;
 
         // The source of a load follows from the registered valid flags
@@ -186,7 +190,7 @@ module packer (
 
         always_ff @(posedge clk) slot_valid_q[s] <= valid_next[s];
 
-        if (s == 23) begin : g_meta_tail
+        if (s == SLOT_COUNT - 1) begin : g_meta_tail
             always_ff @(posedge clk) begin
                 if (load && take_row) begin
                     slot_len_q[s]   <= row_len;
@@ -223,7 +227,7 @@ module packer (
             .gated_clk   (slot_clk)
         );
 
-        if (s == 23) begin : g_data_tail
+        if (s == SLOT_COUNT - 1) begin : g_data_tail
             always_ff @(posedge slot_clk) data_n_q <= ~row_word;
         end else begin : g_data_shift
             // The shift select is a flop of its own, equal to !take_row in
@@ -231,7 +235,7 @@ module packer (
             // so each bit takes one AND-OR gate and not a multiplexer.
             logic take_next_d, take_next_q;
 
-            if (PLACE == 2) begin : g_edge_next
+            if (PLACE == PORT_SLOTS - 1) begin : g_edge_next
                 assign take_next_d = valid_next[s] && !owner_next[NUMBER + 1][NUMBER + 1] && valid_next[s + 1];
             end else begin : g_inner_next
                 assign take_next_d = valid_next[s] && valid_next[s + 1];
@@ -329,22 +333,23 @@ module packer (
         logic [POSITIONS-1:0]       win_valid;
 
         // Slots of the port's lane group, as far as it owns them
-        localparam int SLOTS = (p % 4 == 0) ? 12 : (p % 2 == 0) ? 6 : 3;
+        localparam int SLOTS = (p % 4 == 0) ? 4 * PORT_SLOTS : (p % 2 == 0) ? 2 * PORT_SLOTS : PORT_SLOTS;
+        localparam int FIRST = PORT_SLOTS * p;
 
         logic [SLOTS-1:0] owned, last_owned, queue_held, queue_odd;
         logic [3:0]       queue_valid;
         logic             queue_full;
 
         for (genvar i = 0; i < SLOTS; i++) begin : g_owned
-            assign owned[i] = group_owner[(3 * p + i) / 3][p];
+            assign owned[i] = group_owner[(FIRST + i) / PORT_SLOTS][p];
         end
 
         assign last_owned = owned & ~(SLOTS'(owned >> 1));
-        assign queue_held = slot_valid_q[3*p +: SLOTS] & owned;
+        assign queue_held = slot_valid_q[FIRST +: SLOTS] & owned;
         assign queue_full = |(queue_held & last_owned);
 
         for (genvar i = 0; i < SLOTS; i++) begin : g_odd
-            assign queue_odd[i] = slot_len_q[3*p + i][0];
+            assign queue_odd[i] = slot_len_q[FIRST + i][0];
         end
 
         if (SLOTS > 3) begin : g_group
@@ -366,14 +371,14 @@ module packer (
             .gap_floor     (cfg_gap_floor),
             .advance       (advance[p]),
             .queue_valid   (queue_valid),
-            .queue_len     (slot_len_q[3*p +: 3]),
-            .queue_last    (slot_last_q[3*p +: 3]),
-            .queue_tail    (slot_tail_q[3*p +: 3]),
-            .queue_extra   (slot_extra_q[3*p +: 2]),
-            .queue_ends    (queue_held & slot_last_q[3*p +: SLOTS]),
+            .queue_len     (slot_len_q[FIRST +: 3]),
+            .queue_last    (slot_last_q[FIRST +: 3]),
+            .queue_tail    (slot_tail_q[FIRST +: 3]),
+            .queue_extra   (slot_extra_q[FIRST +: 2]),
+            .queue_ends    (queue_held & slot_last_q[FIRST +: SLOTS]),
             .queue_held    (queue_held[SLOTS-1:1]),
             .queue_odd     (queue_odd),
-            .queue_tails   (slot_tail_q[3*p +: SLOTS]),
+            .queue_tails   (slot_tail_q[FIRST +: SLOTS]),
             .queue_full    (queue_full),
             .rows_waiting  (rows_waiting[p]),
             .frame_ready   (frame_ready[p]),
@@ -440,7 +445,7 @@ module packer (
     logic [15:0][63:0]           cur_word, next_word;
 
     always_comb begin
-        for (int p = 0; p < 8; p++) port_head[p] = slot_data[3*p +: 2];
+        for (int p = 0; p < 8; p++) port_head[p] = slot_data[PORT_SLOTS*p +: 2];
     end
 
     window_datapath u_datapath (
@@ -570,7 +575,7 @@ module packer (
         always_comb begin
             slots_empty = 1'b1;
             lanes_empty = 1'b1;
-            for (int s = 0; s < 24; s++)
+            for (int s = 0; s < SLOT_COUNT; s++)
                 if (slot_owner[s][p] && slot_valid_q[s]) slots_empty = 1'b0;
             for (int l = 0; l < 8; l++)
                 if (lane_owner[l][p] && p1_pending[l]) lanes_empty = 1'b0;

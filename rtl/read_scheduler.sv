@@ -3,9 +3,7 @@
 // ==============================================================================
 
 module read_scheduler #(
-    parameter int SLOTS_SINGLE = 3,
-    parameter int SLOTS_PAIR   = 6,
-    parameter int SLOTS_GROUP  = 12
+    parameter int PORT_SLOTS = 4
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -49,7 +47,10 @@ module read_scheduler #(
     output logic [7:0]          scheduler_idle
 );
 
-    localparam int USED_BITS = $clog2(SLOTS_GROUP + 1);
+    localparam int SLOTS_SINGLE = PORT_SLOTS;
+    localparam int SLOTS_PAIR   = 2 * PORT_SLOTS;
+    localparam int SLOTS_GROUP  = 4 * PORT_SLOTS;
+    localparam int USED_BITS    = $clog2(SLOTS_GROUP + 1);
 
     // ------------------------------------------------------------------------------
     // Port state
@@ -599,7 +600,7 @@ module read_scheduler #(
                                           input logic [1:0] lanes);
         logic [WORD_BITS-1:0] left;
         left = (words > WORD_BITS'(taken)) ? words - WORD_BITS'(taken) : '0;
-        return {{(8 - WORD_BITS){1'b0}}, left} < dry_words(lanes);
+        return left < WORD_BITS'(dry_words(lanes));
     endfunction
 
     logic [7:0] short_idle;
