@@ -744,9 +744,69 @@ module packer_port #(
                        (ptr_q[0] ^ cur_q[0] ^ row_odd);
     end
 
+    // A frame held whole behind the current one ends two frame ends out.
+    // Its terminate position follows from both last rows and from the
+    // idle columns kept after the current frame, with the pending
+    // deletions counted against them, so its start_due rises as soon as
+    // its last row is held and not only once the current frame is sent.
+    logic [1:0] ends_seen;
+    logic       first_odd, second_odd, second_alone;
+    logic [2:0] first_tail, second_tail;
+    logic [4:0] first_sum, second_sum;
+    logic [1:0] first_owed, first_cut, first_kept, deletes_held, deletes_left;
+    logic       pair_held, pair_arriving, second_none, due_second;
+
+    always_comb begin
+        ends_seen    = 2'd0;
+        first_odd    = 1'b0;
+        first_tail   = 3'd0;
+        second_odd   = 1'b0;
+        second_tail  = 3'd0;
+        second_alone = 1'b0;
+        for (int i = 0; i < SLOTS; i++) begin
+            if (i >= int'(plan_release_q) && queue_ends[i]) begin
+                if (ends_seen == 2'd0) begin
+                    first_odd  = queue_odd[i];
+                    first_tail = queue_tails[i];
+                end
+                if (ends_seen == 2'd1) begin
+                    second_odd   = queue_odd[i];
+                    second_tail  = queue_tails[i];
+                    second_alone = !held_after[i + 1];
+                end
+                if (ends_seen != 2'd3) ends_seen = ends_seen + 2'd1;
+            end
+        end
+
+        pair_held     = ends_seen == 2'd2 && second_alone;
+        pair_arriving = ends_seen == 2'd1 && row_ends;
+        if (pair_arriving) begin
+            second_odd  = row_odd;
+            second_tail = row_tail;
+        end
+
+        // Idle columns kept after the current frame
+        deletes_held = delete_more ? 2'd2 : {1'b0, delete_some};
+        first_sum    = deficit_sum(deficit_q, first_tail);
+        first_owed   = first_sum[4:3];
+        first_cut    = first_owed > gap_floor ? first_owed - gap_floor : 2'd0;
+        if (deletes_held > first_cut) begin
+            first_kept   = first_owed - first_cut;
+            deletes_left = deletes_held - first_cut;
+        end else begin
+            first_kept   = first_owed - deletes_held;
+            deletes_left = 2'd0;
+        end
+
+        second_sum  = deficit_sum(first_sum[2:0], second_tail);
+        second_none = second_sum[4:3] == 2'd0 || (gap_floor == 2'd0 && deletes_left >= second_sum[4:3]);
+        due_second  = (pair_held || pair_arriving) && second_none &&
+                      !(ptr_q[0] ^ cur_q[0] ^ first_odd ^ second_odd ^ first_kept[0]);
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n || restart || !present) start_due <= 1'b0;
-        else                               start_due <= in_frame_q && frame_ready && (due_held || due_arriving);
+        else                               start_due <= in_frame_q && frame_ready && (due_held || due_arriving || due_second);
     end
 
     // ------------------------------------------------------------------------------
