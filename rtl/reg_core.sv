@@ -66,6 +66,20 @@ module reg_core (
         end
     end
 
+    // Odd regions at eight lanes
+    // An 8-lane port writes and reads a row in every cycle on alternate
+    // banks. The last row of an odd region shares its bank with BASE, so each
+    // wrap would put a write and a read on one bank, and such a region leaves
+    // its last row unused. ROWS - 1 of an odd ROWS is ROWS with bit 0 clear,
+    // which keeps the crossing's path as short as for the other fields.
+    logic [7:0] odd_bit;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            odd_bit[p] = down_cfg[p][12] & ~((down_cfg[p][1:0] == 2'd3) & (down_cfg[p][19:13] != 7'd0));
+        end
+    end
+
     // ------------------------------------------------------------------------------
     // Crossing reset
     // ------------------------------------------------------------------------------
@@ -133,6 +147,7 @@ module reg_core (
             cfg_lanes     <= '0;
             cfg_base      <= '0;
             cfg_rows      <= '0;
+            cfg_rows_used <= '0;
             cfg_threshold <= '0;
             cfg_enable    <= 8'h00;
             cfg_gap_floor <= 2'd1;
@@ -146,6 +161,7 @@ module reg_core (
                     cfg_present[p]   <= down_cfg[p][2];
                     cfg_base[p]      <= down_cfg[p][10:4];
                     cfg_rows[p]      <= down_cfg[p][19:12];
+                    cfg_rows_used[p] <= {down_cfg[p][19:13], odd_bit[p]};
                     cfg_threshold[p] <= down_cfg[p][27:20];
                 end
                 cfg_gap_floor <= down_gap_floor;
@@ -153,28 +169,6 @@ module reg_core (
             end
 
             if (apply && down_kind != KIND_COMMIT) cfg_enable <= down_enable;
-        end
-    end
-
-    // Odd regions at eight lanes
-    // An 8-lane port writes and reads a row in every cycle on alternate
-    // banks. The last row of an odd region shares its bank with BASE, so each
-    // wrap would put a write and a read on one bank, and such a region leaves
-    // its last row unused. The count is formed a cycle after the set loads,
-    // to keep the subtraction off the crossing's path. Only disabled ports
-    // change, and an enable loaded with the set sees no room in that cycle.
-    logic [7:0] odd_span;
-
-    always_comb begin
-        for (int p = 0; p < 8; p++) begin
-            odd_span[p] = (cfg_lanes[p] == 2'd3) & cfg_rows[p][0] & (cfg_rows[p] != 8'd1);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < 8; p++) begin
-            if (!rst_n) cfg_rows_used[p] <= 8'd0;
-            else        cfg_rows_used[p] <= cfg_rows[p] - 8'(odd_span[p]);
         end
     end
 
