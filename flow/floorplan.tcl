@@ -29,12 +29,13 @@ set row_height 0.270
 set site_width 0.054
 set margin     [expr {8 * $row_height}]
 
-# The outline was fixed at RTL freeze from the synthesis of commit 0fa2a99
-# (25,611.3 um2 of cells and 12,624.4 um2 of macros at 48% of the core), by
-# solving (1.5 h - 2 m)(h - 2 m) = core area for the 3:2 die with the core
-# one margin inside it, rounded up to whole rows and sites. Later RTL keeps it.
-set width  351.162
-set height 234.090
+# The outline was fixed at RTL freeze from the synthesis of the four-slot
+# RTL (29,886.2 um2 of cells and 12,624.4 um2 of macros at 48% of the core),
+# by solving (1.5 h - 2 m)(h - 2 m) = core area for the 3:2 die with the core
+# one margin inside it, rounding h up to whole rows and 1.5 h to whole sites.
+# Later RTL keeps it.
+set width  370.170
+set height 246.780
 
 set macro_width   33.250
 set macro_height  46.800
@@ -114,10 +115,14 @@ foreach bank {0 1} {
 # ------------------------------------------------------------------------------
 
 # Bank 0 is mirrored so that both M4 pin edges face the state logic between them.
-# The macros stand two rows below the field, so that two M6 straps of each
-# rail cross their M5 straps. Flush with the field, a single VDD strap took a
-# macro's whole current, and sign-off read 3.37% of drop there (run 030).
-set desc_y [expr {$field_y0 - $desc_height - 0.54}]
+# The macros stand at least two rows below the field, lowered to the phase of
+# the 5.4 um M6 pitch at which two M6 straps of each rail cross their M5
+# straps, with the lower VDD strap 0.052 um above the macro's edge. Flush with
+# the field, a single VDD strap took a macro's whole current, and sign-off read
+# 3.37% of drop there (run 030).
+set m6_vdd_y  [expr {$core_y0 + 0.513}]
+set desc_y    [expr {$field_y0 - $desc_height - 0.54}]
+set desc_y    [expr {$desc_y - fmod($desc_y - $m6_vdd_y + 0.052 + 5.4 * 100, 5.4)}]
 place_macro -macro_name [find_macro u_buffer*u_desc_b0*u_macro] -location [list [at_x 0.38] $desc_y] -orientation MY
 place_macro -macro_name [find_macro u_buffer*u_desc_b1*u_macro] \
     -location [list [expr {[at_x 0.62] - $desc_width}] $desc_y] -orientation R0

@@ -154,6 +154,21 @@ sources.VDD = [
     ["M9", 306.160, 206.500],
     ["M9", 306.160, 212.500],
     ["M9", 306.160, 218.500],
+    ["M9", 366.160, 6.500],
+    ["M9", 366.160, 12.500],
+    ["M9", 366.160, 18.500],
+    ["M9", 366.160, 56.500],
+    ["M9", 366.160, 62.500],
+    ["M9", 366.160, 68.500],
+    ["M9", 366.160, 106.500],
+    ["M9", 366.160, 112.500],
+    ["M9", 366.160, 118.500],
+    ["M9", 366.160, 156.500],
+    ["M9", 366.160, 162.500],
+    ["M9", 366.160, 168.500],
+    ["M9", 366.160, 206.500],
+    ["M9", 366.160, 212.500],
+    ["M9", 366.160, 218.500],
 ]
 sources.VSS = [
     ["M9", 40.160, 31.500],
@@ -168,6 +183,9 @@ sources.VSS = [
     ["M9", 40.160, 181.500],
     ["M9", 40.160, 187.500],
     ["M9", 40.160, 193.500],
+    ["M9", 40.160, 231.500],
+    ["M9", 40.160, 237.500],
+    ["M9", 40.160, 243.500],
     ["M9", 88.160, 31.500],
     ["M9", 88.160, 37.500],
     ["M9", 88.160, 43.500],
@@ -180,6 +198,9 @@ sources.VSS = [
     ["M9", 88.160, 181.500],
     ["M9", 88.160, 187.500],
     ["M9", 88.160, 193.500],
+    ["M9", 88.160, 231.500],
+    ["M9", 88.160, 237.500],
+    ["M9", 88.160, 243.500],
     ["M9", 136.160, 31.500],
     ["M9", 136.160, 37.500],
     ["M9", 136.160, 43.500],
@@ -192,6 +213,9 @@ sources.VSS = [
     ["M9", 136.160, 181.500],
     ["M9", 136.160, 187.500],
     ["M9", 136.160, 193.500],
+    ["M9", 136.160, 231.500],
+    ["M9", 136.160, 237.500],
+    ["M9", 136.160, 243.500],
     ["M9", 184.160, 31.500],
     ["M9", 184.160, 37.500],
     ["M9", 184.160, 43.500],
@@ -204,6 +228,9 @@ sources.VSS = [
     ["M9", 184.160, 181.500],
     ["M9", 184.160, 187.500],
     ["M9", 184.160, 193.500],
+    ["M9", 184.160, 231.500],
+    ["M9", 184.160, 237.500],
+    ["M9", 184.160, 243.500],
     ["M9", 244.160, 31.500],
     ["M9", 244.160, 37.500],
     ["M9", 244.160, 43.500],
@@ -228,6 +255,12 @@ sources.VSS = [
     ["M9", 232.160, 181.500],
     ["M9", 232.160, 187.500],
     ["M9", 232.160, 193.500],
+    ["M9", 244.160, 231.500],
+    ["M9", 244.160, 237.500],
+    ["M9", 244.160, 243.500],
+    ["M9", 232.160, 231.500],
+    ["M9", 232.160, 237.500],
+    ["M9", 232.160, 243.500],
     ["M9", 292.160, 31.500],
     ["M9", 292.160, 37.500],
     ["M9", 292.160, 43.500],
@@ -252,6 +285,12 @@ sources.VSS = [
     ["M9", 280.160, 181.500],
     ["M9", 280.160, 187.500],
     ["M9", 280.160, 193.500],
+    ["M9", 292.160, 231.500],
+    ["M9", 292.160, 237.500],
+    ["M9", 292.160, 243.500],
+    ["M9", 280.160, 231.500],
+    ["M9", 280.160, 237.500],
+    ["M9", 280.160, 243.500],
     ["M9", 340.160, 31.500],
     ["M9", 340.160, 37.500],
     ["M9", 340.160, 43.500],
@@ -264,4 +303,7 @@ sources.VSS = [
     ["M9", 340.160, 181.500],
     ["M9", 340.160, 187.500],
     ["M9", 340.160, 193.500],
+    ["M9", 340.160, 231.500],
+    ["M9", 340.160, 237.500],
+    ["M9", 340.160, 243.500],
 ]
