@@ -732,10 +732,12 @@ module packer_port #(
         // Owed count per tail, from registers, so the R3 tail only selects.
         // With no gap floor the pending requests remove the owed columns at
         // the terminate, which is then as alone in its pair as with none owed.
+        // One request more is counted, because it can still arrive before
+        // the terminate is planned, and a row fetched early costs only a read.
         for (int t = 0; t < 8; t++) begin
             owed_sum[t]  = deficit_sum(deficit_q, 3'(t));
             none_owed[t] = owed_sum[t][4:3] == 2'd0 ||
-                           (gap_floor == 2'd0 && (owed_sum[t][4] ? delete_more : delete_some));
+                           (gap_floor == 2'd0 && (!owed_sum[t][4] || delete_some));
         end
 
         due_held     = end_held && !end_later && none_owed[end_tail_held] &&
@@ -799,14 +801,18 @@ module packer_port #(
         end
 
         second_sum  = deficit_sum(first_sum[2:0], second_tail);
-        second_none = second_sum[4:3] == 2'd0 || (gap_floor == 2'd0 && deletes_left >= second_sum[4:3]);
+        // One request more is counted here too
+        second_none = second_sum[4:3] == 2'd0 || (gap_floor == 2'd0 && deletes_left + 2'd1 >= second_sum[4:3]);
         due_second  = (pair_held || pair_arriving) && second_none &&
                       !(ptr_q[0] ^ cur_q[0] ^ first_odd ^ second_odd ^ first_kept[0]);
     end
 
+    // Held through the gap cycle between two frames, where in_frame_q is
+    // low for one window, so that the port keeps its place in the order.
     always_ff @(posedge clk) begin
         if (!rst_n || restart || !present) start_due <= 1'b0;
-        else                               start_due <= in_frame_q && frame_ready && (due_held || due_arriving || due_second);
+        else                               start_due <= frame_ready && (in_frame_q ? due_held || due_arriving || due_second :
+                                                                        start_due && end_held);
     end
 
     // ------------------------------------------------------------------------------
