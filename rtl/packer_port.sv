@@ -746,65 +746,50 @@ module packer_port #(
                        (ptr_q[0] ^ cur_q[0] ^ row_odd);
     end
 
-    // A frame held whole behind the current one ends two frame ends out.
-    // Its terminate position follows from both last rows and from the
-    // idle columns kept after the current frame, with the pending
-    // deletions counted against them, so its start_due rises as soon as
-    // its last row is held and not only once the current frame is sent.
-    logic [1:0] ends_seen;
-    logic       first_odd, second_odd, second_alone;
-    logic [2:0] first_tail, second_tail;
-    logic [4:0] first_sum, second_sum;
-    logic [1:0] first_owed, first_cut, first_kept, deletes_held, deletes_left;
-    logic       pair_held, pair_arriving, second_none, due_second;
+    // Frames held whole behind the current one end two or three frame ends
+    // out. Each terminate position follows from the last rows before it and
+    // from the idle columns kept after each earlier frame, with the pending
+    // deletions counted against them, so start_due rises as soon as the last
+    // frame's last row is held and not only once the frames before it are
+    // sent. The first four places of the queue are searched, which hold
+    // every row of a 1-lane port.
+    localparam int SCAN = (SLOTS < 4) ? SLOTS : 4;
+
+    logic       run_parity, run_alone, chain_held, chain_arriving, due_second;
+    logic [2:0] run_deficit;
+    logic [1:0] run_ends, run_deletes, deletes_held, owed_here, cut_here, kept_here;
+    logic [4:0] sum_here, sum_arriving;
 
     always_comb begin
-        ends_seen    = 2'd0;
-        first_odd    = 1'b0;
-        first_tail   = 3'd0;
-        second_odd   = 1'b0;
-        second_tail  = 3'd0;
-        second_alone = 1'b0;
-        for (int i = 0; i < SLOTS; i++) begin
-            if (i >= int'(plan_release_q) && queue_ends[i]) begin
-                if (ends_seen == 2'd0) begin
-                    first_odd  = queue_odd[i];
-                    first_tail = queue_tails[i];
-                end
-                if (ends_seen == 2'd1) begin
-                    second_odd   = queue_odd[i];
-                    second_tail  = queue_tails[i];
-                    second_alone = !held_after[i + 1];
-                end
-                if (ends_seen != 2'd3) ends_seen = ends_seen + 2'd1;
+        deletes_held = delete_more ? 2'd2 : {1'b0, delete_some};
+        run_parity   = !(ptr_q[0] ^ cur_q[0]);
+        run_deficit  = deficit_q;
+        run_deletes  = deletes_held;
+        run_ends     = 2'd0;
+        run_alone    = 1'b1;
+        chain_held   = 1'b0;
+        for (int i = 0; i < SCAN; i++) begin
+            sum_here  = deficit_sum(run_deficit, queue_tails[i]);
+            owed_here = sum_here[4:3];
+            cut_here  = owed_here > gap_floor ? owed_here - gap_floor : 2'd0;
+            kept_here = run_deletes > cut_here ? owed_here - cut_here : owed_here - run_deletes;
+            if (i >= int'(plan_release_q) && queue_ends[i] && run_ends != 2'd3) begin
+                // One request more is counted, as for the current frame
+                chain_held  = run_ends != 2'd0 && !held_after[i + 1] && !(run_parity ^ queue_odd[i]) &&
+                              (owed_here == 2'd0 || (gap_floor == 2'd0 && run_deletes + 2'd1 >= owed_here));
+                run_parity  = !(run_parity ^ queue_odd[i] ^ kept_here[0]);
+                run_deficit = sum_here[2:0];
+                run_deletes = run_deletes > cut_here ? run_deletes - cut_here : 2'd0;
+                run_ends    = run_ends + 2'd1;
             end
         end
 
-        pair_held     = ends_seen == 2'd2 && second_alone;
-        pair_arriving = ends_seen == 2'd1 && row_ends;
-        if (pair_arriving) begin
-            second_odd  = row_odd;
-            second_tail = row_tail;
-        end
-
-        // Idle columns kept after the current frame
-        deletes_held = delete_more ? 2'd2 : {1'b0, delete_some};
-        first_sum    = deficit_sum(deficit_q, first_tail);
-        first_owed   = first_sum[4:3];
-        first_cut    = first_owed > gap_floor ? first_owed - gap_floor : 2'd0;
-        if (deletes_held > first_cut) begin
-            first_kept   = first_owed - first_cut;
-            deletes_left = deletes_held - first_cut;
-        end else begin
-            first_kept   = first_owed - deletes_held;
-            deletes_left = 2'd0;
-        end
-
-        second_sum  = deficit_sum(first_sum[2:0], second_tail);
-        // One request more is counted here too
-        second_none = second_sum[4:3] == 2'd0 || (gap_floor == 2'd0 && deletes_left + 2'd1 >= second_sum[4:3]);
-        due_second  = (pair_held || pair_arriving) && second_none &&
-                      !(ptr_q[0] ^ cur_q[0] ^ first_odd ^ second_odd ^ first_kept[0]);
+        // The last row of the frame after them at R3
+        if (SLOTS > SCAN) run_alone = !held_after[SCAN];
+        sum_arriving   = deficit_sum(run_deficit, row_tail);
+        chain_arriving = run_ends != 2'd0 && run_alone && row_ends && !(run_parity ^ row_odd) &&
+                         (sum_arriving[4:3] == 2'd0 || (gap_floor == 2'd0 && run_deletes + 2'd1 >= sum_arriving[4:3]));
+        due_second     = chain_held || chain_arriving;
     end
 
     // Held through the gap cycle between two frames, where in_frame_q is
