@@ -518,9 +518,12 @@ module read_scheduler #(
     // never need more than one read a cycle, because eight lanes take at most
     // one full row a cycle.
     //
-    // A 1-lane port holds two rows behind its head at most, which the key
-    // caps at 15 cycles, and R1 to R3, four reads lost to the write and the
-    // seven other ports of the class take up to 14, so it has no key limit.
+    // A 1-lane port has no key limit. It becomes eligible with three rows
+    // held, about 22 cycles of words (the key stops at 15), and its row
+    // must be read about 5 cycles before those run out. The wait is
+    // not bounded by the port count, since other ports of the class can take
+    // several reads each and reads are lost to the held write's bank, so the
+    // fourth slot of each port number is its margin.
     // A wider port above URGENT_KEY holds three rows or more and waits behind
     // the ports at a frame boundary, whose next first row is due sooner. A
     // frame read before its last row is stored has no key limit, because its
