@@ -507,8 +507,14 @@ module read_scheduler #(
     //
     //   class 0   next row continues a frame, or start_due, with key <= URGENT_KEY
     //             above one lane unless the frame is read before it is stored
-    //   class 1   slots end on a frame boundary, one end held at most
+    //   class 1   slots end on a frame boundary, one end held at most, or
+    //             the next row is a first row and key <= BOUNDARY_KEY
     //   class 2   every other port
+    //
+    // A port holding several frame ends whose words run low ranks with the
+    // ports at a boundary, because a deletion request can still remove the
+    // idle columns owed before its last terminate and call for the next
+    // first row within a few cycles, too late for start_due.
     //
     // A port in class 0 runs a lane dry inside the frame if it is passed
     // over for long. A port in class 1 only stalls in the gap. The packer
@@ -528,7 +534,8 @@ module read_scheduler #(
     // the ports at a frame boundary, whose next first row is due sooner. A
     // frame read before its last row is stored has no key limit, because its
     // rows must reach the slots within DRY_CYCLES of being written.
-    localparam logic [3:0] URGENT_KEY = 4'd12;
+    localparam logic [3:0] URGENT_KEY   = 4'd12;
+    localparam logic [3:0] BOUNDARY_KEY = 4'd8;
 
     // Cycles of the words not yet taken at the port's lane count, two words
     // a lane each cycle
@@ -563,7 +570,8 @@ module read_scheduler #(
 
             if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY | cut_q[p]))
                                             rank_next[p] = {2'd0, key[p]};
-            else if (boundary[p])           rank_next[p] = {2'd1, key[p]};
+            else if (boundary[p] | ~inside_w[p] & key[p] <= BOUNDARY_KEY)
+                                            rank_next[p] = {2'd1, key[p]};
             else                            rank_next[p] = {2'd2, key[p]};
         end
 
