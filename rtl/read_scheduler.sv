@@ -507,8 +507,14 @@ module read_scheduler #(
     //
     //   class 0   next row continues a frame, or start_due, with key <= URGENT_KEY
     //             above one lane unless the frame is read before it is stored
-    //   class 1   slots end on a frame boundary, one end held at most
+    //   class 1   slots end on a frame boundary, one end held at most, or
+    //             the next row is a first row and key <= BOUNDARY_KEY
     //   class 2   every other port
+    //
+    // A port holding several frame ends whose words run low ranks with the
+    // ports at a boundary, because a deletion request can still remove the
+    // idle columns owed before its last terminate and call for the next
+    // first row within a few cycles, too late for start_due.
     //
     // A port in class 0 runs a lane dry inside the frame if it is passed
     // over for long. A port in class 1 only stalls in the gap. The packer
@@ -518,14 +524,18 @@ module read_scheduler #(
     // never need more than one read a cycle, because eight lanes take at most
     // one full row a cycle.
     //
-    // A 1-lane port holds two rows behind its head at most, which the key
-    // caps at 15 cycles, and R1 to R3, four reads lost to the write and the
-    // seven other ports of the class take up to 14, so it has no key limit.
+    // A 1-lane port has no key limit. It becomes eligible with three rows
+    // held, about 22 cycles of words (the key stops at 15), and its row
+    // must be read about 5 cycles before those run out. The wait is
+    // not bounded by the port count, since other ports of the class can take
+    // several reads each and reads are lost to the held write's bank, so the
+    // fourth slot of each port number is its margin.
     // A wider port above URGENT_KEY holds three rows or more and waits behind
     // the ports at a frame boundary, whose next first row is due sooner. A
     // frame read before its last row is stored has no key limit, because its
     // rows must reach the slots within DRY_CYCLES of being written.
-    localparam logic [3:0] URGENT_KEY = 4'd12;
+    localparam logic [3:0] URGENT_KEY   = 4'd12;
+    localparam logic [3:0] BOUNDARY_KEY = 4'd8;
 
     // Cycles of the words not yet taken at the port's lane count, two words
     // a lane each cycle
@@ -560,7 +570,8 @@ module read_scheduler #(
 
             if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY | cut_q[p]))
                                             rank_next[p] = {2'd0, key[p]};
-            else if (boundary[p])           rank_next[p] = {2'd1, key[p]};
+            else if (boundary[p] | ~inside_w[p] & key[p] <= BOUNDARY_KEY)
+                                            rank_next[p] = {2'd1, key[p]};
             else                            rank_next[p] = {2'd2, key[p]};
         end
 
