@@ -215,7 +215,7 @@ reference model's tests search every choice for such a sequence to show it.
 3.4 Row slots and emission
 --------------------------
 
-Each port number owns three row slots of one row each, 24 in all. A port
+Each port number owns four row slots of one row each, 32 in all. A port
 with two or four lanes also takes the slots of the other port numbers of its
 lane group, which then have no lanes, and the 8-lane port takes those of
 ports 0 to 3. A port's slots form a queue: the scheduler reserves a place at
@@ -236,25 +236,34 @@ cycles at 800G, when the window straddles two rows. A port must also be able
 to fetch the next frame's first row while the current frame's last rows are
 still held. The needs are listed below.
 
-=====  =========  =========  =================================  =====
-Lanes  Row every  Row held   Rows in use                        Slots
-=====  =========  =========  =================================  =====
-1      8 cycles   11 cycles  2, and the next frame's first row  3
-2      4 cycles   7 cycles   2 to 3, and the next first row     6
-4      2 cycles   5 cycles   3, and the next first row          12
-8      1 cycle    5 cycles   5, and the next first row          12
-=====  =========  =========  =================================  =====
+=====  =========  =========  =================================  ======  =====
+Lanes  Row every  Row held   Rows in use                        Needed  Slots
+=====  =========  =========  =================================  ======  =====
+1      8 cycles   11 cycles  2, and the next frame's first row  3       4
+2      4 cycles   7 cycles   2 to 3, and the next first row     6       8
+4      2 cycles   5 cycles   3, and the next first row          12      16
+8      1 cycle    5 cycles   5, and the next first row          12      16
+=====  =========  =========  =================================  ======  =====
 
-The 800G port needs six slots with R3, exactly the six it had before, so
-every read lost to the bank of the write or to another port ran a lane dry
-(section 3 of the review table). It is given the twelve slots of ports 0 to
-3, which leave six rows of slack. The slots of ports 4 to 7 are not added.
-The scheduler mirrors every slot of a port in a ring of row lengths, and 24
-slots would double the ring of port 0, widen every port's slot count and
-word sum and deepen the selection of the two oldest rows. The gain would be
-small, because the port drains up to one row a cycle and the scheduler reads
-at most one, so slack refills only while the port sends short rows or gaps.
-A 4-lane port takes the twelve slots of its group.
+The fourth slot of each port number is margin for the reads. While eight
+1-lane ports are inside frames at full rate, the continuing rows need a read
+in every cycle, and reads lost to the bank of the write or taken by other
+ports are made up only once some port reaches a gap (section 3.7). A 1-lane
+port becomes eligible with about 22 cycles of words held, against about 14
+with three slots, and it fetches the next frame's first row while the
+current frame's last rows are still held. The slots add 8,320 flops
+(section 9).
+
+The 800G port needs six slots with R3, so every read lost to the bank of the
+write or to another port ran a lane dry when it had only six (section 3 of
+the review table). It takes the sixteen slots of ports 0 to 3, which leave
+ten rows of slack, and so does a 4-lane port in its group. The slots of
+ports 4 to 7 are not added. The scheduler mirrors every slot of a port in a
+ring of row lengths, and 32 slots would double the ring of port 0, widen
+every port's slot count and word sum and deepen the selection of the two
+oldest rows. The gain would be small, because the port drains up to one row
+a cycle and the scheduler reads at most one, so slack refills only while the
+port sends short rows or gaps.
 
 The 800G port builds that slack before each frame. It starts a frame once
 the frame's last row or its first five rows are held, and stalls in the gap
@@ -389,57 +398,59 @@ Class  Ports
 0      the next row continues a frame or the packer signals ``start_due``,
        at one lane or in a frame read before its last row was stored
        whatever the key, otherwise with a key of at most 12
-1      slots end on a frame boundary with at most one frame end held
+1      slots end on a frame boundary with at most one frame end held, or
+       the next row is a frame's first row and the key is at most 8
 2      every other port
 =====  ==================================================================
 
 Rows that continue a frame never need more than one read a cycle, because
 eight lanes take at most one full row a cycle and start, terminate and gap
-columns only lower that. At one lane class 0 has no key limit. A 1-lane port
-holds at most two rows behind its head, which the key caps at 15 cycles, and
-R1 to R3 (3 cycles), up to four reads lost to a bank kept for the ingress and
-the seven other ports of the class can take 14, so any lower limit spends
-margin that the port does not have. With a limit of 12 at one lane, a 1-lane
-port waited behind the ports in a gap for the first three cycles after each
-release, and the ``fullrate`` run ran a lane dry on 11 of 20 seeds. A wider
-port with a key above 12 holds three rows or more and waits behind the ports
-at a frame boundary, whose next first row is due sooner. A frame read before
-its last row was stored has no key limit at any lane count, because its rows
-must reach the slots within the margin U derived below.
+columns only lower that. A wider port with a key above 12 holds three rows
+or more and waits behind the ports at a frame boundary, whose next first row
+is due sooner. A frame read before its last row was stored has no key limit
+at any lane count, because its rows must reach the slots within the margin U
+derived below. A port whose next row is a first row ranks in class 1 once
+its key falls to 8, even with several frame ends held, because a deletion
+request can still remove the idle columns owed before its last terminate and
+call for the next first row within a few cycles. It stays behind the ports
+inside frames, so that ports with few words left cannot take every read from
+them.
 
-The packer signals ``start_due`` while a frame's last row is held in any of
-the port's slots or is at R3, its terminate column will be the first word of
-a lane pair with no idle owed, and the next frame is ready but its first row
-is not held: only that start column can complete the pair. At a gap floor of
-0 an owed idle column counts as not owed when pending deletion requests will
-remove it. Every row before the last holds 16 words, so the pair position
-follows from the word offset in the head row and the last row's length. A
-short last row seen only at the queue head leaves less time than R1 to R3. A
+A 1-lane port has no key limit. It becomes eligible with three rows held,
+about 22 cycles of words, and its row must be read about 5 cycles before
+those run out (R1 to R3, the plan, and one cycle more when the frame began on
+an odd word, so that each window straddles two rows). Reads go to the lowest
+key, which is the earliest deadline. The wait has no bound from the port
+count, because other ports of the class can take several reads each while
+one waits, and reads are lost to the bank of the write. While every port of
+a lane map is inside frames of full rows at full rate, the continuing rows
+need a read in every cycle, so a lost read is made up only once some port
+reaches a gap. In the ``fullrate`` run 8% of cycles lose their read this way.
+The fourth slot of each port number covers these waits (section 3.4).
+
+The packer signals ``start_due`` when the next frame is ready but its first
+row is not held, and the terminate column of the frame before it will be the
+first word of a lane pair with no idle owed: only that start column can
+complete the pair. The terminate's position is predicted from the word
+offset in the head row, the lengths of the last rows and the idle columns
+owed after each frame end on the way, through up to three frame ends held in
+the first four places of the queue or at R3, so ``start_due`` rises as soon
+as the last of those frames is held, not only once the frames before it are
+sent. At a gap floor of 0 an owed idle column counts as not owed when pending
+deletion requests, and one request more that can still arrive, will remove
+it. The signal is held through the one gap window between two frames. A
 port at a boundary is otherwise served after the continuing frames, since a
 late first row only lengthens a gap. The order is kept as a registered
 matrix, so the choice at R1 is two gate levels deep.
 
-While every port of a lane map is inside frames of full rows at full rate, the
-continuing rows need a read in every cycle, so a read lost to the bank of the
-write is made up only once some port reaches a gap, and each 1-lane port runs
-on its two rows of slack until then. In the ``fullrate`` run 8% of cycles lose
-their read this way. A 1-lane port becomes eligible when its head row is
-released, with a key of 14 or 15, and its row must be read within the key less
-5 cycles (R1 to R3, the plan, and one cycle more when the frame began on an
-odd word, so that each window straddles two rows). Reads go to the lowest key,
-which is the earliest deadline, so a row is late only when the reads lost to
-the write exceed the slack left after the other ports' earlier deadlines. In
-seed 6 port 0 became eligible with a key of 14, waited 12 cycles while ten
-reads went to ports with earlier deadlines and two cycles lost their read, and
-its row reached the slot one cycle after the window that needed it. Seeds 83
-and 84 fail one step earlier: a frame's last row is read late, ``start_due``
-rises only two cycles before the terminate, and a waiting idle column
-completes the lane pair although the next frame was stored more than 60 cycles
-before. Three slots per port number therefore cannot serve eight 1-lane ports
-at full rate once more than two or three reads are lost within a row time. A
-fourth slot raises the key at eligibility to 22 or 23 and cleared every seed
-tried, for 8,304 flops, and is not taken. The ``fullrate`` run fails 4 of
-seeds 1 to 100 (6, 41, 83 and 84).
+With every lane ready and eight 1-lane ports of short frames, the reads are
+saturated. In seed 6 of the ``storedgap`` run, cycles 300 to 2,900 made 2,516
+reads (0.968 a cycle), 83 cycles lost their read to the bank of the write and
+one had no port eligible, and the lanes carried a pair in 79.9% of their
+cycles. Frames of 64 to 250 bytes take 1.65 rows and 22.1 words on average,
+so full lanes would need about 1.2 reads a cycle, and the rest of the lane
+cycles are stalls in gaps, which section 5.1 of the Interface Specification
+allows.
 
 A frame read before its last row was stored can run out of rows. The
 scheduler decides this, since it counts both the rows written and the words
@@ -479,7 +490,7 @@ U                                               17 - k
 U is therefore 16, 15, 13 and 9 cycles at 1, 2, 4 and 8 lanes, or 32, 60,
 104 and 144 words. The held words are compared with these counts directly,
 not through the key, which stops at 15. The slots of every lane count hold
-more (48, 96, 192 and 192 words), so a port that keeps its slots full never
+more (64, 128, 256 and 256 words), so a port that keeps its slots full never
 runs out. A frame started at its threshold keeps running only while each
 later row is written U cycles of words ahead of its windows. Lane stalls are
 not credited, so a port whose lanes stall gives up sooner than it has to (in
