@@ -329,12 +329,14 @@
     request_ok = request_ok | rising;
   endtask
 
-  // The MAC finishes open frames and starts no new ones
-  task automatic stop_ports(input logic [7:0] ports);
+  // The MAC finishes open frames and starts no new ones. A frame that can't
+  // finish, such as one into a stalled port's full region, is left open after
+  // wait_limit cycles.
+  task automatic stop_ports(input logic [7:0] ports, input int wait_limit = 20000);
     int waited;
     mac_stop = mac_stop | ports;
     waited   = 0;
-    while ((mac_open & ports & ~mac_hold) != 0 && waited < 20000) begin
+    while ((mac_open & ports & ~mac_hold) != 0 && waited < wait_limit) begin
       wait_core(1);
       waited++;
     end
