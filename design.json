@@ -79,14 +79,14 @@
       "+test=ports8",
       "+test=mixed,drainpair",
       "+test=resets,resetload",
-      "+test=delete",
-      "+test=backtoback",
-      "+test=gaps",
+      "+test=delete,gaps",
+      "+test=backtoback,banks",
       "+test=registers,fabric",
       "+test=longframe,oddrows",
-      "+test=readygap",
-      "+test=oddlong",
-      "+test=fullrate"
+      "+test=readygap,oddlong",
+      "+test=fullrate",
+      "+test=storedgap,frameends,ratedgap",
+      "+test=reenable +stop_wait=200"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,10 +17,12 @@ while getopts "D:n:" option; do
 done
 shift $((OPTIND - 1))
 
+# An entry is a test list, then any further plusargs after spaces, as in the
+# bench plusargs of design.json ("reenable +stop_wait=200").
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed,drainpair resets,resetload delete backtoback gaps registers,fabric
-           longframe,oddrows readygap oddlong fullrate)
+    tests=(workload ports8 mixed,drainpair resets,resetload delete,gaps backtoback,banks registers,fabric
+           longframe,oddrows readygap,oddlong fullrate storedgap,frameends,ratedgap "reenable +stop_wait=200")
 fi
 
 build=build/tb/$name
@@ -49,10 +51,12 @@ printf "build %.0f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 # Runs
 failed=0
 total=0
-for test in "${tests[@]}"; do
+for entry in "${tests[@]}"; do
+    read -ra words <<< "$entry"
+    test=$(IFS=,; echo "${words[*]}" | sed 's/,+/,/g')
     log=$build/$test.log
     start=$(date +%s.%N)
-    timeout 300 "$build/obj/apapane_txp_tb" "+test=$test" +period_ns=0.8889 > "$log" 2>&1
+    timeout 300 "$build/obj/apapane_txp_tb" "+test=${words[0]}" "${words[@]:1}" +period_ns=0.8889 > "$log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
     last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -62,7 +66,7 @@ for test in "${tests[@]}"; do
         verdict=FAIL
         failed=$((failed + 1))
     fi
-    printf "%-20s %-5s %6.2f s  %s\n" "$test" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+    printf "%-30s %-5s %6.2f s  %s\n" "$test" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
     if [ "$verdict" = FAIL ]; then
         grep -m 3 -E "^ERROR|BENCH FAIL" "$log" | sed 's/^/    /'
         grep "^PHASE .* FAIL" "$log" | sed 's/^/    /'
