@@ -783,8 +783,13 @@ cells with buffers and ties aside, within the limit of 150,000, against
 both columns, so the 336 cells between them are a variation of mapping.
 With the deadline underrun rule of section 3.7 merged in (commit 0fa2a99)
 the netlist holds 168,538 cells (25,611.3 um2), 148,557 of them logic
-cells, 1,443 under the limit. The die follows the smaller area at 48%
+cells, 1,443 under the limit. The die followed the smaller area at 48%
 utilization, 351.162 x 234.090 um.
+
+The fourth row slot per port number (section 3.4) adds 8,320 flops. The
+netlist of commit 8899483 holds 192,167 cells (29,918.4 um2, run 041), and
+the RTL freeze moves to that RTL. The die is solved again from its area at
+48% utilization, 370.170 x 246.780 um.
 
 9.1 Throughput by staging depth
 -------------------------------
@@ -850,6 +855,9 @@ Run                      Purpose                                                
 ``oddlong``              800G frames of up to 125 rows with a short lead, sent      D10
                          whole from odd regions of 7 to 33 rows and ended in
                          underruns from 5 rows (section 3.2)
+``reenable``             8 x 100G with port 1 stalled, disabled, drained and         R8, D6
+                         enabled again twelve times while the others carry
+                         traffic, with exact gaps
 ``oddshort``             800G frames of 64 to 200 bytes from 5 rows at threshold    D10, X1
                          1 with a beat offered whenever ``in_ready`` allows, a
                          listed miss
@@ -857,7 +865,14 @@ Run                      Purpose                                                
 
 A run names its tests separated by commas. They run one after another, and
 each starts with every port drained, the stimulus at its starting values and
-its random streams seeded afresh. Every test can also be run alone.
+its random streams seeded afresh. Every test can also be run alone. The
+sign-off list groups the tests into twelve runs, among them ``delete,gaps``,
+``backtoback,banks``, ``readygap,oddlong`` and
+``storedgap,frameends,ratedgap``, and runs ``reenable`` with
+``+stop_wait=200``, which gives up each round's wait for the MAC to close
+port 1's open frame after 200 cycles instead of 20,000. ``make bench-misses``
+runs ``oddshort``, and ``make -f tb/bench.mk bench-long`` the full
+``reenable``.
 
 The ``resetload`` phase takes ``rst_reg_n`` low in the low half of a
 ``clk_core`` cycle, 2 to 5 ``clk_core`` edges after the ``clk_reg`` edge that
