@@ -796,14 +796,14 @@ the RTL freeze moves to that RTL. The die is solved again from its area at
 
 The throughput of the two workloads at each staging depth is given below,
 from the reference model's estimate and from the testbench runs on the RTL of
-commit a72877a (``make bench`` and ``make throughput``).
+commit 8899483 (``make bench`` and ``make throughput``).
 
 =============  ==============  ==============  ==============  ==============
 Staging words  Model 1 x 800G  Bench 1 x 800G  Model 8 x 100G  Bench 8 x 100G
 =============  ==============  ==============  ==============  ==============
-2              816.1           808.1           129.4           114.1
-4              925.7           920.5           129.4           116.9
-6              969.1           965.7           129.4           118.7
+2              816.1           808.8           129.4           117.0
+4              925.7           922.3           129.4           118.1
+6              969.1           968.3           129.4           119.2
 =============  ==============  ==============  ==============  ==============
 
 Figures are in Gb/s, the 8 x 100G ones for the slowest port. A stalled lane
