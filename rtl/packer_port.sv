@@ -757,8 +757,15 @@ module packer_port #(
 
     logic       run_parity, run_alone, chain_held, chain_arriving, due_second;
     logic [2:0] run_deficit;
-    logic [1:0] run_ends, run_deletes, deletes_held, owed_here, cut_here, kept_here;
-    logic [4:0] sum_here, sum_arriving;
+    logic [1:0] run_ends, run_deletes, deletes_held, owed_here, cut_here;
+    logic [4:0] sum_here;
+
+    // Only the parity of the kept columns and the owed count of the
+    // arriving frame are used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0] kept_here;
+    logic [4:0] sum_arriving;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
         deletes_held = delete_more ? 2'd2 : {1'b0, delete_some};

@@ -259,8 +259,10 @@ module read_scheduler #(
             readable_if_not[p] = from_complete[p] | start_rule[p];
             waiting_if_not[p]  = from_complete[p] | (open_w[p] != 8'd0);
 
+            // region_full is registered and still counts the row read now,
+            // so it cannot start the open frame behind a complete one.
             if (from_complete[p]) begin
-                readable_if_read[p] = (complete_w[p] >= 8'd2) | start_rule[p];
+                readable_if_read[p] = (complete_w[p] >= 8'd2) | ((open_w[p] != 8'd0) & (cut_w[p] | threshold_hit[p]));
                 waiting_if_read[p]  = (complete_w[p] >= 8'd2) | (open_w[p] != 8'd0);
             end else begin
                 readable_if_read[p] = open_w[p] >= 8'd2;

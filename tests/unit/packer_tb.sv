@@ -7,6 +7,7 @@ module packer_tb;
     parameter int STAGING = 4;
 
     localparam int MAX_CYCLES = 400000;
+    localparam int PORT_SLOTS = 4;
 
     // ------------------------------------------------------------------------------
     // Run options
@@ -83,7 +84,7 @@ module packer_tb;
 
     always #0.5 clk = !clk;
 
-    packer u_packer (
+    packer #(.PORT_SLOTS(PORT_SLOTS)) u_packer (
         .clk, .rst_n, .test_enable (1'b0),
         .cfg_present, .cfg_lanes, .cfg_enable, .cfg_gap_floor, .cfg_restart,
         .r3_valid, .r3_port, .r3_discard, .rd_data, .rd_desc, .rows_waiting, .frame_ready, .frame_dry,
@@ -223,9 +224,9 @@ module packer_tb;
 
     function automatic int slot_limit(int p);
         case (cfg_lanes[p])
-            2'd0:    return 3;
-            2'd1:    return 6;
-            default: return 12;
+            2'd0:    return PORT_SLOTS;
+            2'd1:    return 2 * PORT_SLOTS;
+            default: return 4 * PORT_SLOTS;
         endcase
     endfunction
 
