@@ -297,14 +297,13 @@ The gap after the terminate column follows section 5.2 with ``n = 0``.
 
 The held words cannot be seen at the ports, but they lie between two counts
 that can. The lower count is the words of the port's beats accepted at least
-four cycles earlier, less those of their words transferred on its lanes and
-less ``k`` x (``LANE_STAGING_WORDS`` + 6) words placed but not yet
-transferred. The upper count is the words of all its accepted beats less
-those transferred. A beat accepted while the lower count is at least
-``2k(U + 3)`` is therefore never the first beat of its frame to be
-discarded, and a frame whose next beat is
-not accepted by the first cycle in which the upper count is below ``2kU``
-always ends in an underrun.
+four cycles earlier and not discarded, less those of their words
+transferred on its lanes and less ``k`` x (``LANE_STAGING_WORDS`` + 6) words
+placed but not yet transferred. The upper count is the words of all its
+accepted beats less those transferred. A beat accepted while the lower count
+is at least ``2k(U + 3)`` is therefore never the first beat of its frame to
+be discarded, and a frame whose next beat is not accepted by the first cycle
+in which the upper count is below ``2kU`` always ends in an underrun.
 
 7.3 Space flags
 ---------------

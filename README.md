@@ -13,16 +13,20 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit a72877a. Its
-layout, run 040, is taken to the GDS and the hand-off views: detailed
-routing left 303 violations after iteration 10 with every net routed, and
-the extracted design reads -1136.4 ps of setup and -84.5 ps of hold at SS
-(runs/040_spare_lead.rst). No sign-off run has read run 040 yet. The last
-full sign-off run, run 039, read run 038 (the RTL of commit 54290b8) and
-ended SIGNOFF OPEN: 19 checks passed, and `mutants`, `size`, `routing`,
-`ir`, `drc`, `lvs`, `slack`, `clocks` and `electrical` stayed open, each
-with its row in `signoff/pending` (runs/039_wrap_drain_signoff.rst). Each
-figure below names its run; the run table and records are in `runs/`.
+The design is **not signed off**. The RTL is that of commit 8899483, which
+mends three stream faults of the RTL of commit a72877a: the dry lanes of an
+8-lane port in a region with an odd number of rows, the dry lane of eight
+1-lane ports at full rate, and the idle column not owed before a frame
+stored long before its turn. LAYOUT_STATUS The last finished layout before
+it, run 040 (RTL of commit a72877a), reached the GDS and the hand-off views
+(runs/040_spare_lead.rst), and a partial sign-off run on its GDS (`lvs` and
+`drc` only) read 56 shorts and 6 DRC markers. The last full sign-off run,
+run 039, read run 038 (the RTL of commit 54290b8) and ended SIGNOFF OPEN:
+19 checks passed, and `mutants`, `size`, `routing`, `ir`, `drc`, `lvs`,
+`slack`, `clocks` and `electrical` stayed open, each with its row in
+`signoff/pending` (runs/039_wrap_drain_signoff.rst). No full sign-off run
+has read a layout of the current RTL. Each figure below names its run; the
+run table and records are in `runs/`.
 
 Closed:
 
@@ -33,11 +37,11 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  eleven sign-off runs in about 37 s that all pass with their default
-  seed (RTL of commit a72877a). Every run checks the lane rule of section
-  5.1 on every port, under lane stalls and around underruns, and the register port's
-  assertions check in every run that the crossing's load enables change
-  only at a rising edge of their own clock.
+  twelve sign-off runs in about 60 s that all pass with their default
+  seed (RTL of commit 8899483). Every run checks the lane rule of section
+  5.1 on every port, under lane stalls and around underruns, and the
+  register port's assertions check in every run that the crossing's load
+  enables change only at a rising edge of their own clock.
 - The configuration and status crossings load a whole set or none at any
   reset edge: each half takes the crossing reset through a `sync_bit`
   (commit b0268d8), and every reset path is bounded by the clock that it
@@ -46,62 +50,60 @@ Closed:
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` passed on the layouts of runs 035 and 038 (runs 036 and
   039), and `sdc`, `constrained` and `exceptions` pass on the placement of
-  run 040 (`signoff run --early`).
-- An 8-lane port in a region with an odd number of rows sends frames that
-  fit the region whole, with its lanes valid, while the MAC offers each
-  beat as soon as `in_ready` allows: the ingress refuses a beat with room
-  only while the port's lead can spare it (commit 49a9514, run `readygap`,
-  which fails on commit 54290b8 and passes seeds 1 to 20). Cut-through
-  frames longer than the region keep their lanes valid where the lead
-  covers the wraps (run `longframe,oddrows`, which fails on commit
-  46cd5dc). The cases left are listed below. An underrun's error column
-  and terminate column follow the last held words with no dry lane at 1
-  to 8 lanes (commit 8eb77d8, run `storedgap,frameends`, underrun phase).
+  the current RTL (`signoff run --early`, EARLY_RUN).
+- An 8-lane port sends frames longer than its region whole, with its lanes
+  valid, from every region of 6 rows or more, while the MAC offers each
+  beat as soon as `in_ready` allows. A region with an odd number of rows
+  leaves its last row unused at eight lanes, so that no wrap puts a read
+  and a write of the port on one bank (commit 93e4273, Interface
+  Specification, section 7.1). Run `oddlong`, which fails on commit
+  a72877a with 480 to 715 dry stretches in its 7-row rounds, passes seeds
+  1 to 20, and `longframe,oddrows`, whose seeds 53 and 76 failed on commit
+  a72877a, passes seeds 1 to 100. A 5-row region now holds 4 rows and ends
+  such frames in underruns, as the section allows. The ingress refuses a
+  beat with room only while the port's lead can spare it (commit 49a9514,
+  run `readygap`, seeds 1 to 20).
+- Eight 1-lane ports at full rate keep their lanes valid: each port number
+  has four row slots (commit 66a3ac6), so a 1-lane port becomes eligible
+  for its next row with about 22 cycles of words held, against 14 before.
+  `fullrate` passes seeds 1 to 40 (seed 6 failed on commit a72877a).
+- A frame stored before its turn follows exactly its owed gap: `start_due`
+  predicts a lone terminate through up to three frame ends held, with
+  pending deletion requests and one more counted (commits a12ceef, d40c102
+  and a8455ae), and a port whose next row is a first row ranks with the
+  ports at a boundary once its key falls to 8 (commit 4b72c13).
+  `storedgap,frameends` passes seeds 1 to 40 (39 failed on commit
+  a72877a), `ratedgap` at the rated lane rate seeds 1 to 10 (9 failed) and
+  `reenable` seeds 1 to 40 (3 failed), and each is a sign-off run now.
 - A port disabled while a frame is open completes a lone terminate's lane
   pair with the waiting idle column in the same cycle (commit 49a9514, run
   `mixed,drainpair`, which fails on commit 54290b8).
 - A short frame that starts as the completer of a lone terminate's lane
   pair has its owed idle columns deleted or placed so that no lane runs
-  dry before its terminate (commit 46cd5dc, run `backtoback`, and the
-  short-frame phase of `frameends`, whose remaining error is listed below).
-- Sign-off `lock`, `design`, `bench` and `coverage` (99.6% of lines and
-  98.1% of branches) pass on the RTL of commit a72877a. `mutants` catches 25 of 30
-  over all modules, where 26 are needed, and 18 of 20 in control logic.
+  dry before its terminate (commit 46cd5dc, runs `backtoback` and
+  `frameends`). An underrun's error column and terminate column follow the
+  last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8, the
+  underrun phase of `frameends`).
+- SIGNOFF_BENCH
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
 - Own checks that sign-off does not make (`make checks`): scan shift
   through every chain, four-state reset simulation, hold-buffer area and
   SLVT share, clock insertion delay and skew with the offset schedule.
-  On the final netlist of run 040 the scan shift passes all 32 chains
-  (39,227 flops), hold buffers (3.84% of the cell area) and SLVT (13.26%
-  of the cells) pass, and the four-state reset simulation passes on its
-  synthesized netlist.
+  OWN_CHECKS
 
 Open (each listed in `signoff/pending` with its figure and cause):
 
-- Stream faults of the RTL, each a bench run that fails and is run by
-  `make bench-misses`: a frame stored long before its turn can follow an
-  idle column that it does not owe, because its first row is read late
-  (`storedgap`, `ratedgap` at the rated lane rate, `reenable`, and
-  `frameends`), and a 4-lane port can run a lane dry when a frame's last
-  row is read a cycle late (`banks` with its default seed). One cause of
-  the late read is mended (commit 1c8d906: at gap floor 0 `start_due` now
-  counts the owed idle columns that pending deletions remove), which
-  lowers the errors of `storedgap,frameends` over seeds 1 to 40 from 208
-  to 133 but brings a late deletion into `frameends`. Four other mends
-  each moved the fault elsewhere or cost throughput, so none was taken.
-  Other seeds of `banks` (11 of 1 to 100, all 4-lane), `fullrate` (seed 6
-  of 1 to 40) and `reenable` (seeds 17 and 40) fail as listed.
-- At eight lanes a cut-through frame longer than a region with an odd
-  number of rows runs a lane dry when it starts with a short lead, from a
-  small region or a small `THRESHOLD`, because each wrap of the region
-  costs it a row of lead or a read and it gains neither back (`oddlong`,
-  run by `make bench-misses`), and `longframe,oddrows` fails seeds 53 and
-  76 of 1 to 100 this way, in its round of 33 rows at `THRESHOLD` 10. In a 5-row region at `THRESHOLD` 1 a two-row frame can
-  end in an underrun although it was offered in time (`oddshort`, run by
-  `make bench-misses`, and case X1 of the design review), with or without
-  the refusal.
+- A 4-lane port can run a lane dry when its next frame's short last row is
+  read a cycle late: `banks` fails seeds 14 and 56 of 1 to 100
+  (`bench_other_seeds`), against 11 and its default seed on commit
+  a72877a.
+- In a region that holds 4 rows at eight lanes (`ROWS` 4, or 5 since
+  commit 93e4273) at `THRESHOLD` 1, 31 to 38 of 300 frames of 64 to 200
+  bytes end in underruns although each beat is offered whenever `in_ready`
+  allows (`oddshort`, run by `make bench-misses`, and case X1 of the design
+  review); with all 5 rows in use, 2 of 6,000 did.
 - Size: the synthesized netlist holds 1.5117e+05 cells with buffers and
   ties aside as sign-off `size` reads it (commit a72877a, run 040), over
   the 150,000 of the limits, and 171,467 in all, over three times the
@@ -206,8 +208,8 @@ The test command is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/apapane_txp.toml
---only lock,design,bench,coverage,mutants`, the bench runs that fail on the
-current RTL as listed misses (`make bench-misses`, which fails if one of them
+--only lock,design,bench,coverage,mutants`, the bench run that fails on the
+current RTL as a listed miss (`make bench-misses`, which fails if it
 passes), the flow through global placement with its checks and their bad
 inputs, `signoff run --early` on the
 placed database, and the four-state reset simulation of the synthesized
@@ -218,8 +220,8 @@ hand-off views, then runs `signoff run signoff/apapane_txp.toml` and the own
 checks (`make checks`). It takes hours and runs outside CI. Sign-off reads
 `build/flow`; `-D flow=build/NAME` points it at another build folder.
 
-Other targets: `make bench` (the eleven sign-off runs of the testbench, under
-two minutes),
+Other targets: `make bench` (the twelve sign-off runs of the testbench, about
+a minute), `make -f tb/bench.mk bench-long` (the full `reenable` run),
 `make throughput` (the two workloads at `LANE_STAGING_WORDS` 2 and 6), the
 stages `synth`, `floorplan`, `scan`, `place`, `detail_place`, `cts`,
 `global_route`, `detail_route`, `final` and `views`, and `make report`,
