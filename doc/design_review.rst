@@ -409,3 +409,89 @@ X6    A restart of port 0, a commit to or  None      No fault. A restart or rese
                                                      grant reaches ready_q. These cases were
                                                      worked through the RTL only
 ====  ===================================  ========  ========================================  ==========================
+
+8. Review of the Odd-Region and Slot Change
+==========================================
+
+The change of commits 93e4273 to 4b72c13 (odd 8-lane regions leave their last
+row unused, four row slots per port number, and the ``start_due`` and class
+rules of the Block Specification, section 3.7) was reviewed on the RTL of
+commit 8899483 against the Block Specification (sections 3.2, 3.4 and 3.7)
+and the Interface Specification (sections 5 to 8, 10 and 12), by working
+cases through the RTL and by testbench runs of its own: every sign-off run
+with seeds 1 to 40, 288 8-lane runs over ROWS 1 to 128, 205 random
+multi-port layouts and 234 runs with resets, disables and speed changes,
+each compared with commit a72877a. Timing, the flow and sign-off were not
+run. The cases below were found.
+
+====  ===================================  ========  ========================================  ==========================
+Case  Failing case                         Severity  Outcome                                   Covered by
+====  ===================================  ========  ========================================  ==========================
+Y1    8 lanes, ROWS 3 (2 rows held),       Serious   Fixed by commit 4f43919: after the read   Review runs; a sign-off
+      THRESHOLD 0, gap floor 1, frames of            of a complete frame's last row the open   test of small regions
+      64 to 250 bytes, a beat offered                frame is readable only by its threshold
+      whenever in_ready[0] allows. The               or as a frame already begun. The review
+      open frame became readable in the              runs at ROWS 2 (2 lanes), 3, 4 and 5 (8
+      cycle the complete frame before it             lanes), seeds 1 to 3, pass
+      was read, because the registered
+      region_full still counted that row,
+      and 99 frames ended in underruns
+      against 694 sent whole (seed 2).
+      ROWS 5 gave 13; ROWS 2 at 1 to 8
+      lanes and ROWS 4 at 8 lanes failed
+      the same way on commit a72877a
+Y2    8 lanes, regions of 2 to 5 rows      Serious   Open, listed in signoff/pending           Review runs only
+      held, THRESHOLD 0, gap floor 0,                (small_region_deletions). Not traced.
+      frames of 1 to 130 bytes, 120                  None at gap floor 1 or 2, without
+      deletion requests in 1,000 cycles:             deletions, or from 6 rows held
+      lanes dry inside frames in 4 to 7
+      of 12 seeds per ROWS, on commit
+      a72877a as well, and at ROWS 7 in 4
+      of 12 there only
+Y3    Ports 0 and 2 at 2 lanes, port 4 at  Serious   Open, the class of banks seeds 14 and 56  banks, a listed seed class
+      4 lanes (ROWS 33, THRESHOLD 5), gap            (signoff/pending, bench_other_seeds).
+      floor 2, frames of 64 to 250 bytes:            Block Specification, section 3.2, no
+      a frame that starts as the                     longer says that such a port makes up a
+      completer of a lone terminate with             lost read in the next cycle
+      only its first row held gets no
+      read for five cycles, and lanes 4
+      and 5 run dry (2 of 30 seeds, 0 on
+      commit a72877a; 4 of 205 random
+      layouts, 3 there)
+Y4    storedgap,frameends seed 41: an      Serious   Open, listed in signoff/pending           Review runs
+      idle column above the floor sent               (bench_other_seeds). Seeds 1 to 40 and
+      while 18 deletion requests were 8              42 to 60 pass
+      counted cycles old, only 17 served
+      (gap before seq 247)
+Y5    oddshort seeds 1 to 5: 31 to 38      None      No fault in the RTL. The bench forbade    oddshort
+      underruns, each after beats refused            every underrun in that run; it now
+      with the region full and with the              applies the rules of sections 7.1 and
+      upper count of section 7.2 at 88 to            7.2
+      95 words, below 144
+Y6    Section 7.2 counted the words of     Minor     Fixed in the Interface Specification,     Bench check of section 7.2
+      discarded beats in the lower count,            section 7.2
+      so after an underrun a discarded
+      beat could be accepted above 2k(U +
+      3)
+Y7    A deletion request driven just       Minor     Bench fault, mended in the bench. The     Review runs
+      before the bench withdrew its                  RTL counted every request on the pins
+      permission was not counted by the
+      bench (DELETE_COUNT 27 against 26
+      counted), on commit a72877a as well
+Y8    registers,fabric seed 4: port 5 at   Minor     No fault in the RTL. Allowed by section   registers,fabric
+      1 lane, THRESHOLD 2, an underrun               7.2; the bench applies its rules
+      with 31 words held and a lower
+      count of 22
+Y9    The listed misses banks,             Minor     They are sign-off runs now                Sign-off runs
+      storedgap,frameends, ratedgap and
+      reenable pass with their default
+      seeds
+Y10   Flops of the fourth slot recomputed  None      8,320: 8 slots of 1,036 flops and 32      Elaboration counts
+                                                     wider scheduler counts, as section 3.4
+                                                     gives
+Y11   Held-write rules of section 3.2      None      No fault. The hold assertions never       Every run
+      with four slots                                fired in 2,400 runs, and the slots hold
+                                                     more words than U at every lane count
+Y12   ACTIVE_CFG read-back of ROWS at      None      No fault. The rows written read back,     Review runs, control unit
+      eight lanes                                    also after each restore                   bench
+====  ===================================  ========  ========================================  ==========================

@@ -145,7 +145,8 @@ cycle without a new beat, a lane stall or a wrap of an odd region of a
 narrower port, and it is freed only by a cycle without a new beat. While
 the MAC offers a beat in every cycle the hold stays full, and at each later change the held beat is written on the bank that the
 read needs, so the read is lost. A port of up to four lanes needs a read at
-most every second cycle and can take a lost read in the next one. The 8-lane
+most every second cycle and can mostly take a lost read in the next one, but
+not when other ports take the reads that follow (design review, case Y3). The 8-lane
 port needs a read in every cycle and cannot make one up inside a frame. For
 it the ingress lowers ``in_ready[0]`` for one cycle after a beat of it is
 stored while the hold loads, so that the held beat is written in that cycle
