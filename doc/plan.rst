@@ -788,7 +788,7 @@ cells, 1,443 under the limit. The die followed the smaller area at 48%
 utilization, 351.162 x 234.090 um.
 
 The fourth row slot per port number (section 3.4) adds 8,320 flops. The
-netlist of commit 8899483 holds 192,167 cells (29,918.4 um2, run 041), and
+netlist of commit 4f43919 holds 191,929 cells (29,921.0 um2, run 041), and
 the RTL freeze moves to that RTL. The die is solved again from its area at
 48% utilization, 370.170 x 246.780 um.
 
