@@ -82,8 +82,8 @@
       "+test=delete,gaps",
       "+test=backtoback,banks",
       "+test=registers,fabric",
-      "+test=longframe,oddrows",
-      "+test=readygap,oddlong",
+      "+test=longframe,oddrows,fitrows",
+      "+test=readygap,oddlong,oddshort",
       "+test=fullrate",
       "+test=storedgap,frameends,ratedgap",
       "+test=reenable +stop_wait=200"

@@ -153,6 +153,12 @@ module apapane_txp_tb;
   localparam int          EXP_DEPTH             = 512;
   localparam int          LANE_DEPTH            = 64;
   localparam int          REQ_DEPTH             = 4096;
+  localparam int          BEAT_DEPTH            = 512;
+`ifdef APAPANE_STAGING_WORDS
+  localparam int          STAGING_WORDS         = `APAPANE_STAGING_WORDS;
+`else
+  localparam int          STAGING_WORDS         = 4;
+`endif
   localparam int          READY_MARGIN          = 48;
   localparam int          READY_COUNTED         = 16;
   localparam int          LATENCY_BOUND         = 8;
@@ -208,6 +214,7 @@ module apapane_txp_tb;
   logic [7:0]       ready_may_drop = '0;
   logic [7:0]       ready_must_low = '0;
   logic [7:0]       request_ok    = '0;
+  logic [7:0]       request_ok_drive = '0;
   logic [7:0]       request_ok_driven = '0;
   logic [7:0]       underrun_allowed = '0;
 
@@ -242,6 +249,7 @@ module apapane_txp_tb;
   int unsigned      ready_pm [8];
   int unsigned      ready_period [8];
   int               delete_burst [8];
+  logic [7:0]       delete_asked  = '0;
   int unsigned      delete_period [8];
   int unsigned      delete_phase [8];
   bit               delete_noise  = 1'b0;
@@ -313,6 +321,31 @@ module apapane_txp_tb;
   int               served_high [8];
   logic [7:0]       req_uncertain = '0;
   logic [7:0]       overflow_expected = '0;
+
+  // Rows and words per port for the underrun rules
+  int               acc_beats [8];
+  int               done_beats [8];
+  int               lost_beats [8];
+  longint           acc_words [8];
+  longint           out_words [8];
+  longint           lost_words [8];
+  longint unsigned  recent_cycle [8][4];
+  int               recent_words [8][4];
+  int               recent_next [8];
+  int unsigned      beat_seq [8][BEAT_DEPTH];
+  int unsigned      beat_index [8][BEAT_DEPTH];
+  longint           beat_lead [8][BEAT_DEPTH];
+  longint unsigned  beat_cycle [8][BEAT_DEPTH];
+  int               beat_next [8];
+  logic [7:0]       cut_active    = '0;
+  int unsigned      cut_seq [8];
+  int unsigned      cut_from [8];
+  logic [7:0]       judge_pending = '0;
+  int unsigned      judge_seq [8];
+  int unsigned      judge_index [8];
+  longint           judge_lost [8];
+  int unsigned      refused_seq [8][64];
+  logic [7:0]       ready_seen    = '0;
 
   // Statistics
   int               frames_done [8];
@@ -478,6 +511,8 @@ module apapane_txp_tb;
     neg_sampled   = rst_core_n;
     if (drive_on)
       bench.drive_core();
+    else
+      request_ok_drive = request_ok;
     #0.02;
     in_valid   = in_valid_drive;
     in_data    = in_data_drive;
@@ -488,7 +523,7 @@ module apapane_txp_tb;
     pcs_delete = pcs_delete_drive;
     // A request counts by the permission in force when it was driven, since a
     // test may withdraw the permission later in the same cycle.
-    request_ok_driven = request_ok;
+    request_ok_driven = request_ok_drive;
     rst_core_n = rst_core_n_drive;
     rst_fab_n  = rst_fab_n_drive;
     rst_reg_n  = rst_reg_n_drive;
@@ -623,6 +658,7 @@ module apapane_txp_tb;
         "readygap":   bench.test_readygap();
         "oddlong":    bench.test_oddlong();
         "oddshort":   bench.test_oddshort();
+        "fitrows":    bench.test_fitrows();
         "storedgap":  bench.test_storedgap();
         "ratedgap":   bench.test_ratedgap();
         "frameends":  bench.test_frameends();

@@ -120,12 +120,19 @@
       else
         pcs_ready_drive[lane] = chance(RNG_PCS, ready_pm[lane]);
     end
+    // Random requests need the permission still in force, because a test can
+    // withdraw it after asking in the same cycle, and the monitor counts only
+    // requests driven with it.
+    request_ok_drive = request_ok;
     for (int lane = 0; lane < 8; lane++) begin
       pcs_delete_drive[lane] = 1'b0;
       if (delete_burst[lane] > 0) begin
         pcs_delete_drive[lane] = 1'b1;
         delete_burst[lane]--;
       end
+      if (delete_asked[lane] && request_ok[lane])
+        pcs_delete_drive[lane] = 1'b1;
+      delete_asked[lane] = 1'b0;
       if (delete_period[lane] != 0 && cycle % delete_period[lane] == delete_phase[lane] && request_ok[lane])
         pcs_delete_drive[lane] = 1'b1;
       if (delete_noise && !first_lane_of_live(lane) && chance(RNG_PCS, 50))

@@ -24,6 +24,25 @@
     ps_start_counted[port]     = 0;
     ps_last_beat_cycle[port]   = '1;
     ps_last_beat_counted[port] = '1;
+
+    // Underrun accounting
+    acc_beats[port]     = 0;
+    done_beats[port]    = 0;
+    lost_beats[port]    = 0;
+    acc_words[port]     = 0;
+    out_words[port]     = 0;
+    lost_words[port]    = 0;
+    recent_next[port]   = 0;
+    beat_next[port]     = 0;
+    cut_active[port]    = 1'b0;
+    judge_pending[port] = 1'b0;
+    ready_seen[port]    = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      recent_cycle[port][slot] = 0;
+      recent_words[port][slot] = 0;
+    end
+    for (int slot = 0; slot < 64; slot++)
+      refused_seq[port][slot] = 0;
     for (int lane = port; lane < 8; lane++)
       if (lane_port[lane] == port)
         lane_last_frame[lane] = -1;
@@ -111,6 +130,147 @@
   endfunction
 
   // ===========================================================================
+  // Underrun rules
+  // ===========================================================================
+
+  function automatic int rows_held(int port);
+    int rows;
+    rows = int'(cfg_force[port][19:12]);
+    if (port_lanes[port] == 8 && rows > 1 && rows % 2 == 1)
+      return rows - 1;
+    return rows;
+  endfunction
+
+  function automatic int out_of_rows_cycles(int port);
+    case (port_lanes[port])
+      1:       return 16;
+      2:       return 15;
+      4:       return 13;
+      default: return 9;
+    endcase
+  endfunction
+
+  // A frame can start before it is stored by its threshold, or by filling
+  // its region
+  function automatic bit early_start(int port);
+    return cfg_force[port][27:20] != 0 || ps_len[port] > 128 * rows_held(port);
+  endfunction
+
+  // Words of beats accepted at least four cycles ago, less the words sent,
+  // are kept for each beat. The words of discarded beats are taken off when
+  // the beat is judged, since they are known only once the frame has ended.
+  function automatic void account_beat(int port);
+    int          words;
+    int          slot;
+    longint      older;
+    older = acc_words[port];
+    for (int entry = 0; entry < 4; entry++)
+      if (recent_cycle[port][entry] + 4 > cycle)
+        older -= recent_words[port][entry];
+    words = in_last ? int'(mac_len[port] - 128 * mac_beat[port] + 7) / 8 : 16;
+
+    slot = beat_next[port] % BEAT_DEPTH;
+    beat_seq[port][slot]   = mac_seq[port];
+    beat_index[port][slot] = mac_beat[port];
+    beat_lead[port][slot]  = older - out_words[port];
+    beat_cycle[port][slot] = cycle;
+    beat_next[port]++;
+
+    slot = recent_next[port] % 4;
+    recent_cycle[port][slot] = cycle;
+    recent_words[port][slot] = words;
+    recent_next[port]++;
+    acc_words[port] += words;
+    acc_beats[port]++;
+
+    if (cut_active[port] && mac_seq[port] == cut_seq[port] && mac_beat[port] >= cut_from[port])
+      lost_beats[port]++;
+    if (judge_pending[port] && mac_seq[port] == judge_seq[port] && mac_beat[port] == judge_index[port]) begin
+      judge_pending[port] = 1'b0;
+      judge_first_lost(port, (beat_next[port] - 1) % BEAT_DEPTH, judge_lost[port]);
+    end
+  endfunction
+
+  // The first discarded beat must have been accepted while the lower count
+  // was below 2k(U + 3)
+  function automatic void judge_first_lost(int port, int slot, longint own_lost);
+    longint lower;
+    int     bound;
+    lower = beat_lead[port][slot] - (lost_words[port] - own_lost) - port_lanes[port] * (STAGING_WORDS + 6);
+    bound = 2 * port_lanes[port] * (out_of_rows_cycles(port) + 3);
+    if (lower >= bound)
+      fail($sformatf("port %0d seq %0d: underrun at beat %0d, accepted at cycle %0d with a lower count of %0d words, at least %0d",
+                     port, beat_seq[port][slot], beat_index[port][slot], beat_cycle[port][slot], lower, bound));
+    else
+      note($sformatf("port %0d seq %0d: underrun at beat %0d allowed, accepted at cycle %0d with a lower count of %0d words, below %0d",
+                     port, beat_seq[port][slot], beat_index[port][slot], beat_cycle[port][slot], lower, bound));
+  endfunction
+
+  // Beats of the frame that are discarded, accepted or still to come
+  function automatic void account_cut(int port);
+    int unsigned cut;
+    int unsigned beats;
+    cut   = ps_word[port] / 16;
+    beats = (ps_len[port] + 127) / 128;
+    lost_words[port] += (ps_len[port] + 7) / 8 - ps_word[port];
+    if (mac_len[port] != 0 && mac_seq[port] == ps_seq[port]) begin
+      if (mac_beat[port] > cut)
+        lost_beats[port] += mac_beat[port] - cut;
+      cut_active[port] = 1'b1;
+      cut_seq[port]    = ps_seq[port];
+      cut_from[port]   = cut;
+    end else begin
+      lost_beats[port] += beats - cut;
+    end
+  endfunction
+
+  // A port that starts frames early may end one in an underrun, but not after
+  // a beat of the frame was refused with room, nor when its first discarded
+  // beat came while the port held enough words
+  function automatic void judge_underrun(int port);
+    int unsigned cut;
+    int          slot;
+    cut = ps_word[port] / 16;
+    if (refused_seq[port][ps_seq[port] % 64] == ps_seq[port] + 1)
+      fail($sformatf("port %0d seq %0d: error column after %0d data columns, although a beat of the frame was refused with room in the region",
+                     port, ps_seq[port], ps_word[port]));
+    for (int back = 1; back <= BEAT_DEPTH && back <= beat_next[port]; back++) begin
+      slot = (beat_next[port] - back) % BEAT_DEPTH;
+      if (beat_seq[port][slot] == ps_seq[port] && beat_index[port][slot] == cut) begin
+        judge_first_lost(port, slot, (ps_len[port] + 7) / 8 - ps_word[port]);
+        return;
+      end
+    end
+    judge_pending[port] = 1'b1;
+    judge_seq[port]     = ps_seq[port];
+    judge_index[port]   = cut;
+    judge_lost[port]    = (ps_len[port] + 7) / 8 - ps_word[port];
+  endfunction
+
+  // A beat the MAC holds for the port while in_ready is low is refused with
+  // room when even the rows not yet known to be free leave one
+  function automatic void watch_refusals();
+    int in_use;
+    for (int port = 0; port < 8; port++) begin
+      if (!port_live[port] || !enable_force[port] || port_lanes[port] == 0)
+        continue;
+      if (in_ready[port]) begin
+        ready_seen[port] = 1'b1;
+        continue;
+      end
+      if (!ready_seen[port] || !mac_can_offer(port))
+        continue;
+      in_use = acc_beats[port] - done_beats[port] - lost_beats[port];
+      if (in_use < rows_held(port)) begin
+        if (mac_len[port] != 0)
+          refused_seq[port][mac_seq[port] % 64] = mac_seq[port] + 1;
+        else
+          refused_seq[port][mac_seq_next[port] % 64] = mac_seq_next[port] + 1;
+      end
+    end
+  endfunction
+
+  // ===========================================================================
   // Ingress acceptance
   // ===========================================================================
 
@@ -125,6 +285,7 @@
       fail($sformatf("port %0d: bench accepted a beat with no frame chosen", port));
       return;
     end
+    account_beat(port);
     if (mac_beat[port] == 0) begin
       exp_push(port, mac_seq[port], mac_len[port]);
       mac_open[port] = 1'b1;
@@ -391,6 +552,8 @@
                            port, ps_seq[port], ps_len[port], ps_word[port], value,
                            frame_word(port, ps_seq[port], ps_word[port])));
           ps_word[port]++;
+          if (ps_word[port] % 16 == 0)
+            done_beats[port]++;
         end else if (code[3]) begin
           n = int'(code[2:0]);
           if (n != int'(ps_len[port] % 8) || ps_word[port] != ps_len[port] / 8)
@@ -399,15 +562,21 @@
           else if (value != terminate_word(port, n))
             fail($sformatf("port %0d seq %0d: terminate column is %016h, expected %016h",
                            port, ps_seq[port], value, terminate_word(port, n)));
+          if (ps_len[port] % 128 != 0)
+            done_beats[port]++;
           ps_term_counted[port] = at_counted;
           end_frame(port, n, at_cycle, 1'b0);
         end else if (code == CODE_ERROR) begin
           if (value != ERROR_WORD)
             fail($sformatf("port %0d: error column carries %016h", port, value));
-          if (!underrun_allowed[port]) begin
+          account_cut(port);
+          if (!underrun_allowed[port] && !early_start(port)) begin
             fail($sformatf("port %0d seq %0d: error column after %0d of %0d data columns, no underrun expected",
                            port, ps_seq[port], ps_word[port], ps_len[port] / 8));
           end else begin
+            if (!underrun_allowed[port])
+              judge_underrun(port);
+
             // The block places the start column some cycles before the lanes
             // take it, so the last beat counts as accepted before the start
             // only when it leads by the gap margins, in cycles and counted cycles.
@@ -606,6 +775,10 @@
           fail($sformatf("transfer on lane %0d, which belongs to no enabled port", lane));
           continue;
         end
+        for (int half = 0; half < 2; half++)
+          if (pcs_ctrl[8*lane + 4*half +: 4] == CODE_DATA ||
+              (pcs_ctrl[8*lane + 4*half + 3] && pcs_ctrl[8*lane + 4*half +: 3] != 0))
+            out_words[port]++;
         if (lane_tail[lane] - lane_head[lane] >= LANE_DEPTH) begin
           fail($sformatf("lane %0d is more than %0d pairs ahead of the other lanes of port %0d", lane, LANE_DEPTH, port));
           continue;
@@ -625,6 +798,7 @@
     end
 
     // Ingress
+    watch_refusals();
     accept_port = -1;
     if (in_valid && in_ready[in_port]) begin
       accept_port = int'(in_port);

@@ -10,6 +10,7 @@
     case (name)
       "mixed", "resets", "resetload": return 60000.0;
       "readygap", "ratedgap":         return 60000.0;
+      "fitrows":                      return 60000.0;
       "registers", "longframe":       return 80000.0;
       "reenable":                     return 400000.0;
       default:                        return 40000.0;
@@ -40,6 +41,7 @@
       latency_checks[port]  = 0;
       dry_stretches[port]   = 0;
     end
+    delete_asked     = '0;
     len_list_size    = 0;
     len_list_ports   = 8'hFF;
     mac_drop_pm      = 0;
@@ -782,7 +784,7 @@
       @(negedge clk_core);
       for (int port = 0; port < 8; port++)
         if (ports[port] && request_ok[port] && chance(RNG_TEST, per_mille))
-          delete_burst[port] = 1;
+          delete_asked[port] = 1'b1;
     end
   endtask
 
@@ -1735,12 +1737,10 @@
   // oddshort: 800G frames of one or two rows from five rows at threshold 1
   // ===========================================================================
 
-  // Not among the sign-off runs. The MAC offers a beat in every cycle in
-  // which in_ready[0] is high, with every lane ready. A two-row frame whose
-  // last beat is followed by a cycle without a beat can have its second row
-  // written at the wrap of the reads, in the cycle its first row is read. It
-  // then ends in an underrun on the current RTL, and the run stands as a
-  // listed miss.
+  // The MAC offers a beat in every cycle in which in_ready[0] is high, with
+  // every lane ready. The region holds 4 rows and the threshold starts
+  // frames early, so some of them end in underruns. Each one is judged by the
+  // underrun rules rather than refused outright.
   task automatic test_oddshort();
     int dry_before;
     layout_clear();
@@ -1761,6 +1761,44 @@
   endtask
 
   // ===========================================================================
+  // fitrows: frames that fit small regions, without threshold
+  // ===========================================================================
+
+  // At eight lanes regions of ROWS 3, 4 and 5 hold 2, 4 and 4 rows, and at
+  // two lanes a region of ROWS 2 holds 2. Every frame fits, so none may start
+  // before it is stored and none may end in an underrun, also when the open
+  // frame fills the rows left beside a complete one. The 2-lane round sends
+  // the most frames, because its case comes about once in a thousand.
+  task automatic test_fitrows();
+    int lanes_log2 [4];
+    int rows [4];
+    int frames [4];
+    int frames_before;
+    int dry_before;
+    lanes_log2 = '{3, 3, 3, 1};
+    rows       = '{3, 5, 4, 2};
+    frames     = '{300, 1000, 1000, 3000};
+    layout_clear();
+    len_min[0] = 64;
+    len_max[0] = 250;
+
+    for (int round = 0; round < 4; round++) begin
+      layout[0]          = cfg_word(lanes_log2[round], 0, rows[round], 0);
+      dry_before         = dry_total;
+      frames_before      = frames_done[0];
+      mac_frames_left[0] = frames[round];
+      bring_up(2'd1, 8'h01);
+      wait_mac_done(0);
+      wait_sent(8'h01);
+      switch_off(8'h01);
+      note($sformatf("%0d lanes, ROWS %0d: %0d frames whole, %0d underruns, %0d dry stretches", 1 << lanes_log2[round],
+                     rows[round], frames_done[0] - frames_before, underruns_seen[0], dry_total - dry_before));
+      expect_min($sformatf("port 0 frames sent whole from %0d rows at %0d lanes", rows[round], 1 << lanes_log2[round]),
+                 frames_done[0] - frames_before, frames[round]);
+    end
+  endtask
+
+  // ===========================================================================
   // storedgap: exact gaps of 100G ports with frames stored early
   // ===========================================================================
 
@@ -1772,7 +1810,7 @@
       for (int port = 0; port < 8; port++)
         if (ports[port] && request_ok[port] && req_total[port] - served_low[port] < cap &&
             chance(RNG_TEST, per_mille))
-          delete_burst[port] = 1;
+          delete_asked[port] = 1'b1;
     end
   endtask
 

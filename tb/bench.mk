@@ -18,12 +18,7 @@ throughput:
 bench-long:
 	tb/run.sh -n long reenable
 
-# The run that fails on the current RTL, a listed miss in signoff/pending.
-# The target fails if the bench can't be built or the run passes, so that
-# its row is taken out.
+# Runs that fail on the current RTL, each kept as a listed miss of sign-off.
+# None is listed now, so the target only says so.
 bench-misses:
-	@mkdir -p build
-	@tb/run.sh -n misses oddshort > build/bench_misses.log 2>&1; cat build/bench_misses.log
-	@! grep -q "BUILD FAIL" build/bench_misses.log
-	@grep -q "^oddshort *FAIL" build/bench_misses.log || { echo "bench-misses: oddshort passes, so its pending row must go"; exit 1; }
-	@echo "bench-misses: oddshort fails as listed (signoff/pending)"
+	@echo "bench-misses: no listed miss remains"

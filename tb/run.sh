@@ -22,7 +22,8 @@ shift $((OPTIND - 1))
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     tests=(workload ports8 mixed,drainpair resets,resetload delete,gaps backtoback,banks registers,fabric
-           longframe,oddrows readygap,oddlong fullrate storedgap,frameends,ratedgap "reenable +stop_wait=200")
+           longframe,oddrows,fitrows readygap,oddlong,oddshort fullrate storedgap,frameends,ratedgap
+           "reenable +stop_wait=200")
 fi
 
 build=build/tb/$name
