@@ -333,14 +333,14 @@ at 1 x 800G, 116.9 Gb/s for the slowest port at 8 x 100G and 122.7 Gb/s in
 ====  ===================================  ========  ========================================  ==========================
 Case  Failing case                         Severity  Outcome                                   Covered by
 ====  ===================================  ========  ========================================  ==========================
-X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Open, listed in signoff/pending           Review runs; oddshort, a
-      frames of 64 to 200 bytes, every               (odd5_short_underrun). Since commit       listed miss
-      lane ready and a beat offered                  93e4273 a 5-row region holds 4 rows at
-      whenever in_ready[0] allows. Two of            eight lanes, and 31 to 38 of 300 frames
-      6,000 frames end in underruns                  end in underruns (seeds 1 to 5), as in a
-      (seeds 1 and 11, 300 frames each)              region of 4 rows
-      with no beat refused, and so they
-      do with the term removed. A two-row
+X1    8 lanes, ROWS 5, THRESHOLD 1,        Serious   Closed by case Y5 of section 8. Since     oddshort, a sign-off run
+      frames of 64 to 200 bytes, every               commit 93e4273 a 5-row region holds 4
+      lane ready and a beat offered                  rows at eight lanes, and 26 to 42 of 300
+      whenever in_ready[0] allows. Two of            frames end in underruns, each after
+      6,000 frames end in underruns                  beats refused for lack of room with a
+      (seeds 1 and 11, 300 frames each)              lower count far below 2k(U + 3), which
+      with no beat refused, and so they              section 7.2 allows. The bench applies
+      do with the term removed. A two-row            those rules (commit 96745dc)
       frame whose last beat is followed
       by a cycle without a beat has its
       second row held at the wrap of the

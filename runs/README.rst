@@ -149,8 +149,8 @@ and the die of 365.742 x 243.810 um (48.0% utilization with the 28,914.6 um2
 of synthesized cells and the 12,624.4 um2 of macros) is fixed with it.
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test. The late-row faults that the seed sweeps of the
-bench find (``bench_other_seeds`` and ``dry_lane_full_rate_8x100`` in
-``signoff/pending``) are such reasons, and are not yet fixed.
+bench find (``bench_other_seeds`` in ``signoff/pending``) are such
+reasons.
 
 After the freeze the shared word datapath (commits 122fbc5 to 56c7489,
 merged with the deadline underrun rule as commit 2c35e6e) replaced the
@@ -168,3 +168,12 @@ lane's owner register, for the reason of the placed timing report of run
 placements routed about 30% worse in every trial (run 022), so commit
 79374c6 took the copies out again, and the RTL freeze stays at the RTL of
 commit 0fa2a99.
+
+The dry lane of eight 1-lane ports at full rate (``fullrate`` seed 6) and
+the late first-row reads of frames stored before their turn are such
+reasons. Commit 66a3ac6 gives each port number a fourth row slot, which
+adds 8,320 flops and took the synthesized cell area from 25,940 to 29,886
+um2, 53.3% of the core of the frozen die against the 48% +/- 2 of the
+floorplan target. The RTL freeze moves to the four-slot RTL (commit
+4f43919 for run 041), and the die follows its area at 370.170 x 246.780 um
+(commit b87af5b).
