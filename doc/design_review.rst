@@ -427,9 +427,9 @@ run. The cases below were found.
 ====  ===================================  ========  ========================================  ==========================
 Case  Failing case                         Severity  Outcome                                   Covered by
 ====  ===================================  ========  ========================================  ==========================
-Y1    8 lanes, ROWS 3 (2 rows held),       Serious   Fixed by commit 4f43919: after the read   Review runs; a sign-off
-      THRESHOLD 0, gap floor 1, frames of            of a complete frame's last row the open   test of small regions
-      64 to 250 bytes, a beat offered                frame is readable only by its threshold
+Y1    8 lanes, ROWS 3 (2 rows held),       Serious   Fixed by commit 4f43919: after the read   fitrows, which fails on
+      THRESHOLD 0, gap floor 1, frames of            of a complete frame's last row the open   commit 8899483 at ROWS 3
+      64 to 250 bytes, a beat offered                frame is readable only by its threshold   (8 lanes) and 2 (2 lanes)
       whenever in_ready[0] allows. The               or as a frame already begun. The review
       open frame became readable in the              runs at ROWS 2 (2 lanes), 3, 4 and 5 (8
       cycle the complete frame before it             lanes), seeds 1 to 3, pass
