@@ -860,20 +860,27 @@ Run                      Purpose                                                
                          enabled again twelve times while the others carry
                          traffic, with exact gaps
 ``oddshort``             800G frames of 64 to 200 bytes from 5 rows at threshold    D10, X1
-                         1 with a beat offered whenever ``in_ready`` allows, a
-                         listed miss
+                         1 with a beat offered whenever ``in_ready`` allows
+``fitrows``              frames of 64 to 250 bytes that fit regions of 2 to 4 rows  Y1
+                         held, at threshold 0, with no underrun allowed
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and
 each starts with every port drained, the stimulus at its starting values and
 its random streams seeded afresh. Every test can also be run alone. The
 sign-off list groups the tests into twelve runs, among them ``delete,gaps``,
-``backtoback,banks``, ``readygap,oddlong`` and
-``storedgap,frameends,ratedgap``, and runs ``reenable`` with
-``+stop_wait=200``, which gives up each round's wait for the MAC to close
-port 1's open frame after 200 cycles instead of 20,000. ``make bench-misses``
-runs ``oddshort``, and ``make -f tb/bench.mk bench-long`` the full
-``reenable``.
+``backtoback,banks``, ``longframe,oddrows,fitrows``,
+``readygap,oddlong,oddshort`` and ``storedgap,frameends,ratedgap``, and runs
+``reenable`` with ``+stop_wait=200``, which gives up each round's wait for
+the MAC to close port 1's open frame after 200 cycles instead of 20,000.
+``make -f tb/bench.mk bench-long`` runs the full ``reenable``. No run is a
+listed miss.
+
+On a port that can start frames before they are stored (a threshold, or a
+frame longer than its region) an underrun is an error only when a beat of
+the frame was refused with room in the region, or when the first discarded
+beat was accepted while the lower count of the Interface Specification,
+section 7.2, was at least 2k(U + 3). Elsewhere every underrun is an error.
 
 The ``resetload`` phase takes ``rst_reg_n`` low in the low half of a
 ``clk_core`` cycle, 2 to 5 ``clk_core`` edges after the ``clk_reg`` edge that
