@@ -13,12 +13,16 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 8899483, which
+The design is **not signed off**. The RTL is that of commit 4f43919, which
 mends three stream faults of the RTL of commit a72877a: the dry lanes of an
 8-lane port in a region with an odd number of rows, the dry lane of eight
 1-lane ports at full rate, and the idle column not owed before a frame
-stored long before its turn. LAYOUT_STATUS The last finished layout before
-it, run 040 (RTL of commit a72877a), reached the GDS and the hand-off views
+stored long before its turn. Later commits change only the bench, comments
+and documents. Its layout, run 041, takes that RTL on a die
+grown for the fourth row slot of each port number (370.170 x 246.780 um);
+it is placed, with -1015.8 ps of setup at SS after detailed placement and
+every CI check of the placed design passing, and has not reached the GDS
+(runs/041_four_slots.rst). The last finished layout before it, run 040 (RTL of commit a72877a), reached the GDS and the hand-off views
 (runs/040_spare_lead.rst), and a partial sign-off run on its GDS (`lvs` and
 `drc` only) read 56 shorts and 6 DRC markers. The last full sign-off run,
 run 039, read run 038 (the RTL of commit 54290b8) and ended SIGNOFF OPEN:
@@ -50,7 +54,7 @@ Closed:
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` passed on the layouts of runs 035 and 038 (runs 036 and
   039), and `sdc`, `constrained` and `exceptions` pass on the placement of
-  the current RTL (`signoff run --early`, EARLY_RUN).
+  the current RTL (`signoff run --early` on run 041).
 - An 8-lane port sends frames longer than its region whole, with its lanes
   valid, from every region of 6 rows or more, while the MAC offers each
   beat as soon as `in_ready` allows. A region with an odd number of rows
@@ -84,14 +88,22 @@ Closed:
   `frameends`). An underrun's error column and terminate column follow the
   last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8, the
   underrun phase of `frameends`).
-- SIGNOFF_BENCH
+- Sign-off `lock`, `design`, `bench` (twelve runs), `coverage` (99.6% of
+  lines and 98.2% of branches) and `mutants` (26 of 30 over all modules,
+  where 26 are needed, and 18 of 20 in control logic) pass on the RTL of
+  commit c19fa06 (layout RTL of commit 4f43919 with the bench of commit
+  96745dc).
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
 - Own checks that sign-off does not make (`make checks`): scan shift
   through every chain, four-state reset simulation, hold-buffer area and
   SLVT share, clock insertion delay and skew with the offset schedule.
-  OWN_CHECKS
+  On the synthesized netlist of run 041 the four-state reset simulation
+  passes. The other checks last ran on the final netlist of run 040: the
+  scan shift passed all 32 chains (39,227 flops), hold buffers (3.84% of
+  the cell area) and SLVT (13.26% of the cells) passed, and the clocks
+  failed (below).
 
 Open (each listed in `signoff/pending` with its figure and cause):
 
@@ -99,17 +111,23 @@ Open (each listed in `signoff/pending` with its figure and cause):
   read a cycle late: `banks` fails seeds 14 and 56 of 1 to 100
   (`bench_other_seeds`), against 11 and its default seed on commit
   a72877a.
-- In a region that holds 4 rows at eight lanes (`ROWS` 4, or 5 since
-  commit 93e4273) at `THRESHOLD` 1, 31 to 38 of 300 frames of 64 to 200
-  bytes end in underruns although each beat is offered whenever `in_ready`
-  allows (`oddshort`, run by `make bench-misses`, and case X1 of the design
-  review); with all 5 rows in use, 2 of 6,000 did.
-- Size: the synthesized netlist holds 1.5117e+05 cells with buffers and
-  ties aside as sign-off `size` reads it (commit a72877a, run 040), over
-  the 150,000 of the limits, and 171,467 in all, over three times the
+- At eight lanes in a region that holds 2 to 5 rows, at gap floor 0 with
+  many deletion requests (120 in 1,000 cycles) and frames of 1 to 130
+  bytes, lanes run dry inside frames in 4 to 7 of 12 seeds (design review
+  case Y2, scratch runs only, also on commit a72877a), not traced
+  (`small_region_deletions`). `storedgap,frameends` fails seed 41 of 1 to
+  60 with one deletion served late (case Y4).
+- The packer unit bench fails its fifteen 8-lane runs, as on commit
+  a72877a, not traced (`packer_unit_8lane`).
+- Size: the synthesized netlist holds 1.6997e+05 cells with buffers and
+  ties aside as sign-off `size` reads it (commit 4f43919, run 041), over
+  the 150,000 of the limits, and 191,929 in all, nearly four times the
   planned 50,000 cells; the planned size is corrected from the count. The
-  mends since the RTL freeze added about 2,800 of them.
-- Setup at SS: -1136.4 ps routed and extracted in run 040, after -1004.9
+  fourth row slot of each port number adds 8,320 flops and about 19,000
+  cells, and the die grew with it to 370.170 x 246.780 um.
+- Setup at SS: -1015.8 ps after detailed placement in run 041 (RTL of
+  commit 4f43919), with the same worst path from the packer's lane owner
+  registers. -1136.4 ps routed and extracted in run 040, after -1004.9
   ps at detailed placement, -632.6 ps after the clock stage and -831.0 ps
   at global route; -1.5211 ns in sign-off on run 038 (run 039), with the
   configuration transfer 233 ps over its bound. The worst paths are the
@@ -152,13 +170,23 @@ Known weaknesses:
   This rule and the two held rows for a frame that completes a lone
   terminate's pair are kept as margin, although two rows and one row
   cleared the odd-region runs tried.
-- At eight lanes `in_ready[0]` falls for one cycle at a wrap of an odd
-  region while the port's lead can spare the beat, so such regions lose
-  some input rate while the MAC offers a beat in every cycle.
+- At eight lanes `in_ready[0]` falls for one cycle after a lane stall or a
+  cycle without a beat from the MAC, while the port's lead can spare the
+  beat, so the port loses some input rate then. An odd 8-lane region
+  leaves one row unused.
 - The spare-lead test leaves no room for gaps of the MAC: with the MAC
   holding back beats in 1% of cycles, frames that fit odd 8-lane regions
   ended in 23 underruns in 2,400 frames against 20 without the refusal
-  (design review, case X4), which section 7.2 allows.
+  (design review, case X4, on the RTL of commit 0f7f044, with every row of
+  odd regions in use), which section 7.2 allows.
+- The twelve sign-off runs take about 65 s together, over the 40 s that
+  sign-off asks for, since gate-level runs and mutants repeat them. The
+  bench's `reenable` run gives up each wait for the MAC to close a stalled
+  port's frame without an error, after 200 cycles in the sign-off list.
+- Four mutants over all modules and two in control logic survive sign-off
+  `mutants` without a test that kills them, one of them in the new
+  `start_due` prediction (the owed count of a chained frame end in
+  `packer_port.sv`).
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
@@ -182,12 +210,12 @@ Known weaknesses:
 | Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir` on run 038) | run 039 |
 | Global routing | no overflow before detailed routing | 812 overflow after 5 rounds, 565 on M6 | run 040 |
 | Detailed routing | no violation | 303 violations after iteration 10 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`), 148 shorts (`lvs`) and 4 of 10 judged rules broken in 173 of 864 windows (`drc`) | runs 040, 039 |
-| 1 x 800G throughput | at least 800 Gb/s | 920.5 Gb/s (808.1 at staging depth 2, 965.7 at 6) | bench `workload`, RTL of a72877a |
-| Slowest of 8 x 100G | at least 100 Gb/s | 116.9 Gb/s (114.1 at depth 2, 118.7 at 6) | bench `ports8`, RTL of a72877a |
-| Deletion latency | 8 counted cycles | met in every sign-off run; missed in the listed misses `storedgap`, `ratedgap` and `frameends` | bench, RTL of a72877a |
+| 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 4f43919 |
+| Slowest of 8 x 100G | at least 100 Gb/s | 118.1 Gb/s (117.0 at depth 2, 119.2 at 6); 125.7 Gb/s at full ingress rate (`fullrate`) | bench `ports8`, RTL of 4f43919 |
+| Deletion latency | 8 counted cycles | met in every sign-off run; missed once in seed 41 of `storedgap,frameends` (design review case Y4) | bench, RTL of 4f43919 |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 99.6% and 98.1% | sign-off `coverage`, RTL of a72877a |
-| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of a72877a |
+| Line and branch coverage | 90% | 99.6% and 98.2% | sign-off `coverage`, RTL of 4f43919 |
+| Mutants caught | 85% of all, 70% in control | 26 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of 4f43919 |
 | Placed cells | about 50,000 | 171,467 cells synthesized (1.5117e+05 without buffers and ties, at most 150,000 in sign-off `size`), 200,489 after the clock stage | run 040 |
 | Standard-cell area | | 25,940.0 um2 synthesized | run 040 |
 | Macro area | 12,624 um2 | 12,624.4 um2 | run 040 floorplan |
