@@ -236,9 +236,8 @@ The test command is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/apapane_txp.toml
---only lock,design,bench,coverage,mutants`, the bench run that fails on the
-current RTL as a listed miss (`make bench-misses`, which fails if it
-passes), the flow through global placement with its checks and their bad
+--only lock,design,bench,coverage,mutants`, the bench runs that fail on the
+current RTL as listed misses (`make bench-misses`, which lists none now), the flow through global placement with its checks and their bad
 inputs, `signoff run --early` on the
 placed database, and the four-state reset simulation of the synthesized
 netlist. `.ci/run` installs what is missing and calls it.
