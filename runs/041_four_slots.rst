@@ -52,6 +52,13 @@ Figure                              Run 040          Run 041
 Cells synthesized                   171,467          191,929
 Scan flops                          39,227           47,555
 Detailed placement, SS WNS and TNS  -1004.9, -4,680  -1015.8, -5,021
+Clock stage, SS WNS and hold        -632.6, -51.6    -910.1, -52.8
+Clock stage, FF WNS and hold        -162.2, -59.1    -360.4, -66.0
+Cells after the clock stage         200,489          227,536
+Overflow after 5 rounds             812              1,035
+Wire length at global route         3,515,254 um     4,041,634 um
+Global route, SS WNS and hold       -831.0, -57.6    -1153.6, -68.0
+Global route, FF WNS and hold       -357.2, -73.9    -530.3, -90.2
 ==================================  ===============  ===============
 
 The worst placed path again runs from the packer's lane owner register
@@ -59,6 +66,25 @@ The worst placed path again runs from the packer's lane owner register
 detailed placement the flow's region report reads the descriptor region at
 65.4% and the core band at 60.3%, over the 60% that the global placement
 check holds (48.0% utilization, every region under 60% there).
+
+The clock stage's one round of setup repair on the worst 1% of the failing
+endpoints took 3,140 s, where the flow's comment expects about six minutes,
+and took SS WNS from -1518.4 to -913.3 ps; no second round started within
+the ten-minute budget. Hold repair stopped at the buffer cap (RSZ-0060) with
+21,566 hold buffers, 3.7% of the cell area. The global route overflow lies
+mostly on M6 again:
+
+::
+
+   M2             1573455        895939           56.94%             3 /  0 / 61
+   M4             2353308       1401461           59.55%             2 /  0 / 77
+   M6             1928070        952476           49.40%             3 /  0 / 855
+   Total         12230125       6010038           49.14%             9 /  7 / 1035
+
+The larger netlist and die give 15% more wire and 27% more overflow than
+run 040, and the clock stage ends 278 ps worse at SS. The picture
+(``041_four_slots.png``) is of the globally routed database, with cells
+only.
 
 Checks
 ======
@@ -73,8 +99,10 @@ synthesized netlist.
 Not Run
 =======
 
-When this record was written the clock stage was in its first round of
-setup repair (before repair: SS WNS -1518.4 ps, hold -79.6 ps; FF hold
--77.6 ps; clk_core latency 314.5 to 454.6 ps at SS, skew 140.2 ps), and
-global routing, detailed routing, the GDS, the views and the own checks of
-the final netlist had not run. No sign-off run has read this layout.
+The run was stopped at the end of the working session while detailed
+routing had started, about 3.5 hours after synthesis, because detailed
+routing (1 hour 37 minutes in run 040), the final stage and the views would
+have run past it. Detailed routing, the GDS, the views and the own checks of
+the final netlist (scan shift, hold buffers, SLVT, clocks) did not run, and
+no sign-off run has read this layout. The next run rebuilds it from these
+settings; the stage figures above are those of its global route.

@@ -49,7 +49,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 038  54290b8     GDS                 -1521.1   -12,546   -130.8     1,392     1,084      170,745  25,872
 039  54290b8     sign-off            -1521.1   -12,550   -130.8     1,392     1,046      170,745  25,872
 040  a72877a     GDS                 -1136.4   -10,698   -84.5      812       303        171,467  25,940
-041  4f43919     detailed placement  -1015.8   -5,021    -          -         -          191,929  29,921
+041  4f43919     global route        -1153.6   -11,282   -68.0      1,035     -          191,929  29,921
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.

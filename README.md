@@ -9,7 +9,7 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Routed layout of run 040](runs/040_spare_lead.png)
+![Globally routed layout of run 041, cells only](runs/041_four_slots.png)
 
 ## Status
 
@@ -20,9 +20,9 @@ mends three stream faults of the RTL of commit a72877a: the dry lanes of an
 stored long before its turn. Later commits change only the bench, comments
 and documents. Its layout, run 041, takes that RTL on a die
 grown for the fourth row slot of each port number (370.170 x 246.780 um);
-it is placed, with -1015.8 ps of setup at SS after detailed placement and
-every CI check of the placed design passing, and has not reached the GDS
-(runs/041_four_slots.rst). The last finished layout before it, run 040 (RTL of commit a72877a), reached the GDS and the hand-off views
+it reached global routing (-1153.6 ps of setup and -68.0 ps of hold at SS,
+1,035 overflow), with every CI check of the placed design passing, and was
+stopped as detailed routing began, so it has no GDS (runs/041_four_slots.rst). The last finished layout before it, run 040 (RTL of commit a72877a), reached the GDS and the hand-off views
 (runs/040_spare_lead.rst), and a partial sign-off run on its GDS (`lvs` and
 `drc` only) read 56 shorts and 6 DRC markers. The last full sign-off run,
 run 039, read run 038 (the RTL of commit 54290b8) and ended SIGNOFF OPEN:
@@ -125,8 +125,9 @@ Open (each listed in `signoff/pending` with its figure and cause):
   planned 50,000 cells; the planned size is corrected from the count. The
   fourth row slot of each port number adds 8,320 flops and about 19,000
   cells, and the die grew with it to 370.170 x 246.780 um.
-- Setup at SS: -1015.8 ps after detailed placement in run 041 (RTL of
-  commit 4f43919), with the same worst path from the packer's lane owner
+- Setup at SS: -1015.8 ps after detailed placement, -910.1 ps after the
+  clock stage and -1153.6 ps at global route in run 041 (RTL of commit
+  4f43919), with the same worst path from the packer's lane owner
   registers. -1136.4 ps routed and extracted in run 040, after -1004.9
   ps at detailed placement, -632.6 ps after the clock stage and -831.0 ps
   at global route; -1.5211 ns in sign-off on run 038 (run 039), with the
@@ -137,17 +138,19 @@ Open (each listed in `signoff/pending` with its figure and cause):
   `words_taken` sum (run 040). Buffer trees by location
   took the chains out (runs 032 and 033) but did not route (run 034), so
   they are off.
-- Hold: -84.5 ps at SS and -99.3 ps at FF routed in run 040; -130.8 ps
+- Hold: -68.0 ps at SS and -90.2 ps at FF at global route in run 041;
+  -84.5 ps at SS and -99.3 ps at FF routed in run 040; -130.8 ps
   and -134.0 ps in `func` and -141.2 ps in `shift` in sign-off on run 038
   (run 039), since no hold repair runs after global routing.
-- Clock tree: routed insertion up to 507.2 ps and skew 175.2 ps at SS (run
-  040, `make check-clocks`), over 350 and 80 ps, with four of the ten
+- Clock tree: insertion 314.5 to 454.6 ps and skew 140.2 ps at SS as the
+  tree of run 041 is built; routed insertion up to 507.2 ps and skew 175.2
+  ps at SS (run 040, `make check-clocks`), over 350 and 80 ps, with four of the ten
   macros over 10 ps off their listed offsets at SS (all within 100 ps);
   sign-off's port skew (113.3 ps against 44.4 ps) and clock pin slew
   (150.7 ps at TT against 60 ps) fail (run 039).
-- Routing: global routing leaves 812 overflow after five rounds, 565 of
-  it on M6, and detailed routing 303 violations after iteration 10, 99 of
-  them shorts (run 040). Sign-off read run 038 (1,084 violations) as 1,046
+- Routing: global routing leaves 1,035 overflow after five rounds, 855 of
+  it on M6 (run 041); in run 040, 812, and detailed routing 303 violations
+  after iteration 10, 99 of them shorts. Sign-off read run 038 (1,084 violations) as 1,046
   markers with 246 shorts (`routing`), 148 shorts (`lvs`) and 4 of 10
   judged DRC rules broken in the 173 windows that its deck drew (`drc`,
   run 039).
@@ -199,16 +202,16 @@ Known weaknesses:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1004.9 ps placed (TNS -4,680 ns), -632.6 ps after the clock stage, -831.0 ps at global route | run 040 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1015.8 ps placed (TNS -5,021 ns), -910.1 ps after the clock stage, -1153.6 ps at global route (run 041); -1004.9, -632.6 and -831.0 ps (run 040) | runs 041, 040 |
 | | met routed | -1136.4 ps routed (TNS -10,698 ns, run 040); -1.5211 ns in sign-off on run 038 (run 039) | runs 040, 039 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps on run 038 | run 039 |
-| Hold at SS and FF | met | -51.6 ps at SS and -59.1 ps at FF after the clock stage, -57.6 and -73.9 ps at global route, -84.5 and -99.3 ps routed (run 040); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off on run 038 (run 039) | runs 040, 039 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 324.4 to 430.6 ps, skew 106.2 ps at SS after the clock stage; latest 507.2 ps, skew 175.2 ps routed at SS (latest 352.2 ps, skew 128.8 ps at FF) | run 040, `make check-clocks` |
+| Hold at SS and FF | met | -52.8 ps at SS and -66.0 ps at FF after the clock stage, -68.0 and -90.2 ps at global route (run 041); -51.6 ps at SS and -59.1 ps at FF after the clock stage, -57.6 and -73.9 ps at global route, -84.5 and -99.3 ps routed (run 040); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off on run 038 (run 039) | runs 041, 040, 039 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 314.5 to 454.6 ps, skew 140.2 ps at SS as the tree is built, before repair (run 041); 324.4 to 430.6 ps, skew 106.2 ps at SS after the clock stage; latest 507.2 ps, skew 175.2 ps routed at SS (latest 352.2 ps, skew 128.8 ps at FF) | run 040, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS four are more than 10 ps off their listed offsets, the worst descriptor macro 0 at 41.5 ps against 14.4 ps listed; at FF all agree | run 040, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.8% after the clock stage, 3.84% routed | run 040 |
-| SLVT share | at most 28% of cells | 13.3% after the clock stage, 13.26% routed | run 040 |
+| Hold buffers | at most 10% of cell area | 3.7% after the clock stage (run 041); 3.84% routed (run 040) | runs 041, 040 |
+| SLVT share | at most 28% of cells | 12.9% after the clock stage (run 041); 13.26% routed (run 040) | runs 041, 040 |
 | Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir` on run 038) | run 039 |
-| Global routing | no overflow before detailed routing | 812 overflow after 5 rounds, 565 on M6 | run 040 |
+| Global routing | no overflow before detailed routing | 1,035 overflow after 5 rounds, 855 on M6 (run 041); 812 (run 040) | runs 041, 040 |
 | Detailed routing | no violation | 303 violations after iteration 10 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`), 148 shorts (`lvs`) and 4 of 10 judged rules broken in 173 of 864 windows (`drc`) | runs 040, 039 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 4f43919 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 118.1 Gb/s (117.0 at depth 2, 119.2 at 6); 125.7 Gb/s at full ingress rate (`fullrate`) | bench `ports8`, RTL of 4f43919 |
@@ -216,15 +219,15 @@ Known weaknesses:
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
 | Line and branch coverage | 90% | 99.6% and 98.2% | sign-off `coverage`, RTL of 4f43919 |
 | Mutants caught | 85% of all, 70% in control | 26 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of 4f43919 |
-| Placed cells | about 50,000 | 171,467 cells synthesized (1.5117e+05 without buffers and ties, at most 150,000 in sign-off `size`), 200,489 after the clock stage | run 040 |
-| Standard-cell area | | 25,940.0 um2 synthesized | run 040 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 040 floorplan |
-| Utilization at floorplan | 48% | 48.4% on the die of the RTL freeze (351.162 x 234.090 um, 48.0% at commit 0fa2a99) | run 040 |
+| Placed cells | about 50,000 | 191,929 cells synthesized (1.6997e+05 without buffers and ties, at most 150,000 in sign-off `size`), 227,536 after the clock stage | run 041 |
+| Standard-cell area | | 29,921.0 um2 synthesized | run 041 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 041 floorplan |
+| Utilization at floorplan | 48% | 48.0% on the die of the four-slot RTL (370.170 x 246.780 um) | run 041 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
 4 is kept because depth 2 leaves the 1 x 800G figure about 1% over its goal
-(808.1 Gb/s). The throughput at depths 2 and 6 is in the Block
+(808.8 Gb/s). The throughput at depths 2 and 6 is in the Block
 Specification, section 9.1.
 
 The design is flat, so flat timing across a hierarchy does not apply.
