@@ -18,19 +18,20 @@ mends three stream faults of the RTL of commit a72877a: the dry lanes of an
 8-lane port in a region with an odd number of rows, the dry lane of eight
 1-lane ports at full rate, and the idle column not owed before a frame
 stored long before its turn. Later commits change only the bench, comments
-and documents. Its layout, run 041, takes that RTL on a die
-grown for the fourth row slot of each port number (370.170 x 246.780 um);
-it reached global routing (-1153.6 ps of setup and -68.0 ps of hold at SS,
-1,035 overflow), with every CI check of the placed design passing, and was
-stopped as detailed routing began, so it has no GDS (runs/041_four_slots.rst). The last finished layout before it, run 040 (RTL of commit a72877a), reached the GDS and the hand-off views
-(runs/040_spare_lead.rst), and a partial sign-off run on its GDS (`lvs` and
-`drc` only) read 56 shorts and 6 DRC markers. The last full sign-off run,
-run 039, read run 038 (the RTL of commit 54290b8) and ended SIGNOFF OPEN:
-19 checks passed, and `mutants`, `size`, `routing`, `ir`, `drc`, `lvs`,
-`slack`, `clocks` and `electrical` stayed open, each with its row in
-`signoff/pending` (runs/039_wrap_drain_signoff.rst). No full sign-off run
-has read a layout of the current RTL. Each figure below names its run; the
-run table and records are in `runs/`.
+and documents. Its layout, run 041, takes that RTL on a die grown for the
+fourth row slot of each port number (370.170 x 246.780 um); it reached
+global routing (-1153.6 ps of setup and -68.0 ps of hold at SS, 1,035
+overflow), with every CI check of the placed design passing, and was stopped
+as detailed routing began, so it has no GDS (runs/041_four_slots.rst). The
+last finished layout before it, run 040 (RTL of commit a72877a), reached the
+GDS and the hand-off views (runs/040_spare_lead.rst), and a partial sign-off
+run on its GDS (`lvs` and `drc` only) read 56 shorts and 6 DRC markers. The
+last full sign-off run, run 039, read run 038 (the RTL of commit 54290b8)
+and ended SIGNOFF OPEN: 19 checks passed, and `mutants`, `size`, `routing`,
+`ir`, `drc`, `lvs`, `slack`, `clocks` and `electrical` stayed open, each
+with its row in `signoff/pending` (runs/039_wrap_drain_signoff.rst). No full
+sign-off run has read a layout of the current RTL. Each figure below names
+its run; the run table and records are in `runs/`.
 
 Closed:
 
