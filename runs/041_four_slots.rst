@@ -99,10 +99,11 @@ synthesized netlist.
 Not Run
 =======
 
-The run was stopped at the end of the working session while detailed
-routing had started, about 3.5 hours after synthesis, because detailed
-routing (1 hour 37 minutes in run 040), the final stage and the views would
-have run past it. Detailed routing, the GDS, the views and the own checks of
+The run was stopped after the first iteration of detailed routing, about
+3.3 hours after synthesis, because the remaining iterations (1 hour 37
+minutes for all of them in run 040), the final stage and the views would
+have run past the end of the working session. Iteration 0 left 143,368
+violations, against 121,356 in run 040. Detailed routing, the GDS, the views and the own checks of
 the final netlist (scan shift, hold buffers, SLVT, clocks) did not run, and
 no sign-off run has read this layout. The next run rebuilds it from these
 settings; the stage figures above are those of its global route.

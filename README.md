@@ -22,7 +22,7 @@ and documents. Its layout, run 041, takes that RTL on a die grown for the
 fourth row slot of each port number (370.170 x 246.780 um); it reached
 global routing (-1153.6 ps of setup and -68.0 ps of hold at SS, 1,035
 overflow), with every CI check of the placed design passing, and was stopped
-as detailed routing began, so it has no GDS (runs/041_four_slots.rst). The
+after the first iteration of detailed routing, so it has no GDS (runs/041_four_slots.rst). The
 last finished layout before it, run 040 (RTL of commit a72877a), reached the
 GDS and the hand-off views (runs/040_spare_lead.rst), and a partial sign-off
 run on its GDS (`lvs` and `drc` only) read 56 shorts and 6 DRC markers. The
