@@ -594,10 +594,24 @@
     wait_restored(what);
   endtask
 
+  // A PORT_ENABLE write that must be refused for ENABLE alone
+  task automatic enables_refused(input logic [7:0] enables, input string what, output logic [31:0] status);
+    logic [9:0] expected;
+    expected               = '0;
+    expected[XFER_REFUSED] = 1'b1;
+    expected[XFER_ENABLE]  = 1'b1;
+    reg_write_word(ADDR_PORT_ENABLE, {24'b0, enables});
+    xfer_wait(status);
+    if (status[9:0] != expected)
+      fail($sformatf("%s: PORT_ENABLE %02h gives XFER_STATUS %s, expected REFUSED and ENABLE", what, enables, xfer_text(status)));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] half_set [8];
+    logic [31:0] refused;
+    logic [9:0]  expected;
 
     layout_clear();
     layout[0] = cfg_word(2, 0, 64, 0);
@@ -670,6 +684,53 @@
     rst_core_n_drive = 1'b1;
     wait_restored("rst_core_n during a commit");
     check_active_config("rst_core_n during a commit");
+    wait_core(600);
+
+    // rst_core_n after a refused PORT_ENABLE
+    // The write disables port 4 and enables port 1, which is not present, so
+    // it differs from the enables in force that the restore must send.
+    enables_refused((enable_force & ~8'h10) | 8'h02, "PORT_ENABLE in traffic", refused);
+    check_active_config("refused PORT_ENABLE");
+    core_reset_pulse(12);
+    wait_restored("rst_core_n after a refused PORT_ENABLE");
+    check_active_config("rst_core_n after a refused PORT_ENABLE");
+    xfer_wait(status);
+    if (status[9:0] != refused[9:0])
+      fail($sformatf("rst_core_n after a refused PORT_ENABLE: XFER_STATUS %s, expected %03h as before the reset",
+                     xfer_text(status), refused[9:0]));
+    wait_core(600);
+
+    // A PORT_ENABLE write under way is lost to rst_core_n
+    // The reset falls 1 ns after the clk_reg edge that samples the write, so
+    // the disable of port 5 never reaches clk_core.
+    stop_ports(8'h20);
+    request_ok = '0;
+    while (reg_lock)
+      @(negedge clk_reg);
+    reg_lock = 1'b1;
+    @(negedge clk_reg);
+    reg_req_drive   = 1'b1;
+    reg_write_drive = 1'b1;
+    reg_addr_drive  = ADDR_PORT_ENABLE;
+    reg_wdata_drive = {24'b0, enable_force & ~8'h20};
+    @(posedge clk_reg);
+    #1;
+    rst_core_n_drive = 1'b0;
+    @(negedge clk_reg);
+    reg_req_drive   = 1'b0;
+    reg_write_drive = 1'b0;
+    reg_lock  = 1'b0;
+    wait_reg(8);
+    @(negedge clk_core);
+    rst_core_n_drive = 1'b1;
+    wait_restored("rst_core_n during a PORT_ENABLE");
+    start_traffic(8'h20);
+    check_active_config("rst_core_n during a PORT_ENABLE");
+    xfer_wait(status);
+    expected             = '0;
+    expected[XFER_RESET] = 1'b1;
+    if (status[9:0] != expected)
+      fail($sformatf("rst_core_n during a PORT_ENABLE: XFER_STATUS %s, expected RESET alone", xfer_text(status)));
     wait_core(600);
 
     // rst_core_n with the row slots full
