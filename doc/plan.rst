@@ -829,8 +829,10 @@ Run                      Purpose                                                
 ``mixed,drainpair``      50G at half fill, speed change in service, then a port     R8, D2, case 3
                          disabled with a frame open behind a terminate that is
                          word 0 of a lane pair
-``resets,resetload``     each reset alone in traffic, first cycle after, then       R7, R9, case 2
-                         reset edges while a commit and its acknowledge cross
+``resets,resetload``     each reset alone in traffic, first cycle after, a core     R7, R9, case 2
+                         reset after a refused ``PORT_ENABLE`` and after one lost
+                         to that reset, then reset edges while a commit and its
+                         acknowledge cross
 ``delete``               deletion latency, gap floor, saturation                    R2, case 5
 ``backtoback``           frames of 64 to 1518 bytes, running total, then 800G at    R1, R2, R3
                          floor 0 with deletions pending and short frames, owed

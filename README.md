@@ -42,8 +42,8 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  twelve sign-off runs in about 60 s that all pass with their default
-  seed (RTL of commit 8899483). Every run checks the lane rule of section
+  twelve sign-off runs in about 63 s that all pass with their default
+  seed (commit 829dc29). Every run checks the lane rule of section
   5.1 on every port, under lane stalls and around underruns, and the
   register port's assertions check in every run that the crossing's load
   enables change only at a rising edge of their own clock.
@@ -51,7 +51,11 @@ Closed:
   reset edge: each half takes the crossing reset through a `sync_bit`
   (commit b0268d8), and every reset path is bounded by the clock that it
   reaches (commit fd9f8f0). The `resets,resetload` run sweeps reset edges
-  over the arrival of a commit and of its acknowledge. Sign-off
+  over the arrival of a commit and of its acknowledge. After a core reset
+  the register side sends the enables in force, also when the last
+  `PORT_ENABLE` write was refused or lost to that reset (rounds of
+  `resets` added in commit 829dc29, which fail when the restore sends the
+  last written enables instead). Sign-off
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` passed on the layouts of runs 035 and 038 (runs 036 and
   039), and `sdc`, `constrained` and `exceptions` pass on the placement of
@@ -91,9 +95,8 @@ Closed:
   underrun phase of `frameends`).
 - Sign-off `lock`, `design`, `bench` (twelve runs), `coverage` (99.6% of
   lines and 98.2% of branches) and `mutants` (26 of 30 over all modules,
-  where 26 are needed, and 18 of 20 in control logic) pass on the RTL of
-  commit c19fa06 (layout RTL of commit 4f43919 with the bench of commit
-  96745dc).
+  where 26 are needed, and 18 of 20 in control logic) pass on commit
+  829dc29 (layout RTL of commit 4f43919 with the bench of that commit).
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
