@@ -411,7 +411,7 @@ X6    A restart of port 0, a commit to or  None      No fault. A restart or rese
 ====  ===================================  ========  ========================================  ==========================
 
 8. Review of the Odd-Region and Slot Change
-==========================================
+===========================================
 
 The change of commits 93e4273 to 4b72c13 (odd 8-lane regions leave their last
 row unused, four row slots per port number, and the ``start_due`` and class

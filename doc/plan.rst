@@ -846,7 +846,7 @@ Run                      Purpose                                                
                          just in time to follow a terminate that is word 0 of a
                          lane pair, and cut-through frames of up to 125 rows in
                          odd regions of 33 to 47 rows
-``readygap``             800G from odd regions of 39 to 125 rows at threshold 1    D10
+``readygap``             800G from odd regions of 39 to 125 rows at threshold 1     D10
                          or 2, then 1518-byte frames sent whole from 6 and 7 rows
                          and ended in underruns from 5, with a beat offered in
                          every cycle in which ``in_ready`` allows
