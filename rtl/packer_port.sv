@@ -372,16 +372,23 @@ module packer_port #(
     // the four views of the queue. The pending release and the frame state
     // select the view last, so the wide OR trees start at the slot flags.
     logic [SLOTS-2:0] end_pairs;
-    logic [1:0][1:0]  ends_any, pairs_any;
+    logic [SLOTS-2:0] end_follows;
+    logic [SLOTS+3:1] held_four;
+    logic [1:0][1:0]  ends_any, pairs_any, follows_any;
+
+    assign held_four = {4'd0, queue_held};
 
     always_comb begin
         for (int i = 0; i < SLOTS - 1; i++) end_pairs[i] = queue_ends[i] && queue_held[i + 1];
+        for (int i = 0; i < SLOTS - 1; i++) end_follows[i] = queue_ends[i] && held_four[i + 4];
         for (int r = 0; r < 2; r++) begin
             for (int f = 0; f < 2; f++) begin
                 ends_any[r][f]  = 1'b0;
                 pairs_any[r][f] = 1'b0;
                 for (int i = r + f; i < SLOTS - 1 + r; i++) ends_any[r][f] = ends_any[r][f] | queue_ends[i];
+                follows_any[r][f] = 1'b0;
                 for (int i = r + f; i < SLOTS - 2 + r; i++) pairs_any[r][f] = pairs_any[r][f] | end_pairs[i];
+                for (int i = r + f; i < SLOTS - 2 + r; i++) follows_any[r][f] = follows_any[r][f] | end_follows[i];
             end
         end
     end
@@ -424,22 +431,25 @@ module packer_port #(
         next_tail  = from_q1 ? tail1 : tail0;
         next_held  = from_q1 ? v1 : v0;
         ends_held   = ends_any[plan_release_q][from_q1];
-        follow_held = pairs_any[plan_release_q][from_q1];
+        follow_held = win_size[3] ? follows_any[plan_release_q][from_q1] : pairs_any[plan_release_q][from_q1];
 
         // Below eight lanes a frame starts only once its last row is held,
         // and the row after it too while another frame is ready, because a
-        // row read late leaves the lanes dry inside the frame. The port then
-        // stalls in the gap instead. At eight lanes, which need a read every
-        // cycle, a frame starts once its last row or its first five rows are
-        // held. The four rows of slack cover reads lost to the bank of the
-        // write, which the port cannot make up inside the frame. The wait
-        // ends when the slots are full or no stored row is left to read,
-        // which keeps cut-through frames and underruns going. Slots count
-        // as full only once a pending release has freed its slot, and a
-        // terminate waiting as the first word of a lane pair starts the next
-        // frame as soon as its first row is held (its first two rows at
-        // eight lanes), because only the start column can complete that
-        // pair.
+        // row read late leaves the lanes dry inside the frame. At four lanes
+        // the four rows after it must be held, because each short frame
+        // behind it may have to complete a lone terminate's pair within a
+        // window or two, which needs its own first two rows, and a read takes
+        // longer than that. The port then stalls in the gap instead. At eight
+        // lanes, which need a read every cycle, a frame starts once its last
+        // row or its first five rows are held. The four rows of slack cover
+        // reads lost to the bank of the write, which the port cannot make up
+        // inside the frame. The wait ends when the slots are full or no
+        // stored row is left to read, which keeps cut-through frames and
+        // underruns going. Slots count as full only once a pending release
+        // has freed its slot, and a terminate waiting as the first word of a
+        // lane pair starts the next frame as soon as its first row is held
+        // (its first two rows at four and eight lanes), because only the
+        // start column can complete that pair.
         next_valid = next_held && ((ends_held && (follow_held || !frame_ready)) || (queue_full && !plan_release_q) ||
                                    !rows_waiting || started_q || ptr_q[0] || (win_size[4] && (ends_held || rows_ahead)));
         sum_next   = deficit_sum(deficit_a, next_tail);
@@ -535,10 +545,10 @@ module packer_port #(
         else            follow_ready = follow_rows[0];
 
         // A frame whose start column completes the pair skips the start rule.
-        // At eight lanes it therefore waits until its last row or first two
-        // rows are held, so that one read lost to the bank of the write does
-        // not run its lanes dry.
-        follow_start = follow_row && (!win_size[4] || follow_ready || !enable);
+        // At four and eight lanes it therefore waits until its last row or
+        // first two rows are held, because a row lasts at most two windows
+        // there and a second row read after the start arrives too late.
+        follow_start = follow_row && (!(win_size[4] || win_size[3]) || follow_ready || !enable);
         append_start = lone_term && (!owed_after || owed_dropped) && follow_start;
         // A ready frame whose first row is not held also gets the waiting
         // idle, because the lane would otherwise miss a cycle inside the frame.
@@ -786,7 +796,9 @@ module packer_port #(
                               (owed_here == 2'd0 || (gap_floor == 2'd0 && run_deletes + 2'd1 >= owed_here));
                 run_parity  = !(run_parity ^ queue_odd[i] ^ kept_here[0]);
                 run_deficit = sum_here[2:0];
-                run_deletes = run_deletes > cut_here ? run_deletes - cut_here : 2'd0;
+                // Two pending requests may stand for more, since the rate
+                // adapter reports no higher count, so they are not used up.
+                run_deletes = delete_more ? 2'd2 : run_deletes > cut_here ? run_deletes - cut_here : 2'd0;
                 run_ends    = run_ends + 2'd1;
             end
         end

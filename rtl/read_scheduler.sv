@@ -508,7 +508,9 @@ module read_scheduler #(
     // this cycle count one cycle later.
     //
     //   class 0   next row continues a frame, or start_due, with key <= URGENT_KEY
-    //             above one lane unless the frame is read before it is stored
+    //             above one lane unless the frame is read before it is stored,
+    //             or, above one lane, the next row is a first row and
+    //             key <= BOUNDARY_KEY
     //   class 1   slots end on a frame boundary, one end held at most, or
     //             the next row is a first row and key <= BOUNDARY_KEY
     //   class 2   every other port
@@ -519,10 +521,16 @@ module read_scheduler #(
     // first row within a few cycles, too late for start_due.
     //
     // A port in class 0 runs a lane dry inside the frame if it is passed
-    // over for long. A port in class 1 only stalls in the gap. The packer
-    // raises start_due when the frame's terminate will be the first word of
-    // a lane pair with no idle owed, because only the next start column can
-    // then complete the pair. The continuation rows of all ports together
+    // over for long. A port at a boundary stalls in the gap, unless the
+    // frame's terminate is the first word of a lane pair with no idle owed,
+    // because only the next start column can then complete the pair. The
+    // packer raises start_due for that case once the frame's last row is
+    // held. Above one lane a row lasts two to four windows, which is often
+    // too short for that warning, so a port of two or more lanes whose next
+    // row is a first row competes by key with the continuing frames once
+    // its words run low. A 1-lane port stays in class 1 there, because its
+    // continuing frames have no key limit and ran dry when boundary ports of
+    // lower key took their reads. The continuation rows of all ports together
     // never need more than one read a cycle, because eight lanes take at most
     // one full row a cycle.
     //
@@ -570,7 +578,8 @@ module read_scheduler #(
             key_read[p]   = supply_key(words_q[p] + WORD_BITS'(16), words_taken[p], cfg_lanes[p]);
             key[p]        = read[p] ? key_read[p] : key_idle[p];
 
-            if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY | cut_q[p]))
+            if ((inside_w[p] | start_due[p]) & (cfg_lanes[p] == 2'd0 | key[p] <= URGENT_KEY | cut_q[p]) |
+                ~inside_w[p] & key[p] <= BOUNDARY_KEY & cfg_lanes[p] != 2'd0)
                                             rank_next[p] = {2'd0, key[p]};
             else if (boundary[p] | ~inside_w[p] & key[p] <= BOUNDARY_KEY)
                                             rank_next[p] = {2'd1, key[p]};
