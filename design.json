@@ -86,6 +86,8 @@
       "+test=readygap,oddlong,oddshort",
       "+test=fullrate",
       "+test=storedgap,frameends,ratedgap",
+      "+test=pairstart +seed=9",
+      "+test=storedwide +seed=28",
       "+test=reenable +stop_wait=200"
     ]
   },

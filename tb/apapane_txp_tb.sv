@@ -154,6 +154,7 @@ module apapane_txp_tb;
   localparam int          LANE_DEPTH            = 64;
   localparam int          REQ_DEPTH             = 4096;
   localparam int          BEAT_DEPTH            = 512;
+  localparam int          WORD_DEPTH            = 128;
 `ifdef APAPANE_STAGING_WORDS
   localparam int          STAGING_WORDS         = `APAPANE_STAGING_WORDS;
 `else
@@ -161,6 +162,8 @@ module apapane_txp_tb;
 `endif
   localparam int          READY_MARGIN          = 48;
   localparam int          READY_COUNTED         = 16;
+  localparam int          GAP_READY_MARGIN      = 8;
+  localparam int          STORE_LATENCY         = 4;
   localparam int          LATENCY_BOUND         = 8;
   localparam int          STATUS_WAIT           = 40;
   localparam int          DRY_REPORTS           = 10;
@@ -183,6 +186,7 @@ module apapane_txp_tb;
   int               phase_error_base = 0;
   string            phase_first_error = "";
   longint unsigned  seed          = 64'd1;
+  int               gap_ready_margin = GAP_READY_MARGIN;
   real              core_period   = 0.8889;
   real              core_half     = 0.44445;
   real              watchdog_ns   = 60000.0;
@@ -297,7 +301,6 @@ module apapane_txp_tb;
   int               ps_term_n [8];
   int               ps_idles [8];
   longint unsigned  ps_term_cycle [8];
-  longint unsigned  ps_term_counted [8];
   int               ps_gap_floor_epoch [8];
   int               ps_gap_port_epoch [8];
   logic [1:0]       ps_gap_floor_low [8];
@@ -311,6 +314,9 @@ module apapane_txp_tb;
   longint unsigned  ps_start_counted [8];
   longint unsigned  ps_last_beat_cycle [8];
   longint unsigned  ps_last_beat_counted [8];
+  int               ps_stream_words [8];
+  longint unsigned  ps_stream_cycle [8][WORD_DEPTH];
+  longint unsigned  ps_gap_place_cycle [8];
 
   // Deletion requests per port
   longint unsigned  counted [8];
@@ -613,6 +619,8 @@ module apapane_txp_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("gap_ready_margin=%d", gap_ready_margin))
+      $display("RUN gap_ready_margin=%0d", gap_ready_margin);
     trace_reg   = $test$plusargs("trace_reg");
     trace_lanes = $test$plusargs("trace_lanes");
     if ($value$plusargs("period_ns=%f", core_period))
@@ -663,6 +671,8 @@ module apapane_txp_tb;
         "ratedgap":   bench.test_ratedgap();
         "frameends":  bench.test_frameends();
         "resetload":  bench.test_resetload();
+        "pairstart":  bench.test_pairstart();
+        "storedwide": bench.test_storedwide();
         default:      bench.fail($sformatf("unknown test %s", phases[index]));
       endcase
       if (phases.size() > 1)

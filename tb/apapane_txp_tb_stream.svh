@@ -16,7 +16,6 @@
     ps_term_n[port]     = 0;
     ps_idles[port]      = 0;
     ps_term_cycle[port] = 0;
-    ps_term_counted[port] = 0;
     ps_kept_count[port] = 0;
     ps_any_kept[port]   = 1'b0;
     ps_pair[port]       = 0;
@@ -24,6 +23,8 @@
     ps_start_counted[port]     = 0;
     ps_last_beat_cycle[port]   = '1;
     ps_last_beat_counted[port] = '1;
+    ps_stream_words[port]      = 0;
+    ps_gap_place_cycle[port]   = '1;
 
     // Underrun accounting
     acc_beats[port]     = 0;
@@ -355,8 +356,7 @@
   // Stream parser
   // ===========================================================================
 
-  function automatic void close_gap(int port, longint unsigned next_done, longint unsigned next_done_counted,
-                                    longint unsigned start_cycle);
+  function automatic void close_gap(int port, longint unsigned next_done, longint unsigned start_cycle);
     int          owed;
     int          idles;
     int          removed;
@@ -373,10 +373,11 @@
     floor_max = int'(ps_gap_floor_high[port] > floor_high ? ps_gap_floor_high[port] : floor_high);
     uncertain = ps_gap_floor_epoch[port] != floor_epoch || floor_low != floor_high ||
                 ps_gap_port_epoch[port] != port_epoch[port] || req_uncertain[port];
-    // Words placed before a lane stall wait in the staging buffers, so the
-    // margin is also kept in counted cycles.
-    ready_in_time = next_done != '1 && next_done + READY_MARGIN <= ps_term_cycle[port] &&
-                    next_done_counted + READY_COUNTED <= ps_term_counted[port];
+    // The frame is stored up to STORE_LATENCY cycles after its last beat is
+    // accepted, and it must then be ready the margin ahead of the earliest
+    // cycle in which the gap can be placed.
+    ready_in_time = next_done != '1 && ps_gap_place_cycle[port] != '1 &&
+                    longint'(next_done) + longint'(STORE_LATENCY + gap_ready_margin) <= longint'(ps_gap_place_cycle[port]);
     checked_gaps[port]++;
 
     if (idles < (floor_min < owed ? floor_min : owed))
@@ -389,8 +390,8 @@
     if (ready_in_time && !uncertain) begin
       exact_gaps[port]++;
       if (idles > owed)
-        fail($sformatf("port %0d: gap before seq %0d has %0d idle columns, owed %0d, although the frame was stored at cycle %0d and the terminate left at cycle %0d",
-                       port, ps_seq[port], idles, owed, next_done, ps_term_cycle[port]));
+        fail($sformatf("port %0d: gap before seq %0d has %0d idle columns, owed %0d, although the last beat was accepted at cycle %0d, the gap could first be placed at cycle %0d and the terminate left at cycle %0d",
+                       port, ps_seq[port], idles, owed, next_done, ps_gap_place_cycle[port], ps_term_cycle[port]));
       removed = idles < owed ? owed - idles : 0;
       for (int kept = 0; kept < ps_kept_count[port]; kept++) begin
         latency_checks[port]++;
@@ -449,7 +450,7 @@
       exp_head[port]++;
     end
     if (previous == ST_GAP)
-      close_gap(port, done, done_counted, at_cycle);
+      close_gap(port, done, at_cycle);
     else
       served_high[port] = req_total[port];
     ps_word[port] = 0;
@@ -465,6 +466,7 @@
 
   function automatic void end_frame(int port, int n, longint unsigned at_cycle, bit underrun);
     int offset;
+    int lead;
     if (!underrun) begin
       frames_done[port]++;
       if (ps_len[port] > 128 * cfg_force[port][19:12])
@@ -485,6 +487,16 @@
     ps_kept_count[port]      = 0;
     ps_any_kept[port]        = 1'b0;
     ps_term_cycle[port]      = at_cycle;
+
+    // Earliest placement of the gap
+    // The gap's first column is the next stream word. A word that lies before
+    // the port's first word leaves the cycle unknown, so the gap is not judged.
+    lead = port_lanes[port] * (STAGING_WORDS + 6);
+    if (ps_stream_words[port] >= lead)
+      ps_gap_place_cycle[port] = ps_stream_cycle[port][(ps_stream_words[port] - lead) % WORD_DEPTH];
+    else
+      ps_gap_place_cycle[port] = '1;
+
     ps_gap_floor_epoch[port] = floor_epoch;
     ps_gap_port_epoch[port]  = port_epoch[port];
     ps_gap_floor_low[port]   = floor_low;
@@ -513,6 +525,11 @@
     int frame;
     int n;
     frame = -1;
+
+    // Transfer cycles of recent words
+    ps_stream_cycle[port][ps_stream_words[port] % WORD_DEPTH] = at_cycle;
+    ps_stream_words[port]++;
+
     if (code inside {4'h4, 4'h5, 4'h6, 4'h7}) begin
       fail($sformatf("port %0d: reserved column code %0h (word %016h)", port, code, value));
       return -1;
@@ -564,7 +581,6 @@
                            port, ps_seq[port], value, terminate_word(port, n)));
           if (ps_len[port] % 128 != 0)
             done_beats[port]++;
-          ps_term_counted[port] = at_counted;
           end_frame(port, n, at_cycle, 1'b0);
         end else if (code == CODE_ERROR) begin
           if (value != ERROR_WORD)
@@ -603,7 +619,6 @@
         frame = ps_frame_id[port];
         if (code != 4'h8 || value != 64'h0707_0707_0707_07FD)
           fail($sformatf("port %0d: error column followed by code %0h word %016h", port, code, value));
-        ps_term_counted[port] = at_counted;
         end_frame(port, 0, at_cycle, 1'b1);
       end
       default: ;

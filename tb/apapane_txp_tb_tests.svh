@@ -1919,6 +1919,53 @@
   endtask
 
   // ===========================================================================
+  // pairstart: a 400G port beside two 200G ports at full offer
+  // ===========================================================================
+
+  task automatic test_pairstart();
+    layout_clear();
+    layout[0] = cfg_word(1, 0, 33, 5);
+    layout[2] = cfg_word(1, 33, 33, 5);
+    layout[4] = cfg_word(2, 66, 33, 5);
+    for (int port = 0; port < 8; port++) begin
+      len_min[port] = 64;
+      len_max[port] = 250;
+    end
+    bring_up(2'd2, 8'h15);
+    wait_core(4000);
+    quiet_and_check(8'h15);
+
+    for (int port = 0; port <= 4; port += 2)
+      expect_min($sformatf("port %0d frames sent", port), frames_done[port], 225 * port_lanes[port]);
+  endtask
+
+  // ===========================================================================
+  // storedwide: exact gaps of two 400G ports whose reads are the narrow point
+  // ===========================================================================
+
+  task automatic test_storedwide();
+    layout_clear();
+    layout[0] = cfg_word(2, 0, 37, 0);
+    layout[4] = cfg_word(2, 37, 91, 0);
+    for (int port = 0; port < 8; port++) begin
+      len_min[port] = 64;
+      len_max[port] = 300;
+    end
+    bring_up(2'd0, 8'h11);
+
+    // Requests stay below 15 pending, because the bench gives up its exact
+    // gap and latency checks once the port's count may have saturated.
+    capped_requests(4000, 16, 14, 8'h11);
+    quiet_and_check(8'h11);
+
+    // Checks made
+    for (int port = 0; port <= 4; port += 4) begin
+      expect_min($sformatf("port %0d gaps checked exactly", port), exact_gaps[port], 300);
+      expect_min($sformatf("port %0d idle columns checked for deletion latency", port), latency_checks[port], 250);
+    end
+  endtask
+
+  // ===========================================================================
   // frameends: underrun ends and short frames with every lane ready
   // ===========================================================================
 

@@ -23,7 +23,7 @@ tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     tests=(workload ports8 mixed,drainpair resets,resetload delete,gaps backtoback,banks registers,fabric
            longframe,oddrows,fitrows readygap,oddlong,oddshort fullrate storedgap,frameends,ratedgap
-           "reenable +stop_wait=200")
+           "pairstart +seed=9" "storedwide +seed=28" "reenable +stop_wait=200")
 fi
 
 build=build/tb/$name
