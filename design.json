@@ -80,14 +80,12 @@
       "+test=mixed,drainpair",
       "+test=resets,resetload",
       "+test=delete,gaps",
-      "+test=backtoback,banks",
+      "+test=backtoback,banks,pairstart",
       "+test=registers,fabric",
       "+test=longframe,oddrows,fitrows",
       "+test=readygap,oddlong,oddshort",
       "+test=fullrate",
-      "+test=storedgap,frameends,ratedgap",
-      "+test=pairstart +seed=9",
-      "+test=storedwide +seed=28",
+      "+test=storedgap,frameends,ratedgap,storedwide",
       "+test=reenable +stop_wait=200"
     ]
   },

@@ -444,13 +444,13 @@ module apapane_txp_tb;
       return z ^ (z >> 31);
     endfunction
 
-    function automatic void seed_streams();
-      rng_state[RNG_MAC]  = seed ^ 64'h1111;
-      rng_state[RNG_PCS]  = seed ^ 64'h2222;
-      rng_state[RNG_FAB]  = seed ^ 64'h3333;
-      rng_state[RNG_REG]  = seed ^ 64'h4444;
-      rng_state[RNG_TEST] = seed ^ 64'h5555;
-      rng_state[RNG_DATA] = seed ^ 64'h6666;
+    function automatic void seed_streams(longint unsigned offset = 0);
+      rng_state[RNG_MAC]  = (seed + offset) ^ 64'h1111;
+      rng_state[RNG_PCS]  = (seed + offset) ^ 64'h2222;
+      rng_state[RNG_FAB]  = (seed + offset) ^ 64'h3333;
+      rng_state[RNG_REG]  = (seed + offset) ^ 64'h4444;
+      rng_state[RNG_TEST] = (seed + offset) ^ 64'h5555;
+      rng_state[RNG_DATA] = (seed + offset) ^ 64'h6666;
     endfunction
 
     function automatic longint unsigned rand64(int stream);

@@ -1923,6 +1923,9 @@
   // ===========================================================================
 
   task automatic test_pairstart();
+    // Streams of seed + 22, so that the sign-off run is a load whose lanes
+    // ran dry on commit 4f43919
+    seed_streams(22);
     layout_clear();
     layout[0] = cfg_word(1, 0, 33, 5);
     layout[2] = cfg_word(1, 33, 33, 5);
@@ -1944,6 +1947,9 @@
   // ===========================================================================
 
   task automatic test_storedwide();
+    // Streams of seed + 6, so that the sign-off run is a load that placed an
+    // idle column not owed on commit 4f43919
+    seed_streams(6);
     layout_clear();
     layout[0] = cfg_word(2, 0, 37, 0);
     layout[4] = cfg_word(2, 37, 91, 0);

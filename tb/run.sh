@@ -21,9 +21,9 @@ shift $((OPTIND - 1))
 # bench plusargs of design.json ("reenable +stop_wait=200").
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload ports8 mixed,drainpair resets,resetload delete,gaps backtoback,banks registers,fabric
-           longframe,oddrows,fitrows readygap,oddlong,oddshort fullrate storedgap,frameends,ratedgap
-           "pairstart +seed=9" "storedwide +seed=28" "reenable +stop_wait=200")
+    tests=(workload ports8 mixed,drainpair resets,resetload delete,gaps backtoback,banks,pairstart registers,fabric
+           longframe,oddrows,fitrows readygap,oddlong,oddshort fullrate storedgap,frameends,ratedgap,storedwide
+           "reenable +stop_wait=200")
 fi
 
 build=build/tb/$name
