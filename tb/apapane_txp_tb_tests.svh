@@ -278,28 +278,36 @@
     $display("FIGURE min_port_gbps_fullrate %.1f", slowest);
     note($sformatf("ingress took %0d beats in %0d cycles", beats_total - beats_before, cycle - cycle_before));
 
-    // Underrun of port 5 in service
+    // Underruns of port 5 in service
     // A 9000-byte frame fills the region, so it starts before its last beat
-    // and runs out of rows while the MAC holds it. All ports, port 5 too,
-    // then go on at full rate.
+    // and runs out of rows while the MAC holds it. Before each, port 5 sends
+    // frames of one or two rows for a while, so that the row lengths that
+    // the scheduler follows vary. All ports, port 5 too, then go on at full
+    // rate.
     underrun_allowed[5] = 1'b1;
-    len_min[5] = 9000;
-    len_max[5] = 9000;
-    waited = 0;
-    while (!(mac_open[5] && mac_beat[5] == 30) && waited < 8000) begin
-      wait_core(1);
-      waited++;
+    for (int round = 0; round < 3; round++) begin
+      len_min[5] = 65;
+      len_max[5] = 140;
+      wait_core(2000);
+      len_min[5] = 9000;
+      len_max[5] = 9000;
+      waited = 0;
+      while (!(mac_open[5] && mac_beat[5] == 30) && waited < 8000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (!mac_open[5])
+        fail("bench could not hold a 9000-byte frame of port 5 open");
+      mac_hold[5] = 1'b1;
+      len_min[5]  = 64;
+      len_max[5]  = 1518;
+      wait_core(300);
+      mac_hold[5] = 1'b0;
+      wait_core(1000);
+      if (underruns_seen[5] != round + 1)
+        fail($sformatf("port 5: %0d underruns seen after %0d stalls in service", underruns_seen[5], round + 1));
     end
-    if (!mac_open[5])
-      fail("bench could not hold a 9000-byte frame of port 5 open");
-    mac_hold[5] = 1'b1;
-    len_min[5]  = 64;
-    len_max[5]  = 1518;
-    wait_core(300);
-    mac_hold[5] = 1'b0;
-    wait_core(3000);
-    if (underruns_seen[5] != 1)
-      fail($sformatf("port 5: %0d underruns seen after the stall in service, expected 1", underruns_seen[5]));
+    wait_core(2000);
 
     quiet_and_check(8'hFF);
     for (int port = 0; port < 8; port++)
