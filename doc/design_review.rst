@@ -448,21 +448,21 @@ Y2    8 lanes, regions of 2 to 5 rows      Serious   Open, listed in signoff/pen
       of 12 seeds per ROWS, on commit
       a72877a as well, and at ROWS 7 in 4
       of 12 there only
-Y3    Ports 0 and 2 at 2 lanes, port 4 at  Serious   Open, the class of banks seeds 14 and 56  banks, a listed seed class
-      4 lanes (ROWS 33, THRESHOLD 5), gap            (signoff/pending, bench_other_seeds).
-      floor 2, frames of 64 to 250 bytes:            Block Specification, section 3.2, no
-      a frame that starts as the                     longer says that such a port makes up a
-      completer of a lone terminate with             lost read in the next cycle
+Y3    Ports 0 and 2 at 2 lanes, port 4 at  Serious   Fixed by commit 1899cb5: at four lanes    pairstart, which fails on
+      4 lanes (ROWS 33, THRESHOLD 5), gap            such a start needs the frame's last row   commit 4f43919, and banks
+      floor 2, frames of 64 to 250 bytes:            or first two rows held (Block             (seeds 14 and 56 failed)
+      a frame that starts as the                     Specification, section 3.4). pairstart
+      completer of a lone terminate with             and banks pass seeds 1 to 100
       only its first row held gets no
       read for five cycles, and lanes 4
       and 5 run dry (2 of 30 seeds, 0 on
       commit a72877a; 4 of 205 random
       layouts, 3 there)
-Y4    storedgap,frameends seed 41: an      Serious   Open, listed in signoff/pending           Review runs
-      idle column above the floor sent               (bench_other_seeds). Seeds 1 to 40 and
-      while 18 deletion requests were 8              42 to 60 pass
-      counted cycles old, only 17 served
-      (gap before seq 247)
+Y4    storedgap,frameends seed 41: an      Serious   Open, listed in signoff/pending           storedwide, which fails on
+      idle column above the floor sent               (bench_other_seeds). Commit 1899cb5       commit 4f43919; the seed
+      while 18 deletion requests were 8              mends the same cause at four lanes        sweep of storedgap,frameends
+      counted cycles old, only 17 served             (storedwide passes seeds 1 to 100), and
+      (gap before seq 247)                           seed 41 still fails at one lane
 Y5    oddshort seeds 1 to 5: 31 to 38      None      No fault in the RTL. The bench forbade    oddshort
       underruns, each after beats refused            every underrun in that run; it now
       with the region full and with the              applies the rules of sections 7.1 and

@@ -194,14 +194,21 @@ bytes. The Apapane-TXP Block Specification, section 3.3, gives the proof.
 ------------------------
 
 An enabled port sends idle columns whenever it has no frame ready to start.
-A frame is ready once it is stored in full (section 7.1). Waiting idle
+A frame is ready once it is stored in full (section 7.1), which is at most
+four cycles after its last beat is accepted (section 7.2). Waiting idle
 columns follow the owed ones and are not part of the deficit count, so ``D``
-is the same whatever their number. In a stream where every frame is ready
-before the previous frame's owed gap is placed, a gap holds exactly ``I``
-idle columns less its deletions, and the running sum of ``G - 12`` plus 8
-for each deleted column lies within -7 to 0 after every gap. Columns are
-placed at most ``k`` x (``LANE_STAGING_WORDS`` + 6) words ahead of their
-transfer (section 7.2).
+is the same whatever their number.
+
+Columns are placed at most ``k`` x (``LANE_STAGING_WORDS`` + 6) words ahead
+of their transfer. A gap can therefore first be placed in the cycle in which
+the port transfers the word that lies ``k`` x (``LANE_STAGING_WORDS`` + 6)
+words before the gap's first column, which is the column after the
+terminate column. In a stream where every frame is ready at least 8 cycles
+before the previous frame's owed gap can first be placed, a gap holds
+exactly ``I`` idle columns less its deletions, and the running sum of
+``G - 12`` plus 8 for each deleted column lies within -7 to 0 after every
+gap. A frame that is ready later can follow waiting idle columns, as it
+would if the MAC had offered it later.
 
 Between a frame's last lane pair and the next start column, a lane may hold
 ``pcs_valid`` low. Such cycles carry no column.

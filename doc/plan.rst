@@ -279,6 +279,17 @@ previous frame's lone terminate skips this rule, so at eight lanes it is
 placed that way only once its last row or its first two rows are held, and a
 waiting idle column completes the pair otherwise.
 
+Below eight lanes a frame starts once its last row is held and, while
+another frame is ready, the row after it too, so that the next frame's first
+row is at hand if the terminate is the first word of a lane pair. At four
+lanes a row lasts two windows, which is shorter than a read, so a frame
+starts only once the four rows after its last row are held, and a frame
+whose start column completes a lone terminate is placed that way only once
+its last row or its first two rows are held, as at eight lanes. A read takes
+three cycles from R1 to its slot, and a frame of one or two rows ends within
+four windows, so the short frames behind it that complete lone terminates in
+turn must find their first rows already held. The four rows cover them.
+
 Before a row enters a slot, R3 converts its terminate word. For a last row
 with ``m`` full words and ``n`` bytes over, word ``m`` becomes the terminate
 column at ``n``, so the slot holds the frame's words exactly as they are sent.
@@ -398,7 +409,9 @@ Class  Ports
 =====  ==================================================================
 0      the next row continues a frame or the packer signals ``start_due``,
        at one lane or in a frame read before its last row was stored
-       whatever the key, otherwise with a key of at most 12
+       whatever the key, otherwise with a key of at most 12, or, at two
+       lanes or more, the next row is a frame's first row and the key is
+       at most 8
 1      slots end on a frame boundary with at most one frame end held, or
        the next row is a frame's first row and the key is at most 8
 2      every other port
@@ -413,9 +426,14 @@ at any lane count, because its rows must reach the slots within the margin U
 derived below. A port whose next row is a first row ranks in class 1 once
 its key falls to 8, even with several frame ends held, because a deletion
 request can still remove the idle columns owed before its last terminate and
-call for the next first row within a few cycles. It stays behind the ports
-inside frames, so that ports with few words left cannot take every read from
-them.
+call for the next first row within a few cycles. At two lanes or more it
+ranks in class 0 instead and competes by key with the ports inside frames,
+because a row lasts at most four windows there and ``start_due``, which rises
+only once the frame's last row is held, comes too late to fetch the next
+frame's first rows while the reads are saturated. A 1-lane port stays in
+class 1, behind the ports inside frames, because a 1-lane port inside a frame
+holds up to 24 cycles of words under a key that stops at 15, and boundary
+ports of lower key would take its reads until its lane ran dry.
 
 A 1-lane port has no key limit. It becomes eligible with three rows held,
 about 22 cycles of words, and its row must be read about 5 cycles before
@@ -439,9 +457,11 @@ the first four places of the queue or at R3, so ``start_due`` rises as soon
 as the last of those frames is held, not only once the frames before it are
 sent. At a gap floor of 0 an owed idle column counts as not owed when pending
 deletion requests, and one request more that can still arrive, will remove
-it. The signal is held through the one gap window between two frames. A
-port at a boundary is otherwise served after the continuing frames, since a
-late first row only lengthens a gap. The order is kept as a registered
+it. Along the chain, two pending requests are not used up, because the rate
+adapter reports no count above two and more can be pending. The signal is held
+through the one gap window between two frames. A 1-lane port at a boundary
+is otherwise served after the continuing frames, since a late first row
+only lengthens a gap. The order is kept as a registered
 matrix, so the choice at R1 is two gate levels deep.
 
 With every lane ready and eight 1-lane ports of short frames, the reads are
@@ -865,14 +885,21 @@ Run                      Purpose                                                
                          1 with a beat offered whenever ``in_ready`` allows
 ``fitrows``              frames of 64 to 250 bytes that fit regions of 2 to 4 rows  Y1
                          held, at threshold 0, with no underrun allowed
+``pairstart``            a 4-lane port beside two 2-lane ports at threshold 5 and   Y3
+                         full offer, whose frames start as completers of lone
+                         terminates
+``storedwide``           exact gaps and deletion latency of two 4-lane ports whose  Y4
+                         reads are the narrow point, with random requests
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and
 each starts with every port drained, the stimulus at its starting values and
-its random streams seeded afresh. Every test can also be run alone. The
-sign-off list groups the tests into twelve runs, among them ``delete,gaps``,
-``backtoback,banks``, ``longframe,oddrows,fitrows``,
-``readygap,oddlong,oddshort`` and ``storedgap,frameends,ratedgap``, and runs
+its random streams seeded afresh. Every test can also be run alone.
+``pairstart`` and ``storedwide`` seed their streams from the run's seed plus
+22 and plus 6. The sign-off list groups the tests into twelve runs, among
+them ``delete,gaps``, ``backtoback,banks,pairstart``,
+``longframe,oddrows,fitrows``, ``readygap,oddlong,oddshort`` and
+``storedgap,frameends,ratedgap,storedwide``, and runs
 ``reenable`` with ``+stop_wait=200``, which gives up each round's wait for
 the MAC to close port 1's open frame after 200 cycles instead of 20,000.
 ``make -f tb/bench.mk bench-long`` runs the full ``reenable``. No run is a
@@ -897,8 +924,9 @@ or new, and traffic must pass on its ports.
 The ``fullrate`` run offers a beat in every cycle in which a port is ready,
 with store and forward, frame lengths uniform over 64 to 1518 bytes and every
 lane ready, and gives the rate of its slowest port. After the measured
-window, port 5 is given a 9000-byte frame that fills its region, and the MAC
-holds it until the frame underruns. Every port then runs on for 3000 cycles.
+window, port 5 sends frames of 65 to 140 bytes for 2,000 cycles and is then
+given a 9000-byte frame that fills its region, which the MAC holds until the
+frame underruns, three times over. Every port then runs on for 2,000 cycles.
 
 The ``readygap`` run also offers a beat in every cycle in which
 ``in_ready[0]`` is high, with every lane ready. Port 0 at 8 lanes sends 150
@@ -924,6 +952,14 @@ on every port. A lane that has carried a word of a frame must not drop
 the three cycles before, so a stall and the three cycles after it are not
 counted. A frame that ends in an underrun is held to the same rule, around
 its error column and up to its terminate column.
+
+Every run also checks each gap against section 5.3 of the Interface
+Specification. A gap must hold exactly its owed idle columns less its
+deletions when the next frame's last beat was accepted at least 12 cycles
+before the gap could first be placed, which is 4 cycles to store it and the
+margin of 8. The bench takes that cycle as the transfer cycle of the port's
+word ``k`` x (``LANE_STAGING_WORDS`` + 6) words before the gap's first
+column. The plusarg ``+gap_ready_margin=N`` replaces the margin for studies.
 
 The register port's RTL holds immediate assertions, active in every run, that
 the load enables of the set in force and of the snapshot (``clk_core``) and of
