@@ -50,6 +50,8 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 039  54290b8     sign-off            -1521.1   -12,550   -130.8     1,392     1,046      170,745  25,872
 040  a72877a     GDS                 -1136.4   -10,698   -84.5      812       303        171,467  25,940
 041  4f43919     global route        -1153.6   -11,282   -68.0      1,035     -          191,929  29,921
+042  4f43919     clock stage, stop   -         -         -          -         -          191,929  29,921
+043  1899cb5     GDS                 -1579.3   -16,304   -154.1     1,912     1,286      191,529  29,883
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -131,7 +133,14 @@ figures as run 036 does. Run 040 takes the RTL of commit a72877a, with the
 spare-lead drain, the disabled port's lane pair and the ``start_due`` mend,
 through the same flow from an empty build folder to the GDS and the
 hand-off views, and gives the figures that run 038 gives
-(``runs/040_spare_lead.rst``).
+(``runs/040_spare_lead.rst``). Run 041 took the four-slot RTL of commit
+4f43919 to its global route and was stopped after the first iteration of
+detailed routing (``runs/041_four_slots.rst``). Run 042 rebuilt it and was
+stopped in its clock stage to free the cores for run 043, which takes the
+RTL of commit 1899cb5, with the start and read-order mends at four lanes,
+through the same flow on thirteen threads from an empty build folder to the
+GDS and the hand-off views, and gives the figures that run 040 gives
+(``runs/043_lead_mends.rst``).
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the
@@ -178,3 +187,8 @@ um2, 53.3% of the core of the frozen die against the 48% +/- 2 of the
 floorplan target. The RTL freeze moves to the four-slot RTL (commit
 4f43919 for run 041), and the die follows its area at 370.170 x 246.780 um
 (commit b87af5b).
+
+The runs ``pairstart`` and ``storedwide`` are reasons of the same kind.
+Commit 1899cb5 changes the start rule and read order of 4-lane ports, adds
+a few gates and leaves the synthesized area at 29,883.1 um2 (47.9% of the
+core), so the die stays (run 043).

@@ -9,29 +9,29 @@ fabric bus crosses the block through two pipeline stages. The block is one
 flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 64x28 SRAM macros.
 
-![Globally routed layout of run 041, cells only](runs/041_four_slots.png)
+![Routed layout of run 043](runs/043_lead_mends.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is that of commit 4f43919, which
-mends three stream faults of the RTL of commit a72877a: the dry lanes of an
-8-lane port in a region with an odd number of rows, the dry lane of eight
-1-lane ports at full rate, and the idle column not owed before a frame
-stored long before its turn. Later commits change only the bench, comments
-and documents. Its layout, run 041, takes that RTL on a die grown for the
-fourth row slot of each port number (370.170 x 246.780 um); it reached
-global routing (-1153.6 ps of setup and -68.0 ps of hold at SS, 1,035
-overflow), with every CI check of the placed design passing, and was stopped
-after the first iteration of detailed routing, so it has no GDS (runs/041_four_slots.rst). The
-last finished layout before it, run 040 (RTL of commit a72877a), reached the
-GDS and the hand-off views (runs/040_spare_lead.rst), and a partial sign-off
-run on its GDS (`lvs` and `drc` only) read 56 shorts and 6 DRC markers. The
-last full sign-off run, run 039, read run 038 (the RTL of commit 54290b8)
-and ended SIGNOFF OPEN: 19 checks passed, and `mutants`, `size`, `routing`,
-`ir`, `drc`, `lvs`, `slack`, `clocks` and `electrical` stayed open, each
-with its row in `signoff/pending` (runs/039_wrap_drain_signoff.rst). No full
-sign-off run has read a layout of the current RTL. Each figure below names
-its run; the run table and records are in `runs/`.
+The design is **not signed off**. The RTL is that of commit 1899cb5. It
+keeps the mends of commit 4f43919 for the dry lanes of an 8-lane port in a
+region with an odd number of rows and of eight 1-lane ports at full rate,
+and mends the dry lanes of a 4-lane port whose frame starts as the
+completer of a lone terminate. It also mends the idle column not owed
+before a frame stored long before its turn at four lanes, but not at one
+lane (open below). Later commits change only the bench and the documents.
+Its layout, run 043, takes that RTL on the die of commit b87af5b
+(370.170 x 246.780 um) to the GDS and the hand-off views with every net
+routed, but with 1,912 global route overflow, 1,286 violations left by
+detailed routing and -1579.3 ps of setup and -154.1 ps of hold at SS
+(runs/043_lead_mends.rst). It is the last finished layout; the one before
+it, run 040, held the RTL of commit a72877a. The last full sign-off run,
+run 039, read run 038 (the RTL of commit 54290b8) and ended SIGNOFF OPEN:
+19 checks passed, and `mutants`, `size`, `routing`, `ir`, `drc`, `lvs`,
+`slack`, `clocks` and `electrical` stayed open, each with its row in
+`signoff/pending` (runs/039_wrap_drain_signoff.rst). No full sign-off run
+has read a layout of the current RTL. Each figure below names its run; the
+run table and records are in `runs/`.
 
 Closed:
 
@@ -42,11 +42,13 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  twelve sign-off runs in about 63 s that all pass with their default
-  seed (commit 829dc29). Every run checks the lane rule of section
-  5.1 on every port, under lane stalls and around underruns, and the
-  register port's assertions check in every run that the crossing's load
-  enables change only at a rising edge of their own clock.
+  twelve sign-off runs in about 64 s that all pass with their default
+  seed (commit 1ef0d47). Every run checks the lane rule of section
+  5.1 on every port, under lane stalls and around underruns, and every
+  gap against section 5.3 with its margin of 8 cycles before the gap can
+  first be placed, and the register port's assertions check in every run
+  that the crossing's load enables change only at a rising edge of their
+  own clock.
 - The configuration and status crossings load a whole set or none at any
   reset edge: each half takes the crossing reset through a `sync_bit`
   (commit b0268d8), and every reset path is bounded by the clock that it
@@ -59,7 +61,7 @@ Closed:
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
   `exceptions` passed on the layouts of runs 035 and 038 (runs 036 and
   039), and `sdc`, `constrained` and `exceptions` pass on the placement of
-  the current RTL (`signoff run --early` on run 041).
+  the current RTL (`signoff run --early` on the placement of run 043).
 - An 8-lane port sends frames longer than its region whole, with its lanes
   valid, from every region of 6 rows or more, while the MAC offers each
   beat as soon as `in_ready` allows. A region with an odd number of rows
@@ -68,7 +70,8 @@ Closed:
   Specification, section 7.1). Run `oddlong`, which fails on commit
   a72877a with 480 to 715 dry stretches in its 7-row rounds, passes seeds
   1 to 20, and `longframe,oddrows`, whose seeds 53 and 76 failed on commit
-  a72877a, passes seeds 1 to 100. A 5-row region now holds 4 rows and ends
+  a72877a, passes seeds 1 to 60 on commit 1899cb5 (1 to 100 on commit
+  8899483). A 5-row region now holds 4 rows and ends
   such frames in underruns, as the section allows. The ingress refuses a
   beat with room only while the port's lead can spare it (commit 49a9514,
   run `readygap`, seeds 1 to 20).
@@ -76,14 +79,18 @@ Closed:
   has four row slots (commit 66a3ac6), so a 1-lane port becomes eligible
   for its next row with about 22 cycles of words held, against 14 before.
   `fullrate` passes seeds 1 to 40 (seed 6 failed on commit a72877a).
-- A frame stored before its turn follows exactly its owed gap: `start_due`
-  predicts a lone terminate through up to three frame ends held, with
-  pending deletion requests and one more counted (commits a12ceef, d40c102
-  and a8455ae), and a port whose next row is a first row ranks with the
-  ports at a boundary once its key falls to 8 (commit 4b72c13).
-  `storedgap,frameends` passes seeds 1 to 40 (39 failed on commit
-  a72877a), `ratedgap` at the rated lane rate seeds 1 to 10 (9 failed) and
-  `reenable` seeds 1 to 40 (3 failed), and each is a sign-off run now.
+- A 4-lane port keeps its lanes valid inside frames that start as the
+  completers of lone terminates, and its gaps exact when reads are the
+  narrow point (commit 1899cb5, Block Specification, sections 3.4 and
+  3.7). At four lanes such a frame needs its last row or its first two
+  rows held, and a frame starts only once the four rows after it are held.
+  A port of two or more lanes whose next row is a first row ranks by key
+  with the continuing frames once its words run low, and `start_due`'s
+  chain through held frame ends no longer uses up two pending deletion
+  requests. `pairstart`, which runs lanes 4 to 7 dry on commit 4f43919,
+  and `storedwide`, which gave 6 of 30 seeds an idle column not owed or a
+  late deletion there, pass seeds 1 to 100 and are sign-off runs, and
+  `banks` passes seeds 1 to 100 (14 and 56 failed).
 - A port disabled while a frame is open completes a lone terminate's lane
   pair with the waiting idle column in the same cycle (commit 49a9514, run
   `mixed,drainpair`, which fails on commit 54290b8).
@@ -93,71 +100,73 @@ Closed:
   `frameends`). An underrun's error column and terminate column follow the
   last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8, the
   underrun phase of `frameends`).
-- Sign-off `lock`, `design`, `bench` (twelve runs), `coverage` (99.6% of
-  lines and 98.2% of branches) and `mutants` (26 of 30 over all modules,
-  where 26 are needed, and 18 of 20 in control logic) pass on commit
-  829dc29 (layout RTL of commit 4f43919 with the bench of that commit).
+- Sign-off `lock`, `design`, `bench` (twelve runs) and `coverage` (99.6%
+  of lines and 98.2% of branches) pass on the sources of commit 3e4efe2
+  (RTL of commit 1899cb5); `mutants` does not (open below).
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
 - Own checks that sign-off does not make (`make checks`): scan shift
   through every chain, four-state reset simulation, hold-buffer area and
   SLVT share, clock insertion delay and skew with the offset schedule.
-  On the synthesized netlist of run 041 the four-state reset simulation
-  passes. The other checks last ran on the final netlist of run 040: the
-  scan shift passed all 32 chains (39,227 flops), hold buffers (3.84% of
-  the cell area) and SLVT (13.26% of the cells) passed, and the clocks
-  failed (below).
+  On the synthesized netlist of run 043 the four-state reset simulation
+  passes. On its final netlist and database the scan shift passed all 32 chains
+  (47,555 flops), hold buffers (3.71% of the cell area) and SLVT (13.04%
+  of the cells) passed, and the clocks failed (below).
 
 Open (each listed in `signoff/pending` with its figure and cause):
 
-- A 4-lane port can run a lane dry when its next frame's short last row is
-  read a cycle late: `banks` fails seeds 14 and 56 of 1 to 100
-  (`bench_other_seeds`), against 11 and its default seed on commit
-  a72877a.
+- A frame stored long before its turn can still follow an idle column
+  that it does not owe at one lane: `storedgap,frameends` fails seed 41 of
+  1 to 60 with one deletion served late, the form that such a column takes
+  when pending requests removed the owed ones (design review case Y4,
+  `stored_frame_gap`). The class is mended at four lanes.
 - At eight lanes in a region that holds 2 to 5 rows, at gap floor 0 with
   many deletion requests (120 in 1,000 cycles) and frames of 1 to 130
   bytes, lanes run dry inside frames in 4 to 7 of 12 seeds (design review
   case Y2, scratch runs only, also on commit a72877a), not traced
-  (`small_region_deletions`). `storedgap,frameends` fails seed 41 of 1 to
-  60 with one deletion served late (case Y4).
-- The packer unit bench fails its fifteen 8-lane runs, as on commit
-  a72877a, not traced (`packer_unit_8lane`).
-- Size: the synthesized netlist holds 1.6997e+05 cells with buffers and
-  ties aside as sign-off `size` reads it (commit 4f43919, run 041), over
-  the 150,000 of the limits, and 191,929 in all, nearly four times the
-  planned 50,000 cells; the planned size is corrected from the count. The
-  fourth row slot of each port number adds 8,320 flops and about 19,000
-  cells, and the die grew with it to 370.170 x 246.780 um.
-- Setup at SS: -1015.8 ps after detailed placement, -910.1 ps after the
-  clock stage and -1153.6 ps at global route in run 041 (RTL of commit
-  4f43919), with the same worst path from the packer's lane owner
-  registers. -1136.4 ps routed and extracted in run 040, after -1004.9
-  ps at detailed placement, -632.6 ps after the clock stage and -831.0 ps
-  at global route; -1.5211 ns in sign-off on run 038 (run 039), with the
-  configuration transfer 233 ps over its bound. The worst paths are the
-  fan-out of the packer's lane owner registers through chains of repair
-  buffers and the read scheduler's `ahead_q`; the new `lead_spare`
-  register misses by 602.5 ps at placement through the packer's
-  `words_taken` sum (run 040). Buffer trees by location
-  took the chains out (runs 032 and 033) but did not route (run 034), so
-  they are off.
-- Hold: -68.0 ps at SS and -90.2 ps at FF at global route in run 041;
-  -84.5 ps at SS and -99.3 ps at FF routed in run 040; -130.8 ps
-  and -134.0 ps in `func` and -141.2 ps in `shift` in sign-off on run 038
-  (run 039), since no hold repair runs after global routing.
-- Clock tree: insertion 314.5 to 454.6 ps and skew 140.2 ps at SS as the
-  tree of run 041 is built; routed insertion up to 507.2 ps and skew 175.2
-  ps at SS (run 040, `make check-clocks`), over 350 and 80 ps, with four of the ten
-  macros over 10 ps off their listed offsets at SS (all within 100 ps);
-  sign-off's port skew (113.3 ps against 44.4 ps) and clock pin slew
-  (150.7 ps at TT against 60 ps) fail (run 039).
-- Routing: global routing leaves 1,035 overflow after five rounds, 855 of
-  it on M6 (run 041); in run 040, 812, and detailed routing 303 violations
-  after iteration 10, 99 of them shorts. Sign-off read run 038 (1,084 violations) as 1,046
-  markers with 246 shorts (`routing`), 148 shorts (`lvs`) and 4 of 10
-  judged DRC rules broken in the 173 windows that its deck drew (`drc`,
-  run 039).
+  (`small_region_deletions`).
+- Sign-off `mutants`: 25 of 30 over all modules, where 26 are needed (18
+  of 20 in control logic). Mutant 30 (port 5's ring count in the read
+  scheduler) was caught on commit 4f43919 and is not since commit 1899cb5;
+  the three underruns of `fullrate` catch it in 18 of 20 seeds but not the
+  default one. Mutant 11 changes only a port 1 of eight lanes, which the
+  commit rules refuse (`apapane_txp:mutants`).
+- The packer unit bench fails its fifteen 8-lane runs, as on commits
+  4f43919 and a72877a, not traced (`packer_unit_8lane`).
+- Size: the synthesized netlist holds 1.6956e+05 cells with buffers and ties
+  aside as sign-off `size` reads it (run 043), over the 150,000 of the
+  limits, and 191,529 in all, nearly four times the planned 50,000 cells;
+  the planned size is corrected from the count. The fourth row slot of
+  each port number added 8,320 flops and about 19,000 cells, and the die
+  grew with it to 370.170 x 246.780 um.
+- Setup at SS: -1049.8 ps after detailed placement, -792.5 ps after the
+  clock stage, -1166.5 ps at global route and -1579.3 ps routed and
+  extracted in run 043 (RTL of commit 1899cb5); -1136.4 ps routed in run
+  040; -1.5211 ns in sign-off on run 038 (run 039), with the configuration
+  transfer 233 ps over its bound. The worst paths are the fan-out of the
+  packer's lane owner registers and of the read scheduler's `r2_row_q`
+  into `ahead_q` through serial chains of repair buffers. Buffer trees by
+  location took the chains out (runs 032 and 033) but did not route (run
+  034), so they are off.
+- Hold: -154.1 ps at SS and -137.2 ps at FF routed in run 043 (-127.9 and
+  -115.7 ps at global route); -130.8 ps and -134.0 ps in `func` and
+  -141.2 ps in `shift` in sign-off on run 038 (run 039), since no hold
+  repair runs after global routing.
+- Clock tree: insertion 315.6 to 461.1 ps and skew 145.4 ps at SS as the
+  tree of run 043 is built; routed insertion up to 532.9 ps and skew
+  202.5 ps at SS, 376.1 ps and 161.4 ps at FF (run 043, `make
+  check-clocks`), with four of the ten macros over 10 ps off their listed
+  offsets at SS (all within 100 ps), over 350 and 80 ps. Sign-off's port
+  skew (113.3 ps against 44.4 ps) and clock pin slew (150.7 ps at TT
+  against 60 ps) fail on run 038 (run 039).
+- Routing: global routing leaves 1,912 overflow after five rounds, 1,215
+  of it on M6, and detailed routing 1,286 violations after iteration 10,
+  410 of them shorts, most in and beside the macro channels (run 043;
+  812 and 303 in run 040). A partial sign-off run on its GDS reads 191
+  shorts (`lvs`), and the kit's deck on 190 of 950 windows breaks 8 of 11
+  judged rules with 36 markers (`drc`). Sign-off read run 038 (1,084
+  violations) as 1,046 markers with 246 shorts (`routing`, run 039).
 - Static drop: 2.67% on VDD at descriptor macro 0 and 2.79% on VSS
   against 2.5% (run 039).
 - Electrical: 5,723 pins over the slew limit and 3 over their capacitance
@@ -176,7 +185,9 @@ Known weaknesses:
   rows are held, which can add up to about four cycles at a frame start.
   This rule and the two held rows for a frame that completes a lone
   terminate's pair are kept as margin, although two rows and one row
-  cleared the odd-region runs tried.
+  cleared the odd-region runs tried. A 4-lane port starts a frame only
+  once the four rows after it are held while another frame is ready, so it
+  stalls in more gaps than before while reads are short.
 - At eight lanes `in_ready[0]` falls for one cycle after a lane stall or a
   cycle without a beat from the MAC, while the port's lead can spare the
   beat, so the port loses some input rate then. An odd 8-lane region
@@ -186,14 +197,20 @@ Known weaknesses:
   ended in 23 underruns in 2,400 frames against 20 without the refusal
   (design review, case X4, on the RTL of commit 0f7f044, with every row of
   odd regions in use), which section 7.2 allows.
-- The twelve sign-off runs take about 65 s together, over the 40 s that
+- The twelve sign-off runs take about 64 s together, over the 40 s that
   sign-off asks for, since gate-level runs and mutants repeat them. The
   bench's `reenable` run gives up each wait for the MAC to close a stalled
   port's frame without an error, after 200 cycles in the sign-off list.
-- Four mutants over all modules and two in control logic survive sign-off
-  `mutants` without a test that kills them, one of them in the new
-  `start_due` prediction (the owed count of a chained frame end in
-  `packer_port.sv`).
+- Five mutants over all modules and two in control logic survive sign-off
+  `mutants` without a test that kills them at the default seeds, one of
+  them in the `start_due` prediction (the owed count of a chained frame end
+  in `packer_port.sv`).
+- `pairstart` and `storedwide` start their random streams from fixed
+  offsets of the seed (22 and 6), at which their sign-off runs fail on
+  commit 4f43919; their default streams pass there.
+- The bench's gap check takes every frame as stored four cycles after its
+  last beat, the latest that section 7.2 allows, so a gap's real margin can
+  be up to two cycles larger than it judges.
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
@@ -206,27 +223,28 @@ Known weaknesses:
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1015.8 ps placed (TNS -5,021 ns), -910.1 ps after the clock stage, -1153.6 ps at global route (run 041); -1004.9, -632.6 and -831.0 ps (run 040) | runs 041, 040 |
-| | met routed | -1136.4 ps routed (TNS -10,698 ns, run 040); -1.5211 ns in sign-off on run 038 (run 039) | runs 040, 039 |
+| Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1049.8 ps placed (TNS -5,690 ns), -792.5 ps after the clock stage, -1166.5 ps at global route (run 043); -1004.9, -632.6 and -831.0 ps (run 040) | runs 043, 040 |
+| | met routed | -1579.3 ps routed (TNS -16,304 ns, run 043); -1136.4 ps (run 040); -1.5211 ns in sign-off on run 038 (run 039) | runs 043, 040, 039 |
 | Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps on run 038 | run 039 |
-| Hold at SS and FF | met | -52.8 ps at SS and -66.0 ps at FF after the clock stage, -68.0 and -90.2 ps at global route (run 041); -51.6 ps at SS and -59.1 ps at FF after the clock stage, -57.6 and -73.9 ps at global route, -84.5 and -99.3 ps routed (run 040); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off on run 038 (run 039) | runs 041, 040, 039 |
-| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 314.5 to 454.6 ps, skew 140.2 ps at SS as the tree is built, before repair (run 041); 324.4 to 430.6 ps, skew 106.2 ps at SS after the clock stage; latest 507.2 ps, skew 175.2 ps routed at SS (latest 352.2 ps, skew 128.8 ps at FF) | run 040, `make check-clocks` |
-| Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS four are more than 10 ps off their listed offsets, the worst descriptor macro 0 at 41.5 ps against 14.4 ps listed; at FF all agree | run 040, `make check-clocks` |
-| Hold buffers | at most 10% of cell area | 3.7% after the clock stage (run 041); 3.84% routed (run 040) | runs 041, 040 |
-| SLVT share | at most 28% of cells | 12.9% after the clock stage (run 041); 13.26% routed (run 040) | runs 041, 040 |
+| Hold at SS and FF | met | -81.2 ps at SS and -76.6 ps at FF after the clock stage, -127.9 and -115.7 ps at global route, -154.1 and -137.2 ps routed (run 043); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off on run 038 (run 039) | runs 043, 039 |
+| `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 315.6 to 461.1 ps, skew 145.4 ps at SS as the tree is built, before repair (run 043); latest 532.9 ps, skew 202.5 ps routed at SS (latest 376.1 ps, skew 161.4 ps at FF) | run 043, `make check-clocks` |
+| Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS four are more than 10 ps off their listed offsets, the worst descriptor macro 1 at 93.5 ps against 46.0 ps listed; at FF all agree | run 043, `make check-clocks` |
+| Hold buffers | at most 10% of cell area | 3.7% after the clock stage; 3.71% routed, 21,549 buffers (run 043) | run 043 |
+| SLVT share | at most 28% of cells | 13.0% after the clock stage; 13.04% routed (run 043) | run 043 |
 | Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir` on run 038) | run 039 |
-| Global routing | no overflow before detailed routing | 1,035 overflow after 5 rounds, 855 on M6 (run 041); 812 (run 040) | runs 041, 040 |
-| Detailed routing | no violation | 303 violations after iteration 10 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`), 148 shorts (`lvs`) and 4 of 10 judged rules broken in 173 of 864 windows (`drc`) | runs 040, 039 |
-| 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 4f43919 |
-| Slowest of 8 x 100G | at least 100 Gb/s | 118.1 Gb/s (117.0 at depth 2, 119.2 at 6); 125.7 Gb/s at full ingress rate (`fullrate`) | bench `ports8`, RTL of 4f43919 |
-| Deletion latency | 8 counted cycles | met in every sign-off run; missed once in seed 41 of `storedgap,frameends` (design review case Y4) | bench, RTL of 4f43919 |
+| Global routing | no overflow before detailed routing | 1,912 overflow after 5 rounds, 1,215 on M6 (run 043); 812 (run 040) | runs 043, 040 |
+| Detailed routing | no violation | 1,286 violations after iteration 10, 410 of them shorts (run 043); 303 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`, run 039) | runs 043, 040, 039 |
+| 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 1899cb5 |
+| Slowest of 8 x 100G | at least 100 Gb/s | 118.1 Gb/s (117.0 at depth 2, 119.2 at 6); 125.7 Gb/s at full ingress rate (`fullrate`) | bench `ports8`, RTL of 1899cb5 |
+| Deletion latency | 8 counted cycles | met in every sign-off run; missed once in seed 41 of `storedgap,frameends` (design review case Y4) | bench, RTL of 1899cb5 |
+| Exact gaps of stored frames | frames ready 8 cycles before the gap can first be placed | met in every sign-off run; seed 41 of `storedgap,frameends` at one lane, as above | bench, RTL of 1899cb5 |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
-| Line and branch coverage | 90% | 99.6% and 98.2% | sign-off `coverage`, RTL of 4f43919 |
-| Mutants caught | 85% of all, 70% in control | 26 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of 4f43919 |
-| Placed cells | about 50,000 | 191,929 cells synthesized (1.6997e+05 without buffers and ties, at most 150,000 in sign-off `size`), 227,536 after the clock stage | run 041 |
-| Standard-cell area | | 29,921.0 um2 synthesized | run 041 |
-| Macro area | 12,624 um2 | 12,624.4 um2 | run 041 floorplan |
-| Utilization at floorplan | 48% | 48.0% on the die of the four-slot RTL (370.170 x 246.780 um) | run 041 |
+| Line and branch coverage | 90% | 99.6% and 98.2% | sign-off `coverage`, RTL of 1899cb5 |
+| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of 1899cb5 |
+| Placed cells | about 50,000 | 191,529 cells synthesized (1.6956e+05 without buffers and ties, at most 150,000 in sign-off `size`), 227,348 after the clock stage | run 043 |
+| Standard-cell area | | 29,883.1 um2 synthesized | run 043 |
+| Macro area | 12,624 um2 | 12,624.4 um2 | run 043 floorplan |
+| Utilization at floorplan | 48% | 47.9% on the die of the four-slot RTL (370.170 x 246.780 um) | run 043 |
 
 `LANE_STAGING_WORDS` is 4. Each step of it moves the cell count by about
 1,500 cells, under 1% of the count, so it cannot bring the count near 50,000;
