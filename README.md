@@ -211,6 +211,9 @@ Known weaknesses:
 - The bench's gap check takes every frame as stored four cycles after its
   last beat, the latest that section 7.2 allows, so a gap's real margin can
   be up to two cycles larger than it judges.
+- The start and read-order change of commit 1899cb5 has had no design
+  review of its own; it was judged by the bench runs and seed sweeps
+  listed above only.
 - The directed cases of `longframe,oddrows` and `backtoback` reach their
   conditions through frame lengths and rates only, and the bench does not
   check that they are still reached after a change of the RTL. The
