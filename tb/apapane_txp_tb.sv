@@ -673,6 +673,8 @@ module apapane_txp_tb;
         "resetload":  bench.test_resetload();
         "pairstart":  bench.test_pairstart();
         "storedwide": bench.test_storedwide();
+        "storedlate": bench.test_storedlate();
+        "shortlate":  bench.test_shortlate();
         default:      bench.fail($sformatf("unknown test %s", phases[index]));
       endcase
       if (phases.size() > 1)

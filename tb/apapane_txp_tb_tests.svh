@@ -283,9 +283,12 @@
     // and runs out of rows while the MAC holds it. Before each, port 5 sends
     // frames of one or two rows for a while, so that the row lengths that
     // the scheduler follows vary. All ports, port 5 too, then go on at full
-    // rate.
+    // rate. Each round draws its streams afresh, from seed + 13 (round + 1),
+    // so that the underruns meet the scheduler's count of port 5's rows in
+    // different states.
     underrun_allowed[5] = 1'b1;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      seed_streams(13 * (round + 1));
       len_min[5] = 65;
       len_max[5] = 140;
       wait_core(2000);
@@ -1909,6 +1912,18 @@
   endtask
 
   // ===========================================================================
+  // storedlate: storedgap from other streams
+  // ===========================================================================
+
+  // Streams of seed + 187, a load in which port 3 placed an idle column
+  // above the floor while a request was 8 counted cycles old, on the RTL of
+  // commit 1899cb5
+  task automatic test_storedlate();
+    seed_streams(187);
+    test_storedgap();
+  endtask
+
+  // ===========================================================================
   // ratedgap: storedgap with each lane at its rated 100G
   // ===========================================================================
 
@@ -2040,6 +2055,19 @@
     end
     underrun_allowed[0] = 1'b0;
     len_list_size = 0;
+  endtask
+
+  // ===========================================================================
+  // shortlate: frameends from other streams
+  // ===========================================================================
+
+  // Streams of seed + 10, a load in which port 0 placed an idle column
+  // above the floor while a request was 8 counted cycles old, after a
+  // 1322-byte frame and its 3-byte and 7-byte followers, on the RTL of
+  // commit 1899cb5
+  task automatic test_shortlate();
+    seed_streams(10);
+    test_frameends();
   endtask
 
   // ===========================================================================

@@ -18,7 +18,13 @@ throughput:
 bench-long:
 	tb/run.sh -n long reenable
 
-# Runs that fail on the current RTL, each kept as a listed miss of sign-off.
-# None is listed now, so the target only says so.
+# Runs that fail on the current RTL, each a listed miss in signoff/pending.
+# The target fails if the bench can't be built or a listed miss passes, so
+# that its row is taken out.
 bench-misses:
-	@echo "bench-misses: no listed miss remains"
+	@mkdir -p build
+	@tb/run.sh -n misses storedlate shortlate > build/bench_misses.log 2>&1; cat build/bench_misses.log
+	@! grep -q "BUILD FAIL" build/bench_misses.log
+	@grep -q "^storedlate *FAIL" build/bench_misses.log || { echo "bench-misses: storedlate passes, so its pending row must go"; exit 1; }
+	@grep -q "^shortlate *FAIL" build/bench_misses.log || { echo "bench-misses: shortlate passes, so its pending row must go"; exit 1; }
+	@echo "bench-misses: storedlate and shortlate fail as listed (signoff/pending, stored_frame_gap)"
