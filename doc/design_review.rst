@@ -459,10 +459,26 @@ Y3    Ports 0 and 2 at 2 lanes, port 4 at  Serious   Fixed by commit 1899cb5: at
       commit a72877a; 4 of 205 random
       layouts, 3 there)
 Y4    storedgap,frameends seed 41: an      Serious   Open, listed in signoff/pending           storedwide, which fails on
-      idle column above the floor sent               (bench_other_seeds). Commit 1899cb5       commit 4f43919; the seed
-      while 18 deletion requests were 8              mends the same cause at four lanes        sweep of storedgap,frameends
-      counted cycles old, only 17 served             (storedwide passes seeds 1 to 100), and
-      (gap before seq 247)                           seed 41 still fails at one lane
+      idle column above the floor sent               (stored_frame_gap). Commit 1899cb5        commit 4f43919; storedlate
+      while 18 deletion requests were 8              mends the same cause at four lanes        and shortlate, listed
+      counted cycles old, only 17 served             (storedwide passes seeds 1 to 100). At    misses that fail on commit
+      (gap before seq 247); 16 of seeds 1            one lane two causes were traced. Behind   1899cb5
+      to 400 fail on commit 1899cb5                  a long frame, two one-row frames fill
+                                                     the four slots, so the next first row
+                                                     can be read only once the current row
+                                                     is released, and reads lost to the bank
+                                                     of the write leave its lone terminate's
+                                                     pair to a waiting idle column. A
+                                                     request a few cycles before a terminate
+                                                     makes it, or one behind it, the lone
+                                                     first word of a pair with too little
+                                                     time left for the read. An either-
+                                                     parity chain for start_due failed 19
+                                                     of seeds 1 to 400, against 16, and
+                                                     ranking 1-lane ports at a boundary
+                                                     with the continuing frames ran
+                                                     continuing lanes dry, so neither was
+                                                     kept (Block Specification, section 3.7)
 Y5    oddshort seeds 1 to 5: 31 to 38      None      No fault in the RTL. The bench forbade    oddshort
       underruns, each after beats refused            every underrun in that run; it now
       with the region full and with the              applies the rules of sections 7.1 and

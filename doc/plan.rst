@@ -473,6 +473,25 @@ so full lanes would need about 1.2 reads a cycle, and the rest of the lane
 cycles are stalls in gaps, which section 5.1 of the Interface Specification
 allows.
 
+At one lane the four slots and the saturated reads also cost exact gaps of
+section 5.3 of the Interface Specification, in two cases. Behind a long
+frame, a short last row and two one-row frames fill the slots, so the next
+frame's first row can be read only once the current row is released. When
+the last short frame's terminate is the lone first word of a lane pair, that
+row is then due within about two reads, and reads lost to the bank of the
+write in both leave the pair to a waiting idle column. A deletion request
+that arrives a few cycles before a terminate can also remove the idle column
+that would have completed its pair, or move a terminate behind it to the
+first word of a pair, and ``start_due`` then rises with too little time left
+for the read while the continuing rows of other ports take the reads. The
+waiting idle column then serves the pending requests late. On the RTL of
+commit 1899cb5, 16 of seeds 1 to 400 of ``storedgap,frameends`` fail with a
+waiting idle column or a request served late. Seeds 41 and 225 were traced
+to the first case and seed 73 to the second, and ``storedlate`` and
+``shortlate`` are loads of the same kind. The port is not held
+in the gap before the chain, because the chain's rows and the next first
+row do not fit the four slots together with the frame before them.
+
 A frame read before its last row was stored can run out of rows. The
 scheduler decides this, since it counts both the rows written and the words
 held. A port is out of rows in the first cycle in which the next row of such
@@ -870,7 +889,8 @@ Run                      Purpose                                                
                          or 2, then 1518-byte frames sent whole from 6 and 7 rows
                          and ended in underruns from 5, with a beat offered in
                          every cycle in which ``in_ready`` allows
-``fullrate``             8 x 100G at full rate, underrun in service                 R4, D1
+``fullrate``             8 x 100G at full rate, then four underruns of port 5 in    R4, D1
+                         service, each from its own streams
 ``storedgap,frameends``  exact gaps of frames stored long before their turn, then   R1, R2, R4
                          short frames and underruns at 1 to 8 lanes
 ``ratedgap``             exact gaps of frames stored long before their turn, with   R1, R2, R4
@@ -890,20 +910,26 @@ Run                      Purpose                                                
                          terminates
 ``storedwide``           exact gaps and deletion latency of two 4-lane ports whose  Y4
                          reads are the narrow point, with random requests
+``storedlate``           ``storedgap`` from other streams (listed miss)             Y4
+``shortlate``            ``frameends`` from other streams (listed miss)             Y4
 =======================  =========================================================  ==============
 
 A run names its tests separated by commas. They run one after another, and
 each starts with every port drained, the stimulus at its starting values and
 its random streams seeded afresh. Every test can also be run alone.
-``pairstart`` and ``storedwide`` seed their streams from the run's seed plus
-22 and plus 6. The sign-off list groups the tests into twelve runs, among
+``pairstart``, ``storedwide``, ``storedlate`` and ``shortlate`` seed their
+streams from the run's seed plus 22, 6, 187 and 10, and each underrun round
+of ``fullrate`` seeds them afresh from the seed plus 13, 26, 39 and 52. The
+sign-off list groups the tests into twelve runs, among
 them ``delete,gaps``, ``backtoback,banks,pairstart``,
 ``longframe,oddrows,fitrows``, ``readygap,oddlong,oddshort`` and
 ``storedgap,frameends,ratedgap,storedwide``, and runs
 ``reenable`` with ``+stop_wait=200``, which gives up each round's wait for
 the MAC to close port 1's open frame after 200 cycles instead of 20,000.
-``make -f tb/bench.mk bench-long`` runs the full ``reenable``. No run is a
-listed miss.
+``make -f tb/bench.mk bench-long`` runs the full ``reenable``.
+``storedlate`` and ``shortlate`` fail on the current RTL at one lane (design
+review case Y4). They are listed misses, outside the sign-off list, and
+``make bench-misses`` fails if either of them passes.
 
 On a port that can start frames before they are stored (a threshold, or a
 frame longer than its region) an underrun is an error only when a beat of

@@ -42,8 +42,8 @@ Closed:
 - RTL of every unit at full size, one module per file, with unit benches
   (`rtl/`, `tests/unit/`).
 - Self-checking testbench written from the Interface Specification, with
-  twelve sign-off runs in about 64 s that all pass with their default
-  seed (commit 1ef0d47). Every run checks the lane rule of section
+  twelve sign-off runs in about 72 s that all pass with their default
+  seed (commit 7968ac1). Every run checks the lane rule of section
   5.1 on every port, under lane stalls and around underruns, and every
   gap against section 5.3 with its margin of 8 cycles before the gap can
   first be placed, and the register port's assertions check in every run
@@ -117,10 +117,18 @@ Closed:
 Open (each listed in `signoff/pending` with its figure and cause):
 
 - A frame stored long before its turn can still follow an idle column
-  that it does not owe at one lane: `storedgap,frameends` fails seed 41 of
-  1 to 60 with one deletion served late, the form that such a column takes
-  when pending requests removed the owed ones (design review case Y4,
-  `stored_frame_gap`). The class is mended at four lanes.
+  that it does not owe at one lane: `storedgap,frameends` fails 16 of
+  seeds 1 to 400, and the bench runs `storedlate` and `shortlate` fail at
+  their default seeds (listed misses, `make bench-misses`), each with a
+  request served late, the form that such a column takes when pending
+  requests removed the owed ones (design review case Y4,
+  `stored_frame_gap`). Behind a long frame, two one-row frames fill the
+  four row slots of a 1-lane port, so the next frame's first row can be
+  read only once the current row is released, and a request that arrives a
+  few cycles before a terminate can leave it too little time (Block
+  Specification, section 3.7). Two changes of the read order and one of
+  the `start_due` prediction were tried and not kept. The class is mended
+  at four lanes.
 - At eight lanes in a region that holds 2 to 5 rows, at gap floor 0 with
   many deletion requests (120 in 1,000 cycles) and frames of 1 to 130
   bytes, lanes run dry inside frames in 4 to 7 of 12 seeds (design review
@@ -197,7 +205,7 @@ Known weaknesses:
   ended in 23 underruns in 2,400 frames against 20 without the refusal
   (design review, case X4, on the RTL of commit 0f7f044, with every row of
   odd regions in use), which section 7.2 allows.
-- The twelve sign-off runs take about 64 s together, over the 40 s that
+- The twelve sign-off runs take about 72 s together, over the 40 s that
   sign-off asks for, since gate-level runs and mutants repeat them. The
   bench's `reenable` run gives up each wait for the MAC to close a stalled
   port's frame without an error, after 200 cycles in the sign-off list.
@@ -207,7 +215,10 @@ Known weaknesses:
   in `packer_port.sv`).
 - `pairstart` and `storedwide` start their random streams from fixed
   offsets of the seed (22 and 6), at which their sign-off runs fail on
-  commit 4f43919; their default streams pass there.
+  commit 4f43919; their default streams pass there. `storedlate` and
+  `shortlate` are `storedgap` and `frameends` from the offsets 187 and 10,
+  at which they fail on commit 1899cb5, and each underrun round of
+  `fullrate` starts its streams afresh (seed plus 13, 26, 39 and 52).
 - The bench's gap check takes every frame as stored four cycles after its
   last beat, the latest that section 7.2 allows, so a gap's real margin can
   be up to two cycles larger than it judges.
@@ -239,8 +250,8 @@ Known weaknesses:
 | Detailed routing | no violation | 1,286 violations after iteration 10, 410 of them shorts (run 043); 303 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`, run 039) | runs 043, 040, 039 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 1899cb5 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 118.1 Gb/s (117.0 at depth 2, 119.2 at 6); 125.7 Gb/s at full ingress rate (`fullrate`) | bench `ports8`, RTL of 1899cb5 |
-| Deletion latency | 8 counted cycles | met in every sign-off run; missed once in seed 41 of `storedgap,frameends` (design review case Y4) | bench, RTL of 1899cb5 |
-| Exact gaps of stored frames | frames ready 8 cycles before the gap can first be placed | met in every sign-off run; seed 41 of `storedgap,frameends` at one lane, as above | bench, RTL of 1899cb5 |
+| Deletion latency | 8 counted cycles | met in every sign-off run; missed at one lane in `storedlate`, `shortlate` and 15 of seeds 1 to 400 of `storedgap,frameends` (design review case Y4) | bench, RTL of 1899cb5 |
+| Exact gaps of stored frames | frames ready 8 cycles before the gap can first be placed | met in every sign-off run; missed at one lane in seed 73 of `storedgap,frameends`, and as the late requests above | bench, RTL of 1899cb5 |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
 | Line and branch coverage | 90% | 99.6% and 98.2% | sign-off `coverage`, RTL of 1899cb5 |
 | Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of 1899cb5 |
@@ -265,8 +276,9 @@ The test command is
 
 It runs the reference model's tests, `signoff run signoff/apapane_txp.toml
 --only lock,design,bench,coverage,mutants`, the bench runs that fail on the
-current RTL as listed misses (`make bench-misses`, which lists none now), the flow through global placement with its checks and their bad
-inputs, `signoff run --early` on the
+current RTL as listed misses (`make bench-misses`: `storedlate` and
+`shortlate`), the flow through global placement with its checks and their
+bad inputs, `signoff run --early` on the
 placed database, and the four-state reset simulation of the synthesized
 netlist. `.ci/run` installs what is missing and calls it.
 
