@@ -100,9 +100,14 @@ Closed:
   `frameends`). An underrun's error column and terminate column follow the
   last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8, the
   underrun phase of `frameends`).
-- Sign-off `lock`, `design`, `bench` (twelve runs) and `coverage` (99.6%
-  of lines and 98.2% of branches) pass on the sources of commit 3e4efe2
-  (RTL of commit 1899cb5); `mutants` does not (open below).
+- Sign-off `design`, `bench` (twelve runs), `coverage` (99.6% of lines
+  and 98.2% of branches) and `mutants` pass on the sources of commit
+  7968ac1 (RTL of commit 1899cb5, run from a worktree, so without `lock`).
+  `mutants` catches 26 of 30 over all modules, where 26 are needed, and
+  18 of 20 in control logic. Mutant 30 (port 5's ring count in the read
+  scheduler), which the default seed of `fullrate` missed before, is
+  caught there since each of its four underrun rounds draws its own
+  streams (commit 7968ac1).
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
@@ -134,12 +139,6 @@ Open (each listed in `signoff/pending` with its figure and cause):
   bytes, lanes run dry inside frames in 4 to 7 of 12 seeds (design review
   case Y2, scratch runs only, also on commit a72877a), not traced
   (`small_region_deletions`).
-- Sign-off `mutants`: 25 of 30 over all modules, where 26 are needed (18
-  of 20 in control logic). Mutant 30 (port 5's ring count in the read
-  scheduler) was caught on commit 4f43919 and is not since commit 1899cb5;
-  the three underruns of `fullrate` catch it in 18 of 20 seeds but not the
-  default one. Mutant 11 changes only a port 1 of eight lanes, which the
-  commit rules refuse (`apapane_txp:mutants`).
 - The packer unit bench fails its fifteen 8-lane runs, as on commits
   4f43919 and a72877a, not traced (`packer_unit_8lane`).
 - Size: the synthesized netlist holds 1.6956e+05 cells with buffers and ties
@@ -209,10 +208,14 @@ Known weaknesses:
   sign-off asks for, since gate-level runs and mutants repeat them. The
   bench's `reenable` run gives up each wait for the MAC to close a stalled
   port's frame without an error, after 200 cycles in the sign-off list.
-- Five mutants over all modules and two in control logic survive sign-off
+- Four mutants over all modules and two in control logic survive sign-off
   `mutants` without a test that kills them at the default seeds, one of
   them in the `start_due` prediction (the owed count of a chained frame end
-  in `packer_port.sv`).
+  in `packer_port.sv`). Mutant 11 changes only a port 1 of eight lanes,
+  which the commit rules refuse. Mutant 106 loads a slot at every shift of
+  its queue, and as read from the RTL only the data of a slot left empty
+  then change. Mutant 96 (a 1-lane lone terminate) was not
+  traced.
 - `pairstart` and `storedwide` start their random streams from fixed
   offsets of the seed (22 and 6), at which their sign-off runs fail on
   commit 4f43919; their default streams pass there. `storedlate` and
@@ -254,7 +257,7 @@ Known weaknesses:
 | Exact gaps of stored frames | frames ready 8 cycles before the gap can first be placed | met in every sign-off run; missed at one lane in seed 73 of `storedgap,frameends`, and as the late requests above | bench, RTL of 1899cb5 |
 | Deficit idle count | 0 to -3 bytes | 0 to -7 bytes (0 to -3 infeasible) | model tests |
 | Line and branch coverage | 90% | 99.6% and 98.2% | sign-off `coverage`, RTL of 1899cb5 |
-| Mutants caught | 85% of all, 70% in control | 25 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, RTL of 1899cb5 |
+| Mutants caught | 85% of all, 70% in control | 26 of 30 (one more proved equivalent), 18 of 20 | sign-off `mutants`, bench of 7968ac1, RTL of 1899cb5 |
 | Placed cells | about 50,000 | 191,529 cells synthesized (1.6956e+05 without buffers and ties, at most 150,000 in sign-off `size`), 227,348 after the clock stage | run 043 |
 | Standard-cell area | | 29,883.1 um2 synthesized | run 043 |
 | Macro area | 12,624 um2 | 12,624.4 um2 | run 043 floorplan |
