@@ -100,10 +100,9 @@ Closed:
   `frameends`). An underrun's error column and terminate column follow the
   last held words with no dry lane at 1 to 8 lanes (commit 8eb77d8, the
   underrun phase of `frameends`).
-- Sign-off `design`, `bench` (twelve runs), `coverage` (99.6% of lines
-  and 98.2% of branches) and `mutants` pass on the sources of commit
-  7968ac1 (RTL of commit 1899cb5, run from a worktree, so without `lock`).
-  `mutants` catches 26 of 30 over all modules, where 26 are needed, and
+- Sign-off `lock`, `design`, `bench` (twelve runs), `coverage` (99.6% of
+  lines and 98.2% of branches) and `mutants` pass on the sources of commit
+  8d31fc5 (RTL of commit 1899cb5). `mutants` catches 26 of 30 over all modules, where 26 are needed, and
   18 of 20 in control logic. Mutant 30 (port 5's ring count in the read
   scheduler), which the default seed of `fullrate` missed before, is
   caught there since each of its four underrun rounds draws its own
