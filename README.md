@@ -16,21 +16,22 @@ flat level, `apapane_txp`, on ASAP7 at 1.125 GHz, with eight 64x256 and two
 The design is **not signed off**. The RTL is that of commit 1899cb5. It
 keeps the mends of commit 4f43919 for the dry lanes of an 8-lane port in a
 region with an odd number of rows and of eight 1-lane ports at full rate,
-and mends the dry lanes of a 4-lane port whose frame starts as the
-completer of a lone terminate. It also mends the idle column not owed
-before a frame stored long before its turn at four lanes, but not at one
-lane (open below). Later commits change only the bench and the documents.
-Its layout, run 043, takes that RTL on the die of commit b87af5b
-(370.170 x 246.780 um) to the GDS and the hand-off views with every net
-routed, but with 1,912 global route overflow, 1,286 violations left by
-detailed routing and -1579.3 ps of setup and -154.1 ps of hold at SS
-(runs/043_lead_mends.rst). It is the last finished layout; the one before
-it, run 040, held the RTL of commit a72877a. The last full sign-off run,
-run 039, read run 038 (the RTL of commit 54290b8) and ended SIGNOFF OPEN:
-19 checks passed, and `mutants`, `size`, `routing`, `ir`, `drc`, `lvs`,
-`slack`, `clocks` and `electrical` stayed open, each with its row in
-`signoff/pending` (runs/039_wrap_drain_signoff.rst). No full sign-off run
-has read a layout of the current RTL. Each figure below names its run; the
+and mends the dry lanes of a 4-lane port whose frame starts as the completer
+of a lone terminate. It also mends the idle column not owed before a frame
+stored long before its turn at four lanes, but not at one lane (open below).
+Later commits change only the bench and the documents. Its layout, run 043,
+takes that RTL on the die of commit b87af5b (370.170 x 246.780 um) to the
+GDS and the hand-off views with every net routed, but with 1,912 global
+route overflow, 1,286 violations left by detailed routing and -1579.3 ps of
+setup and -154.1 ps of hold at SS (runs/043_lead_mends.rst). It is the last
+finished layout; the one before it, run 040, held the RTL of commit a72877a.
+The full sign-off run 044 read run 043. When its record was written its
+route check had not ended, and of the other checks 18 had passed, none had
+failed, and `size`, `mutants`, `drc`, `electrical`, `slack`, `lvs`, `clocks`
+and `ir` were open, each with its row in `signoff/pending`
+(runs/044_lead_mends_signoff.rst). Since then `fullrate` catches mutant 30
+(commit 7968ac1), and `lock`, `design`, `bench`, `coverage` and `mutants`
+pass on the sources of commit 8d31fc5. Each figure below names its run; the
 run table and records are in `runs/`.
 
 Closed:
@@ -59,9 +60,8 @@ Closed:
   `resets` added in commit 829dc29, which fail when the restore sends the
   last written enables instead). Sign-off
   `crossings`, `equiv`, `rtl`, `gatesim`, `sdc`, `constrained` and
-  `exceptions` passed on the layouts of runs 035 and 038 (runs 036 and
-  039), and `sdc`, `constrained` and `exceptions` pass on the placement of
-  the current RTL (`signoff run --early` on the placement of run 043).
+  `exceptions` pass on the layout of the current RTL (run 044 on run 043),
+  as they did on runs 035 and 038 (runs 036 and 039).
 - An 8-lane port sends frames longer than its region whole, with its lanes
   valid, from every region of 6 rows or more, while the MAC offers each
   beat as soon as `in_ready` allows. A region with an odd number of rows
@@ -102,11 +102,11 @@ Closed:
   underrun phase of `frameends`).
 - Sign-off `lock`, `design`, `bench` (twelve runs), `coverage` (99.6% of
   lines and 98.2% of branches) and `mutants` pass on the sources of commit
-  8d31fc5 (RTL of commit 1899cb5). `mutants` catches 26 of 30 over all modules, where 26 are needed, and
-  18 of 20 in control logic. Mutant 30 (port 5's ring count in the read
-  scheduler), which the default seed of `fullrate` missed before, is
-  caught there since each of its four underrun rounds draws its own
-  streams (commit 7968ac1).
+  8d31fc5 (RTL of commit 1899cb5). `mutants` catches 26 of 30 over all
+  modules, where 26 are needed, and 18 of 20 in control logic. Mutant 30
+  (port 5's ring count in the read scheduler), which the default seed of
+  `fullrate` missed before, is caught there since each of its four underrun
+  rounds draws its own streams (commit 7968ac1).
 - Constraints for `func` and `shift`, and the flow from synthesis to the
   GDS and the hand-off views (`make signoff`), with CI checks of the
   placed design that each fail on a bad input (`make check-cases`).
@@ -149,34 +149,33 @@ Open (each listed in `signoff/pending` with its figure and cause):
 - Setup at SS: -1049.8 ps after detailed placement, -792.5 ps after the
   clock stage, -1166.5 ps at global route and -1579.3 ps routed and
   extracted in run 043 (RTL of commit 1899cb5); -1136.4 ps routed in run
-  040; -1.5211 ns in sign-off on run 038 (run 039), with the configuration
-  transfer 233 ps over its bound. The worst paths are the fan-out of the
-  packer's lane owner registers and of the read scheduler's `r2_row_q`
-  into `ahead_q` through serial chains of repair buffers. Buffer trees by
-  location took the chains out (runs 032 and 033) but did not route (run
-  034), so they are off.
+  040; -1.5793 ns in sign-off on run 043 (run 044). The worst paths are the
+  fan-out of the packer's lane owner registers and of the read scheduler's
+  `r2_row_q` into `ahead_q` through serial chains of repair buffers. Buffer
+  trees by location took the chains out (runs 032 and 033) but did not route
+  (run 034), so they are off.
 - Hold: -154.1 ps at SS and -137.2 ps at FF routed in run 043 (-127.9 and
-  -115.7 ps at global route); -130.8 ps and -134.0 ps in `func` and
-  -141.2 ps in `shift` in sign-off on run 038 (run 039), since no hold
+  -115.7 ps at global route); -154.1 ps and -137.2 ps in `func` and
+  -198.9 ps in `shift` in sign-off on run 043 (run 044), since no hold
   repair runs after global routing.
 - Clock tree: insertion 315.6 to 461.1 ps and skew 145.4 ps at SS as the
   tree of run 043 is built; routed insertion up to 532.9 ps and skew
   202.5 ps at SS, 376.1 ps and 161.4 ps at FF (run 043, `make
   check-clocks`), with four of the ten macros over 10 ps off their listed
   offsets at SS (all within 100 ps), over 350 and 80 ps. Sign-off's port
-  skew (113.3 ps against 44.4 ps) and clock pin slew (150.7 ps at TT
-  against 60 ps) fail on run 038 (run 039).
+  skew (86.4 ps against 44.4 ps) and clock pin slew (128.7 ps at TT
+  against 60 ps) fail on run 043 (run 044).
 - Routing: global routing leaves 1,912 overflow after five rounds, 1,215
   of it on M6, and detailed routing 1,286 violations after iteration 10,
   410 of them shorts, most in and beside the macro channels (run 043;
-  812 and 303 in run 040). A partial sign-off run on its GDS reads 191
-  shorts (`lvs`), and the kit's deck on 190 of 950 windows breaks 8 of 11
-  judged rules with 36 markers (`drc`). Sign-off read run 038 (1,084
-  violations) as 1,046 markers with 246 shorts (`routing`, run 039).
-- Static drop: 2.67% on VDD at descriptor macro 0 and 2.79% on VSS
-  against 2.5% (run 039).
-- Electrical: 5,723 pins over the slew limit and 3 over their capacitance
-  limit at SS (run 039), since no repair runs on the routed wires.
+  812 and 303 in run 040). Sign-off reads them as 191 shorts (`lvs`), and
+  the kit's deck on 190 of 950 windows breaks 8 of 11 judged rules with 36
+  markers (`drc`, run 044). Sign-off read run 038 (1,084 violations) as
+  1,046 markers with 246 shorts (`routing`, run 039).
+- Static drop: 2.995% on VSS at a clock buffer at the south edge of the
+  core band, against 2.5%; VDD passes at 2.17% (run 044).
+- Electrical: 6,132 pins over the slew limit and 3 over their capacitance
+  limit at SS (run 044), since no repair runs on the routed wires.
 - The 0 to -3 byte window of the deficit idle count is unmet by design;
   0 to -7 bytes is held.
 
@@ -240,14 +239,14 @@ Known weaknesses:
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1049.8 ps placed (TNS -5,690 ns), -792.5 ps after the clock stage, -1166.5 ps at global route (run 043); -1004.9, -632.6 and -831.0 ps (run 040) | runs 043, 040 |
-| | met routed | -1579.3 ps routed (TNS -16,304 ns, run 043); -1136.4 ps (run 040); -1.5211 ns in sign-off on run 038 (run 039) | runs 043, 040, 039 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps on run 038 | run 039 |
-| Hold at SS and FF | met | -81.2 ps at SS and -76.6 ps at FF after the clock stage, -127.9 and -115.7 ps at global route, -154.1 and -137.2 ps routed (run 043); -130.8 ps at SS and -134.0 ps at FF in `func`, -141.2 ps in `shift` in sign-off on run 038 (run 039) | runs 043, 039 |
+| | met routed | -1579.3 ps routed (TNS -16,304 ns, run 043); -1.5793 ns in sign-off on run 043 (run 044); -1136.4 ps (run 040) | runs 043, 044, 040 |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps on run 038 (run 039); not read from run 044, whose report is written at its end |
+| Hold at SS and FF | met | -81.2 ps at SS and -76.6 ps at FF after the clock stage, -127.9 and -115.7 ps at global route, -154.1 and -137.2 ps routed (run 043); -154.1 ps at SS and -137.2 ps at FF in `func`, -198.9 ps in `shift` in sign-off on run 043 (run 044) | runs 043, 044 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 315.6 to 461.1 ps, skew 145.4 ps at SS as the tree is built, before repair (run 043); latest 532.9 ps, skew 202.5 ps routed at SS (latest 376.1 ps, skew 161.4 ps at FF) | run 043, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS four are more than 10 ps off their listed offsets, the worst descriptor macro 1 at 93.5 ps against 46.0 ps listed; at FF all agree | run 043, `make check-clocks` |
 | Hold buffers | at most 10% of cell area | 3.7% after the clock stage; 3.71% routed, 21,549 buffers (run 043) | run 043 |
 | SLVT share | at most 28% of cells | 13.0% after the clock stage; 13.04% routed (run 043) | run 043 |
-| Static IR drop | at most 2.5% per rail | 2.67% VDD at descriptor macro 0, 2.79% VSS (sign-off `ir` on run 038) | run 039 |
+| Static IR drop | at most 2.5% per rail | 2.17% VDD, 2.995% VSS at a clock buffer at the south edge (sign-off `ir` on run 043) | run 044 |
 | Global routing | no overflow before detailed routing | 1,912 overflow after 5 rounds, 1,215 on M6 (run 043); 812 (run 040) | runs 043, 040 |
 | Detailed routing | no violation | 1,286 violations after iteration 10, 410 of them shorts (run 043); 303 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`, run 039) | runs 043, 040, 039 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 1899cb5 |
