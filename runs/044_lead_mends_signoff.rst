@@ -9,18 +9,21 @@ netlist of run 043 (RTL of commit 1899cb5, die of commit b87af5b):
 constraints are those of run 043 and whose bench is that of commit
 3e4efe2. It is the first full sign-off run that reads a layout of the odd-region
 and four-slot mends (commits 93e4273 and 66a3ac6) and of the start and
-read-order mends at four lanes (commit 1899cb5). The two constraint audits
-at SS took about 1 hour 45 minutes each, one after the other on one thread,
-and the tiled route check then ran on, splitting its crowded tiles.
+read-order mends at four lanes (commit 1899cb5). It took 6 hours 6 minutes. The two
+constraint audits at SS took about 1 hour 45 minutes each, one after the
+other on one thread, and the tiled route check then split its crowded
+tiles for about 40 minutes more.
 
 Verdict
 =======
 
-This record was written while the route check was still running, 5 hours
-48 minutes into the run, so the run's verdict, the ``routing`` check and
-the figures that ``--record`` writes to ``runs/signoff.csv`` are not in it.
-Every other check had ended. None failed, and every miss is one that
-``signoff/pending`` lists. The checks by verdict are listed below.
+::
+
+   SIGNOFF OPEN apapane_txp (not signed off): 19 passed; open: mutants, size, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+No check failed, and every miss is one that ``signoff/pending`` listed at
+the checkout of commit df8ac1f, as in run 039. The checks by verdict are
+listed below.
 
 ====================  =================================================================
 Verdict               Checks
@@ -28,10 +31,10 @@ Verdict               Checks
 PASS                  lock, design, bench (18 of 18), structure, coverage, equiv,
                       placement, crossings, gatesim (24 of 24), rtl, power,
                       parasitics, corners, grid, exceptions, constrained, sdc,
-                      macros
-N/A                   frozen, rebuilt, antenna
-OPEN                  size, mutants, drc, electrical, slack, lvs, clocks, ir
-Not ended             routing, and levels, goals, faults and record after it
+                      macros, goals
+N/A                   frozen, rebuilt, antenna, levels, faults, record
+OPEN                  size, mutants, routing, drc, electrical, slack, lvs, clocks,
+                      ir
 ====================  =================================================================
 
 Misses by Class
@@ -60,8 +63,10 @@ in ``shift`` from ``scan_in[0]``:
    fail hold/shift/SS: -0.1989 ns (at least 0), scan_in[0] to u_packer.g_slot[30].data_n_q[474]$_DFF_P_/SI; 2105 of 103288 endpoints miss, by 74.46 ns in all
    fail output_hold/shift/SS: -0.087511 ns (at least 0), u_reg.u_file.reg_rdata[24]$_SDFF_PN0_/QN to reg_rdata[24]; 29 of 1743 endpoints miss, by 1.435 ns in all
 
-Six more slack items miss. The run lists them only in its report, which is
-written at its end.
+The report gives six more misses in ``shift``, at TT and FF: hold -174.8 and
+-159.5 ps from ``scan_in[0]``, output hold -87.7 and -88.7 ps at
+``reg_rdata[24]``, and removal -40.7 and -36.7 ps from ``rst_core_n``.
+Setup in ``shift`` passes at every corner (+490.7 ps at SS).
 
 Electrical. No repair runs on the routed wires, and the misses grew with
 the route:
@@ -80,7 +85,18 @@ still miss:
    fail slew/func/TT: 128.66 ps (at most 60), u_ingress.i1_data_q[539]$_DFF_P_/CLK; 86 of 47569 pins over
 
 Routing, DRC and LVS. All three come from the 1,286 violations that
-detailed routing of run 043 left. The route check had not ended. LVS finds 191 shorts (148 in
+detailed routing of run 043 left. The route check counts 1,273 markers in
+30 of its rule items, 686 of them at x 40 to 100 um in the channel of macro
+columns 0 and 1 and 460 at x 200 to 240 um in the other, and finds 389
+shorts, 257 of them on M6; ``opens``, ``inside`` and ``top_layer`` pass:
+
+::
+
+   fail rules/Short/M6: 257 in .../routing/violations.txt: VDD and net11666 at 80.820 116.316 um, ...
+   fail rules/Lef58EolKeepOut/M6: 129 in .../routing/violations.txt: _000637_ and wr_data[389] at 80.820 133.952 um, ...
+   fail shorts: 389 shorts: fab_in_data[244] to net35427 on M2 at 13.329 123.975 um, ...
+
+LVS finds 191 shorts (148 in
 run 039), among them VDD and VSS to signal nets and ``fab_in_data`` nets at
 the west edge:
 
@@ -120,17 +136,17 @@ The figures below compare the two last full sign-off runs at SS in
 Figure                             Run 039 (038)     Run 044 (043)
 =================================  ================  ================
 RTL commit                         54290b8           1899cb5
-Verdict                            OPEN              not given
+Verdict                            OPEN              OPEN
 Setup WNS                          -1521.1 ps        -1579.3 ps
 Hold WNS, func                     -130.8 ps         -154.1 ps
 Hold WNS, shift                    -141.2 ps         -198.9 ps
 Port skew, clk_core                113.3 ps          86.4 ps
 Slew violations                    5,723             6,132
-Route check markers                1,046             not ended
+Route check markers                1,046             1,273
 LVS shorts                         148               191
 DRC judged rules broken            4 of 10           8 of 11
 Static drop VDD / VSS              2.67 / 2.79%      2.17 / 3.00%
-Power on the workload              203.6 mW          not recorded
+Power on the workload              203.6 mW          230.8 mW
 Logic cells (size)                 150,635           169,560 (1.6956e+05)
 =================================  ================  ================
 
@@ -148,5 +164,5 @@ Not Run
 
 No ECO ran on the routed database, so the hold, slew and capacitance misses
 are those of the final stage. The DRC deck did not run on the other 760
-windows. The route check, the verdict and the recorded figures are missing, as
-said above.
+windows. The run wrote 16 figures to ``runs/signoff.csv`` (setup -1.5793 ns,
+hold -0.1989 ns, 230.8 mW, 3,522,044 um of signal wire).

@@ -52,7 +52,7 @@ Run  RTL commit  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DR
 041  4f43919     global route        -1153.6   -11,282   -68.0      1,035     -          191,929  29,921
 042  4f43919     clock stage, stop   -         -         -          -         -          191,929  29,921
 043  1899cb5     GDS                 -1579.3   -16,304   -154.1     1,912     1,286      191,529  29,883
-044  1899cb5     sign-off            -1579.3   -16,300   -154.1     1,912     -          191,529  29,883
+044  1899cb5     sign-off            -1579.3   -16,300   -154.1     1,912     1,273      191,529  29,883
 ===  ==========  ==================  ========  ========  =========  ========  =========  =======  ==========
 
 Cells and area are those of the synthesized netlist, before scan and repair.
@@ -142,9 +142,8 @@ RTL of commit 1899cb5, with the start and read-order mends at four lanes,
 through the same flow on thirteen threads from an empty build folder to the
 GDS and the hand-off views, and gives the figures that run 040 gives
 (``runs/043_lead_mends.rst``). Sign-off ran in full on the final database of run
-043 (run 044, ``runs/044_lead_mends_signoff.rst``), and gives its figures
-as run 039 does. Its record was written before its route check ended, so
-it gives no route check count and no verdict.
+043 (run 044, ``runs/044_lead_mends_signoff.rst``) and ended SIGNOFF
+OPEN, and gives its figures as run 039 does.
 
 Runs 021 to 024 placed in scratch folders that held the synthesized
 netlist but not the synthesis lists of synchronizer instances, which the

@@ -25,14 +25,13 @@ GDS and the hand-off views with every net routed, but with 1,912 global
 route overflow, 1,286 violations left by detailed routing and -1579.3 ps of
 setup and -154.1 ps of hold at SS (runs/043_lead_mends.rst). It is the last
 finished layout; the one before it, run 040, held the RTL of commit a72877a.
-The full sign-off run 044 read run 043. When its record was written its
-route check had not ended, and of the other checks 18 had passed, none had
-failed, and `size`, `mutants`, `drc`, `electrical`, `slack`, `lvs`, `clocks`
-and `ir` were open, each with its row in `signoff/pending`
-(runs/044_lead_mends_signoff.rst). Since then `fullrate` catches mutant 30
-(commit 7968ac1), and `lock`, `design`, `bench`, `coverage` and `mutants`
-pass on the sources of commit 8d31fc5. Each figure below names its run; the
-run table and records are in `runs/`.
+The full sign-off run 044 read run 043 and ended SIGNOFF OPEN: 19 checks
+passed, and `mutants`, `size`, `routing`, `ir`, `drc`, `lvs`, `slack`,
+`clocks` and `electrical` stayed open, each with its row in
+`signoff/pending` (runs/044_lead_mends_signoff.rst). Since then `fullrate`
+catches mutant 30 (commit 7968ac1), and `lock`, `design`, `bench`,
+`coverage` and `mutants` pass on the sources of commit 8d31fc5. Each figure
+below names its run; the run table and records are in `runs/`.
 
 Closed:
 
@@ -168,10 +167,9 @@ Open (each listed in `signoff/pending` with its figure and cause):
 - Routing: global routing leaves 1,912 overflow after five rounds, 1,215
   of it on M6, and detailed routing 1,286 violations after iteration 10,
   410 of them shorts, most in and beside the macro channels (run 043;
-  812 and 303 in run 040). Sign-off reads them as 191 shorts (`lvs`), and
-  the kit's deck on 190 of 950 windows breaks 8 of 11 judged rules with 36
-  markers (`drc`, run 044). Sign-off read run 038 (1,084 violations) as
-  1,046 markers with 246 shorts (`routing`, run 039).
+  812 and 303 in run 040). Sign-off reads them as 1,273 markers with 389
+  shorts (`routing`), 191 shorts (`lvs`), and the kit's deck on 190 of 950
+  windows breaks 8 of 11 judged rules with 36 markers (`drc`, run 044).
 - Static drop: 2.995% on VSS at a clock buffer at the south edge of the
   core band, against 2.5%; VDD passes at 2.17% (run 044).
 - Electrical: 6,132 pins over the slew limit and 3 over their capacitance
@@ -240,7 +238,7 @@ Known weaknesses:
 |---|---|---|---|
 | Setup at SS, `clk_core` | 888.9 ps, WNS no worse than -44 ps when placed | -1049.8 ps placed (TNS -5,690 ns), -792.5 ps after the clock stage, -1166.5 ps at global route (run 043); -1004.9, -632.6 and -831.0 ps (run 040) | runs 043, 040 |
 | | met routed | -1579.3 ps routed (TNS -16,304 ns, run 043); -1.5793 ns in sign-off on run 043 (run 044); -1136.4 ps (run 040) | runs 043, 044, 040 |
-| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +263.3 ps on run 038 (run 039); not read from run 044, whose report is written at its end |
+| Setup at SS, `clk_fab` | 1000 ps, 450 ps port budgets | met routed, worst +241.8 ps at SS in sign-off on run 043 (+263.3 ps on run 038) | run 044 |
 | Hold at SS and FF | met | -81.2 ps at SS and -76.6 ps at FF after the clock stage, -127.9 and -115.7 ps at global route, -154.1 and -137.2 ps routed (run 043); -154.1 ps at SS and -137.2 ps at FF in `func`, -198.9 ps in `shift` in sign-off on run 043 (run 044) | runs 043, 044 |
 | `clk_core` insertion delay and skew | at most 350 ps and 80 ps | 315.6 to 461.1 ps, skew 145.4 ps at SS as the tree is built, before repair (run 043); latest 532.9 ps, skew 202.5 ps routed at SS (latest 376.1 ps, skew 161.4 ps at FF) | run 043, `make check-clocks` |
 | Scheduled clock offsets | within 100 ps, listed | all ten macros listed and within 100 ps routed; at SS four are more than 10 ps off their listed offsets, the worst descriptor macro 1 at 93.5 ps against 46.0 ps listed; at FF all agree | run 043, `make check-clocks` |
@@ -248,7 +246,7 @@ Known weaknesses:
 | SLVT share | at most 28% of cells | 13.0% after the clock stage; 13.04% routed (run 043) | run 043 |
 | Static IR drop | at most 2.5% per rail | 2.17% VDD, 2.995% VSS at a clock buffer at the south edge (sign-off `ir` on run 043) | run 044 |
 | Global routing | no overflow before detailed routing | 1,912 overflow after 5 rounds, 1,215 on M6 (run 043); 812 (run 040) | runs 043, 040 |
-| Detailed routing | no violation | 1,286 violations after iteration 10, 410 of them shorts (run 043); 303 (run 040); sign-off read the 1,084 of run 038 as 1,046 markers (`routing`, run 039) | runs 043, 040, 039 |
+| Detailed routing | no violation | 1,286 violations after iteration 10, 410 of them shorts (run 043); 303 (run 040); sign-off reads them as 1,273 markers (`routing`, run 044) | runs 043, 040, 044 |
 | 1 x 800G throughput | at least 800 Gb/s | 922.3 Gb/s (808.8 at staging depth 2, 968.3 at 6) | bench `workload`, RTL of 1899cb5 |
 | Slowest of 8 x 100G | at least 100 Gb/s | 118.1 Gb/s (117.0 at depth 2, 119.2 at 6); 125.7 Gb/s at full ingress rate (`fullrate`) | bench `ports8`, RTL of 1899cb5 |
 | Deletion latency | 8 counted cycles | met in every sign-off run; missed at one lane in `storedlate`, `shortlate` and 15 of seeds 1 to 400 of `storedgap,frameends` (design review case Y4) | bench, RTL of 1899cb5 |
